@@ -1,0 +1,60 @@
+{
+  "top": "stlb",
+  "files": [
+    "rtl/stlb_pkg.sv",
+    "rtl/lib/stlb_sram.sv",
+    "rtl/lib/stlb_clock_gate.sv",
+    "rtl/lib/stlb_sync.sv",
+    "rtl/bank/stlb_valid_array.sv",
+    "rtl/bank/stlb_plru_array.sv",
+    "rtl/bank/stlb_way_match.sv",
+    "rtl/bank/stlb_bank_select.sv",
+    "rtl/bank/stlb_bank_ctrl.sv",
+    "rtl/bank/stlb_bank.sv",
+    "rtl/top/stlb_reset_sync.sv",
+    "rtl/top/stlb_lookup_port.sv",
+    "rtl/top/stlb_arbiter.sv",
+    "rtl/top/stlb_fill_port.sv",
+    "rtl/top/stlb_tlbi_engine.sv",
+    "rtl/top/stlb_ring_node.sv",
+    "rtl/top/stlb_ring_regs.sv",
+    "rtl/top/stlb_l2_fill_pipe.sv",
+    "rtl/top/stlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "stlb_tb",
+    "files": ["model/stlb_model.sv", "tb/stlb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=conflict",
+      "+test=fill_order",
+      "+test=tlbi_kinds",
+      "+test=tlbi_race",
+      "+test=parity",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=l2_pipe",
+      "+test=sweep_fills",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/stlb_model.sv",
+  "macros": ["fakeram7_128x64", "stlb_bank"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/stlb.func.sdc", "constraints/stlb.shift.sdc"]},
+  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,43 @@
+# ============================================================================
+# stlb.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/stlb.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/stlb/1_synth.v"
+odb   = "build/stlb/6_final.odb"
+gds   = "build/stlb/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stlb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stlb.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/stlb_sram_fault_pkg.sv", "rtl/macro/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "stlb_bank"
+lef  = "build/stlb_views/stlb_bank.lef"
+gds  = "build/stlb_bank/6_final.gds"
+lib  = { slow = "build/stlb_views/stlb_bank_SS.lib", fast = "build/stlb_views/stlb_bank_FF.lib" }
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
