@@ -1,0 +1,126 @@
+# ============================================================================
+# setup.tcl
+# Settings of the stlb top level by flow stage
+# ============================================================================
+
+set design                 stlb
+set build_dir              [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/stlb"}]
+set views_dir              [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/stlb_views"}]
+set report_dir             $build_dir/reports
+set threads                4
+
+# ---------------------------------------------------------------- libraries
+# The first flavour gives the flops, ties and clock buffers.
+set flavours               {RVT LVT SLVT}
+set corner                 SS
+set macro_cells            {}
+set bank_cell              stlb_bank
+set bank_lef               $views_dir/stlb_bank.lef
+set bank_libs              [dict create SS $views_dir/stlb_bank_ss.lib FF $views_dir/stlb_bank_ff.lib]
+
+# ---------------------------------------------------------------- synthesis
+set library_files {
+  rtl/stlb_pkg.sv
+  rtl/lib/stlb_sram.sv
+  rtl/lib/stlb_clock_gate.sv
+  rtl/lib/stlb_sync.sv
+}
+set top_rtl_files          [lsort [glob -nocomplain rtl/top/*.sv]]
+set bank_rtl_file          rtl/bank/stlb_bank.sv
+set ways                   8
+set abc_load_ff            4
+set flop_dont_use          {DFFHQx4_ASAP7_75t_*}
+set logic_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL* TIE* TAPCELL* FILLER* DECAP*}
+
+# ---------------------------------------------------------------- constraints
+set sdc_func               constraints/stlb.func.sdc
+set sdc_shift              constraints/stlb.shift.sdc
+
+# ---------------------------------------------------------------- floorplan
+# Banks sit at the corners and the spine runs between the two columns. The
+# north banks are lifted onto the common M4 and M6 grid (0.192 um), so that
+# their pins land on top-level tracks.
+set bank_instances {
+  u_bank_nw {west north R0}
+  u_bank_ne {east north MY}
+  u_bank_sw {west south R0}
+  u_bank_se {east south MY}
+}
+set spine_width            36.0
+set bank_gap               10.0
+set pin_track_grid         0.192
+set site_width             0.054
+set row_height             0.270
+
+# Rows keep this far from a bank. Half the gap in y closes the rows of the
+# channel between the north and south bank of a side.
+set bank_row_halo_x        2.16
+set bank_row_halo_y        [expr {$bank_gap / 2.0 + $row_height}]
+set tap_distance           25
+
+# ---------------------------------------------------------------- pins
+# Segments of the spine's north and south edges, in um from the spine's
+# west edge. Lookup ports face north, the rest south, and the L2 fill bus
+# enters and leaves in the middle so that it runs straight up the spine.
+set pin_layers_vertical    {M5 M7}
+set pin_layers_horizontal  {M4 M6}
+set pin_margin             1.0
+set north_pins {
+  itlb        {0.0  9.0}  {itlb_*}
+  l2_fill_out {9.0  25.0} {l2_fill_out_*}
+  dtlb        {25.0 34.0} {dtlb_*}
+}
+set south_pins {
+  walk        {0.0  7.0}  {walk_fill_*}
+  core        {7.0  9.0}  {clk rst_n scan_en scan_in* scan_out*}
+  l2_fill_in  {9.0  25.0} {l2_fill_in_*}
+  ring        {25.0 27.0} {ring_*}
+  tlbi        {27.0 34.0} {tlbi_*}
+}
+
+# ---------------------------------------------------------------- fill bus stages
+# Each stage of the L2 fill pipe is held in a fence at a third and at two
+# thirds of the height, centred on the spine. Flops are named after the
+# register bit they drive, so the second stage carries the port's name.
+set fill_stages {
+  stage1 0.333 {u_l2_fill_pipe.stage1_* u_l2_fill_pipe.u_stage1_gate.*}
+  stage2 0.667 {u_l2_fill_pipe.stage2_* u_l2_fill_pipe.u_stage2_gate.* l2_fill_out_*}
+}
+set fill_fence_width       18.0
+set fill_fence_height      16.0
+
+# ---------------------------------------------------------------- power grid
+set rail_width             0.018
+set spine_m7_width         0.288
+set spine_m7_pitch         5.400
+set spine_m7_margin        2.700
+set m8_width               1.600
+set m8_pitch               10.800
+set m9_width               1.600
+set m9_pitch               10.800
+set cut_pitch_m6_m7        {0.080 0.080}
+set cut_pitch_m7_m8        {0.080 0.080}
+set cut_pitch_m8_m9        {0.114 0.114}
+
+# The extraction rules give M8 and M9 a resistance that the platform's
+# estimate leaves out.
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3
+
+# Feed points of signoff's drop analysis, one for each rail every 50 um.
+# The flow's own estimate counts 16 SRAMs at 1.0 mW in each bank.
+set feed_pitch             50.0
+set feed_layer             M9
+set bank_sram_mw           16.0
+
+# ---------------------------------------------------------------- placement
+set place_density          0.55
+set slew_margin            20
+set scan_chains {
+  clk      {{scan_in[8] scan_out[8]}}
+  ring_clk {{scan_in[9] scan_out[9]}}
+}
+set scan_enable            scan_en
+set sync_first_stage       {*stage1*}
+set scan_column            4.0
+set worst_paths            10

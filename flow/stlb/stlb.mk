@@ -1,0 +1,94 @@
+# ============================================================================
+# stlb.mk
+# Top level flow through placement, and the bank's views
+# ============================================================================
+
+include flow/lib/flow.mk
+
+TOP_BUILD   := build/stlb
+TOP_VIEWS   := build/stlb_views
+TOP_LOGS    := $(TOP_BUILD)/logs
+TOP_STAMPS  := $(TOP_BUILD)/stamps
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_ENV     := BUILD_DIR=$(TOP_BUILD) VIEWS_DIR=$(TOP_VIEWS)
+
+# Yosys and OpenROAD run on four threads whatever THREADS says, so that a
+# rerun on another machine places the same cells.
+TOP_YOSYS    := YOSYS_MAX_THREADS=4 $(YOSYS) -c
+TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 4 -exit
+
+# ---------------------------------------------------------------- inputs
+TOP_RTL      := rtl/stlb_pkg.sv rtl/lib/stlb_sram.sv rtl/lib/stlb_clock_gate.sv \
+                rtl/lib/stlb_sync.sv rtl/bank/stlb_bank.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC      := constraints/stlb.func.sdc constraints/stlb.shift.sdc
+TOP_COMMON   := flow/lib/flow.mk flow/lib/platform.tcl flow/stlb/setup.tcl flow/stlb/stlb.mk
+TOP_ORLIB    := flow/lib/rc.tcl flow/lib/stage.tcl flow/lib/report.tcl
+TOP_TOOLS     = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null) FLOW_HOME=$(FLOW_HOME)
+
+TOP_BANK_DB  := build/stlb_bank/3_place.odb
+TOP_BANK_LEF := $(TOP_VIEWS)/stlb_bank.lef
+TOP_BANK_SS  := $(TOP_VIEWS)/stlb_bank_ss.lib
+TOP_BANK_FF  := $(TOP_VIEWS)/stlb_bank_ff.lib
+
+# ---------------------------------------------------------------- targets
+.PHONY: top-synth top-floorplan top-place top-power-sources bank-views top-clean
+
+top-synth:         $(TOP_BUILD)/1_synth.v
+top-floorplan:     $(TOP_BUILD)/2_floorplan.odb
+top-place:         $(TOP_BUILD)/3_place.odb
+top-power-sources: flow/stlb/power_sources.toml
+bank-views:        $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb \
+	  $(TOP_BUILD)/synth $(TOP_STAMPS) $(TOP_REPORTS) $(TOP_LOGS)
+
+# ---------------------------------------------------------------- synthesis
+# The bank's slow Liberty is used once bank-views has written it; until
+# then the bank's port list stands in, so CI synthesizes without the bank.
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_COMMON) flow/stlb/synth.tcl $(wildcard $(TOP_BANK_SS)),$(TOP_TOOLS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
+	$(call run_stage,1_synth,$(TOP_LOGS),$(TOP_ENV) $(TOP_YOSYS) flow/stlb/synth.tcl)
+
+# ---------------------------------------------------------------- floorplan
+# The strap offsets over the banks come from the bank's setup.
+$(TOP_STAMPS)/floorplan.sha: $(TOP_BUILD)/1_synth.v $(TOP_BANK_LEF) $(TOP_BANK_SS) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_SDC) \
+	  flow/stlb/floorplan.tcl flow/stlb/pdn.tcl flow/stlb_bank/setup.tcl scripts/scan_insert.tcl,$(TOP_TOOLS))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(call run_stage,2_floorplan,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD) flow/stlb/floorplan.tcl)
+
+# ---------------------------------------------------------------- placement
+# The layout picture is drawn without a display.
+$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_floorplan.odb $(TOP_BANK_SS) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_SDC) \
+	  flow/stlb/place.tcl scripts/scan_stitch.tcl,$(TOP_TOOLS))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(call run_stage,3_place,$(TOP_LOGS),$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/stlb/place.tcl)
+
+# ---------------------------------------------------------------- feed points
+$(TOP_STAMPS)/power_sources.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_SDC) \
+	  flow/stlb/power_sources.tcl,$(TOP_TOOLS))
+
+flow/stlb/power_sources.toml: $(TOP_STAMPS)/power_sources.sha
+	$(call run_stage,power_sources,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD) flow/stlb/power_sources.tcl)
+
+# ---------------------------------------------------------------- bank views
+# Each corner's timing view is written in a session of its own. The slow
+# session also writes the abstract.
+$(TOP_STAMPS)/bank_views.sha: $(TOP_BANK_DB) FORCE
+	$(call content_stamp,$@,$< $(TOP_COMMON) $(TOP_ORLIB) flow/stlb/bank_views.tcl \
+	  flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc,$(TOP_TOOLS))
+
+$(TOP_BANK_SS) $(TOP_BANK_LEF) &: $(TOP_STAMPS)/bank_views.sha
+	$(call run_stage,bank_views_ss,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=SS BANK_DB=$(TOP_BANK_DB) \
+	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
+
+$(TOP_BANK_FF): $(TOP_STAMPS)/bank_views.sha
+	$(call run_stage,bank_views_ff,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=FF BANK_DB=$(TOP_BANK_DB) \
+	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)

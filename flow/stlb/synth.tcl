@@ -1,0 +1,167 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis of stlb with the banks as macros
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/stlb/setup.tcl
+
+set synth_dir  $build_dir/synth
+set netlist    $build_dir/1_synth.v
+file mkdir $synth_dir $report_dir
+
+# ---------------------------------------------------------------- liberty
+# ABC reads no compressed Liberty, so the views are expanded into the build.
+set cell_libs {}
+foreach file [platform_cell_libs $corner $flavours] {
+  set name [file tail $file]
+  if {[file extension $file] eq ".gz"} {
+    set name [file rootname $name]
+  }
+  set copy $synth_dir/$name
+  exec gzip -dcf $file > $copy
+  lappend cell_libs $copy
+}
+set flop_lib [lindex $cell_libs 0]
+
+foreach file $cell_libs {
+  yosys read_liberty -lib -ignore_miss_dir $file
+}
+
+# ---------------------------------------------------------------- bank macro
+# The bank's own Liberty gives the black box once bank-views has run.
+# Before that a stub with the bank's port list, cut from its RTL, stands in
+# as a black box, so the bank's body never needs to elaborate. The stub
+# drops the parameter list, which would otherwise follow every instance
+# into the netlist.
+set bank_lib [dict get $bank_libs $corner]
+set slang_files [concat $library_files $top_rtl_files]
+set slang_args  {}
+if {[file exists $bank_lib]} {
+  yosys read_liberty -lib -ignore_miss_dir $bank_lib
+  puts "bank macro from $bank_lib"
+} else {
+  set handle [open $bank_rtl_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "module $bank_cell" $text]
+  set end [string first "\n);" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no port list of $bank_cell in $bank_rtl_file"
+  }
+  set header [string range $text $start [expr {$end + 3}]]
+  set params_start [string first "#(" $header]
+  if {$params_start >= 0} {
+    set params_end [string first ") (" $header $params_start]
+    set header [string replace $header $params_start $params_end]
+  }
+  set stub $synth_dir/${bank_cell}_ports.sv
+  set handle [open $stub w]
+  puts $handle "$header\n\nendmodule"
+  close $handle
+  lappend slang_files $stub
+  lappend slang_args --blackboxed-module $bank_cell
+  puts "bank macro from the port list in $bank_rtl_file"
+}
+
+# ---------------------------------------------------------------- elaboration
+yosys read_slang --threads $threads --keep-hierarchy --top $design -G WAYS=$ways \
+  {*}$slang_args {*}$slang_files
+yosys hierarchy -check -top $design
+
+# ---------------------------------------------------------------- generic
+yosys synth -top $design -flatten -run :fine
+yosys opt -fast -full
+yosys memory_map
+yosys opt -full
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+yosys opt -fast
+yosys delete t:\$scopeinfo
+yosys clean -purge
+
+# ---------------------------------------------------------------- flops
+# Each flop cell takes the name of the register bit that it drives, so that
+# the constraints, the fill stage fences and equivalence find it by name.
+yosys splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach pattern $flop_dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+yosys dfflibmap -liberty $flop_lib {*}$dont_use_args
+yosys opt -fast
+
+# ---------------------------------------------------------------- logic
+# Delay-oriented mapping over all three flavours, with no retiming, so that
+# registers keep their places and names.
+set abc_script $synth_dir/abc.script
+set handle [open $abc_script w]
+puts $handle "&get -n
+&st
+&dch
+&nf
+&st
+&syn2
+&if -g -K 6
+&synch2
+&nf
+&put
+buffer -c
+topo
+stime -c
+upsize -c
+dnsize -c"
+close $handle
+
+set tag [flavour_tag [lindex $flavours 0]]
+set constr $synth_dir/abc.constr
+set handle [open $constr w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$tag"
+puts $handle "set_load $abc_load_ff"
+close $handle
+
+set liberty_args {}
+foreach file $cell_libs {
+  lappend liberty_args -liberty $file
+}
+set abc_args $liberty_args
+foreach pattern $logic_dont_use {
+  lappend abc_args -dont_use $pattern
+}
+yosys abc -script $abc_script -constr $constr {*}$abc_args
+yosys opt_clean -purge
+
+# ---------------------------------------------------------------- netlist
+# Ties stay one for each constant pin, so each bank index is tied at the bank.
+yosys setundef -zero
+yosys hilomap -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+yosys splitnets
+yosys insbuf -buf BUFx2_ASAP7_75t_$tag A Y
+yosys opt_clean -purge
+yosys check -assert -mapped -noinit
+
+# ---------------------------------------------------------------- reports
+if {[file exists $bank_lib]} {
+  lappend liberty_args -liberty $bank_lib
+}
+yosys tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
+
+proc count_cells {selection} {
+  set text [yosys tee -q -s result.string select -count {*}$selection]
+  return [lindex $text 0]
+}
+set handle [open $report_dir/synth_cells.txt w]
+puts $handle [format "%-12s %8s" kind count]
+foreach {kind selection} [list \
+    cells       [list t:*_ASAP7_75t_*] \
+    flops       [list t:DFF*] \
+    clock_gates [list t:ICG*] \
+    slvt        [list t:*_ASAP7_75t_SL] \
+    banks       [list t:$bank_cell]] {
+  puts $handle [format "%-12s %8d" $kind [count_cells $selection]]
+}
+close $handle
+puts [exec cat $report_dir/synth_cells.txt]
+
+yosys write_verilog -noattr -noexpr -nohex -nodec $netlist
