@@ -1,0 +1,133 @@
+# ============================================================================
+# checks.mk
+# Floorplan, scan, X and SLVT checks of the placed levels
+# ============================================================================
+
+# Included after the flow fragments, whose stage targets these checks read.
+ifndef BANK_BUILD
+$(error scripts/checks.mk needs flow/stlb_bank/stlb_bank.mk included first)
+endif
+ifndef TOP_BUILD
+$(error scripts/checks.mk needs flow/stlb/stlb.mk included first)
+endif
+
+CHECKS_BUILD   := build/checks
+CHECKS_CASES   := $(CHECKS_BUILD)/cases
+CHECK_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
+BANK_PLACED    := $(BANK_BUILD)/3_place.odb
+BANK_PLANNED   := $(BANK_BUILD)/2_floorplan.odb
+TOP_PLACED     := $(TOP_BUILD)/3_place.odb
+
+FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/bank_*.tcl tests/cases/top_*.tcl)))
+
+.PHONY: checks bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush \
+        slvt-check checks-selftest floorplan-check-selftest x-check-selftest \
+        scan-flush-selftest slvt-check-selftest
+
+checks: bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush slvt-check
+
+# ---------------------------------------------------------------- runs
+# $(call check_run,NAME,COMMAND) keeps the log and the wall time, and shows
+# the verdict lines and every miss.
+define check_run
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@start=$$(date +%s); \
+	$(2) > $(CHECKS_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf '%-26s %6d s  exit %d  %s\n' $(1) $$seconds $$status "$$(date -u +%FT%TZ)" >> $(CHECKS_BUILD)/logs/run_times.txt; \
+	grep -E '^(FAIL|ok|FLOORPLAN CHECK|X-CHECK|x-check|SCAN FLUSH|scan-flush|SLVT CHECK)' $(CHECKS_BUILD)/logs/$(1).log; \
+	echo "$(1): $$seconds s, exit $$status, log $(CHECKS_BUILD)/logs/$(1).log"; \
+	exit $$status
+endef
+
+# ---------------------------------------------------------------- floorplan and scan targets
+bank-floorplan-check: $(BANK_PLACED) $(BANK_PLANNED)
+	$(call check_run,bank_floorplan_check,CHECK_LEVEL=stlb_bank CHECK_DB=$(BANK_PLACED) \
+	  CHECK_FLOORPLAN_DB=$(BANK_PLANNED) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+top-floorplan-check: $(TOP_PLACED)
+	$(call check_run,top_floorplan_check,CHECK_LEVEL=stlb CHECK_DB=$(TOP_PLACED) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+# ---------------------------------------------------------------- four-state run
+x-check:
+	$(call check_run,x_check,bash scripts/check_x.sh)
+
+# ---------------------------------------------------------------- scan shift
+bank-scan-flush: $(BANK_PLACED)
+	$(call check_run,bank_scan_flush,bash scripts/scan_flush.sh stlb_bank)
+
+top-scan-flush: $(BANK_PLACED) $(TOP_PLACED)
+	$(call check_run,top_scan_flush,bash scripts/scan_flush.sh stlb)
+
+# ---------------------------------------------------------------- threshold voltage
+# The combined figure counts the bank four times, as placed.
+slvt-check: $(BANK_PLACED) $(TOP_PLACED)
+	$(call check_run,slvt_check,SLVT_INPUTS="$(BANK_PLACED)*4 $(TOP_PLACED)" \
+	  $(CHECK_OPENROAD) scripts/slvt_share.tcl)
+
+# ---------------------------------------------------------------- bad inputs
+# Each bad input must make its check fail, with the miss that its header
+# expects, while the good input passes.
+checks-selftest: floorplan-check-selftest x-check-selftest scan-flush-selftest slvt-check-selftest
+
+floorplan-check-selftest: bank-floorplan-check top-floorplan-check \
+                          $(addprefix $(CHECKS_CASES)/,$(addsuffix .caught,$(FLOORPLAN_CASES)))
+	@echo "floorplan-check-selftest: all $(words $(FLOORPLAN_CASES)) bad inputs caught, good databases pass"
+
+# A case edits a copy of the placed or floorplan database, or overrides
+# the level's setup.
+$(CHECKS_CASES)/%.caught: tests/cases/%.tcl scripts/check_floorplan.tcl $(BANK_PLACED) $(BANK_PLANNED) $(TOP_PLACED) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@level=$$(sed -n 's/^# level: *//p' $<); \
+	input=$$(sed -n 's/^# input: *//p' $<); \
+	expect=$$(sed -n 's/^# expect: *//p' $<); \
+	if [ "$$level" = stlb_bank ]; then placed=$(BANK_PLACED); planned=$(BANK_PLANNED); \
+	else placed=$(TOP_PLACED); planned=; fi; \
+	override=; source=; \
+	case "$$input" in \
+	  placed)    source=$$placed;  placed=$(@D)/$*.odb ;; \
+	  floorplan) source=$$planned; planned=$(@D)/$*.odb ;; \
+	  setup)     override=$< ;; \
+	  *)         echo "$*: unknown input '$$input'"; exit 1 ;; \
+	esac; \
+	if [ -n "$$source" ]; then \
+	  printf 'read_db %s\nsource %s\nwrite_db %s\n' $$source $< $(@D)/$*.odb > $(@D)/$*.apply.tcl; \
+	  $(CHECK_OPENROAD) $(@D)/$*.apply.tcl > $(@D)/$*.apply.log 2>&1 \
+	    || { tail -5 $(@D)/$*.apply.log; echo "$*: the bad input does not apply"; exit 1; }; \
+	fi; \
+	CHECK_LEVEL=$$level CHECK_DB=$$placed CHECK_FLOORPLAN_DB=$$planned CHECK_SETUP_OVERRIDE=$$override \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(@D)/$*.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -E "^FAIL: .*$$expect" $(@D)/$*.log > $(@D)/$*.lines; then \
+	  echo "$*: caught, $$(head -1 $(@D)/$*.lines)"; touch $@; \
+	else \
+	  echo "$*: NOT caught (exit $$status, expected '$$expect'), log $(@D)/$*.log"; exit 1; \
+	fi
+
+x-check-selftest: x-check
+	@if bash scripts/check_x.sh tests/cases/x_no_reset.plusargs > $(CHECKS_BUILD)/x_check_selftest.log 2>&1; then \
+	  echo "x-check-selftest: x_no_reset NOT caught"; exit 1; fi
+	@grep -q '^X-CHECK FAIL: .* unknown samples' $(CHECKS_BUILD)/x_check_selftest.log \
+	  || { echo "x-check-selftest: x_no_reset failed without unknown outputs"; exit 1; }
+	@echo "x-check-selftest: x_no_reset caught, $$(grep '^X-CHECK FAIL' $(CHECKS_BUILD)/x_check_selftest.log)"
+
+scan-flush-selftest: bank-scan-flush
+	@if bash scripts/scan_flush.sh stlb_bank tests/cases/scan_si_tied_low.sed > $(CHECKS_BUILD)/scan_flush_selftest.log 2>&1; then \
+	  echo "scan-flush-selftest: scan_si_tied_low NOT caught"; exit 1; fi
+	@grep -q '^SCAN FLUSH FAIL: 1 of 2 chains' $(CHECKS_BUILD)/scan_flush_selftest.log \
+	  || { echo "scan-flush-selftest: scan_si_tied_low failed otherwise, see $(CHECKS_BUILD)/scan_flush_selftest.log"; exit 1; }
+	@echo "scan-flush-selftest: scan_si_tied_low caught, $$(grep '^SCAN FLUSH FAIL' $(CHECKS_BUILD)/scan_flush_selftest.log)"
+
+slvt-check-selftest: slvt-check
+	@mkdir -p $(CHECKS_CASES)
+	@printf 'read_db %s\nwrite_verilog %s\n' $(BANK_PLACED) $(CHECKS_CASES)/slvt_all_slvt.v > $(CHECKS_CASES)/slvt_netlist.tcl
+	@$(CHECK_OPENROAD) $(CHECKS_CASES)/slvt_netlist.tcl > $(CHECKS_CASES)/slvt_netlist.log 2>&1
+	@sed -i -f tests/cases/slvt_all_slvt.sed $(CHECKS_CASES)/slvt_all_slvt.v
+	@if SLVT_INPUTS=$(CHECKS_CASES)/slvt_all_slvt.v $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+	    > $(CHECKS_BUILD)/slvt_check_selftest.log 2>&1; then \
+	  echo "slvt-check-selftest: slvt_all_slvt NOT caught"; exit 1; fi
+	@grep -q '^FAIL .*slvt_all_slvt.v' $(CHECKS_BUILD)/slvt_check_selftest.log \
+	  || { echo "slvt-check-selftest: slvt_all_slvt failed otherwise"; exit 1; }
+	@echo "slvt-check-selftest: slvt_all_slvt caught, $$(grep '^FAIL' $(CHECKS_BUILD)/slvt_check_selftest.log)"

@@ -1,0 +1,2 @@
+# Every RVT logic cell becomes its SLVT twin.
+s/^\(\s*[A-Za-z0-9]*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /
