@@ -143,6 +143,25 @@ also sets the bank's ``large_held`` flag. The arbiter presents no request to
 that bank in slot t+2 and no other probe to it in slots t+1 and t+2, so
 probes to one bank are at least 3 cycles apart.
 
+The pseudo-LRU state of a set is a binary tree of seven node bits. Node 0
+is the root, nodes 1 and 2 split the lower (ways 0 to 3) and upper (ways 4
+to 7) halves, and nodes 3 to 6 each pick one way of the pairs (0, 1),
+(2, 3), (4, 5) and (6, 7). A node bit of 0 points at its lower branch. The
+victim is found by following the node bits from the root. An access to way
+w sets every node on the path of w to point away from w:
+
+* node 0 becomes the inverse of w[2],
+* node 1 + w[2] becomes the inverse of w[1],
+* node 3 + w[2:1] becomes the inverse of w[0].
+
+A reset clears every row to 0, which makes way 0 the victim, and
+invalidate-all leaves the rows as they are. A row is updated, in slot order,
+by every fill write and by every lookup that hits in the bank. A lookup that
+is filtered or in error does not update it. A lookup while ``CONTROL[0]``
+disables lookups reads the bank as usual and updates the row when it would
+have hit. With fewer than eight ways the nodes whose
+upper branch holds no way read as 0, so an absent way is never the victim.
+
 4.3 Forwarding
 --------------
 
@@ -316,7 +335,8 @@ order, the uncontended latency is 6 cycles for all banks, a fill that is not
 dropped is seen by later lookups as section 4.3 states, the guarantees
 of an invalidation hold, and an error always returns a miss with ``error``.
 The following orders are free: which request waits when two meet at one
-bank, the order of responses of different ports, the pseudo-LRU victim,
+bank, the order of responses of different ports, the pseudo-LRU victim
+when lookups and a probe to one set meet within four cycles,
 whether a sweep runs ahead of its pace, and the exact cycle of
 ``tlbi_done`` within its bound. The interface specification gives the
 outcome of each collision at the ports.

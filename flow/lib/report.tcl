@@ -129,7 +129,9 @@ proc report_timing_summary {file} {
 }
 
 # ---------------------------------------------------------------- layout
-proc check_macros {} {
+# Rows matter beside a macro that shares them with cells (the SRAMs). A top
+# places its banks on the pin track grid instead and passes rows 0.
+proc check_macros {{rows 1}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
@@ -149,7 +151,7 @@ proc check_macros {} {
     if {$x % $grid || $y % $grid} {
       lappend errors "$name is off the manufacturing grid"
     }
-    if {([$box yMin] - $row_y) % $row_height} {
+    if {$rows && ([$box yMin] - $row_y) % $row_height} {
       lappend errors "$name is not aligned to the rows"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||

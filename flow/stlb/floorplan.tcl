@@ -71,7 +71,7 @@ dict for {name place} $bank_instances {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
-check_macros
+check_macros 0
 
 # ---------------------------------------------------------------- rows and taps
 # The channel between the north and south bank of a side is kept empty, so

@@ -58,7 +58,7 @@ repair_design -slew_margin $slew_margin
 # ---------------------------------------------------------------- legal placement
 detailed_placement
 check_placement -verbose
-check_macros
+check_macros 0
 
 # ---------------------------------------------------------------- reports
 estimate_parasitics -placement

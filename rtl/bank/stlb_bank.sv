@@ -110,13 +110,22 @@ module stlb_bank
   logic                   lookup_hit;
   logic                   lookup_error;
 
+  // ---------------------------------------------------------------- bank number
+  // The tie is registered so that the input budget, which a tie does not
+  // need, stays off the sweep's range compare.
+  logic [1:0] bank_number;
+
+  always_ff @(posedge clk) begin
+    bank_number <= bank_index;
+  end
+
   stlb_bank_ctrl #(
     .WAYS       (WAYS),
     .ENTRY_BITS (ENTRY_BITS)
   ) u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
-    .bank_index      (bank_index),
+    .bank_index      (bank_number),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
     .req_op          (req_op),
@@ -212,7 +221,7 @@ module stlb_bank
       .key_vmid      (c3_vmid),
       .key_regime    (c3_regime),
       .key_set       (c3_set),
-      .bank_index    (bank_index),
+      .bank_index    (bank_number),
       .tlbi_kind     (match_kind),
       .tlbi_vpn      (match_vpn),
       .tlbi_last_vpn (match_last_vpn),

@@ -118,13 +118,16 @@ module stlb_tlbi_engine
   end
 
   // ---------------------------------------------------------------- sweep of each bank
-  // The pace is one set every 1.85 cycles, kept as 20 credits a cycle
-  // against 37 a set. A bank whose credit reaches one set is lagging and
+  // The pace is one set every 1.9 cycles, kept as 20 credits a cycle
+  // against 38 a set. 128 sets then take 243 cycles, which with the start and
+  // the drain of 7 cycles ends a sweep by cycle 251 of the 256 allowed. At
+  // one set every 1.85 cycles the workload completed only 1.497 lookups a
+  // cycle. A bank whose credit reaches one set is lagging and
   // takes priority over lookups and probes. The credit starts at one set so
   // that the first read is due at once.
   localparam int CREDIT_BITS  = 13;
   localparam int CYCLE_CREDIT = 20;
-  localparam int SET_CREDIT   = 37;
+  localparam int SET_CREDIT   = 38;
 
   logic [BANKS-1:0] sweeping;
   logic [BANKS-1:0] upgrade;

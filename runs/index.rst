@@ -1,0 +1,78 @@
+.. ============================================================================
+.. index.rst
+.. Table of the runs of both levels
+.. ============================================================================
+
+=====================
+Hexastyle-STLB runs
+=====================
+
+Each run that decided something has a record beside this table. Timing is
+setup and hold at the SS corner with the committed constraints, on the
+placed database with ideal clocks unless the stage says otherwise. Area is
+the standard-cell area without macros, taps and fill. Overflow and DRC are
+given from global and detailed routing onwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - r01
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,978 (bank), 768 (top)
+     - 14,013 (bank), 5,243 (top)
+   * - r02
+     - stlb
+     - RTL workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r03a
+     - stlb_bank
+     - placement
+     - -15.5
+     - -15.5
+     - 19.6
+     - n/a
+     - n/a
+     - 2,236
+     - 14,531
+   * - r03b
+     - stlb_bank
+     - placement
+     - 0.0 (worst +117.9)
+     - 0.0
+     - 19.6
+     - n/a
+     - n/a
+     - 2,237
+     - 14,560
+   * - r04
+     - stlb
+     - placement
+     - 0.0 (worst +3.1)
+     - 0.0
+     - -7.8
+     - n/a
+     - n/a
+     - 1,069
+     - 6,467
