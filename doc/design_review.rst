@@ -4,9 +4,12 @@ Hexastyle-STLB design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and it was reviewed again once the interface
-decisions were fixed. Every finding that its failing case showed is listed
-in the following table with its severity, its fix and the testbench run or
-script that covers it.
+decisions were fixed. Rows R and S hold those findings. Rows M hold the
+counterexamples of the Murphi cycle model (specification, section 14), and
+row C1 holds a later change of the architecture with the case that forced
+it. Every finding that its failing case showed is listed in the following
+table with its severity, its fix and the testbench run or script that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +35,10 @@ script that covers it.
        s+2, while a lookup that read the valid row at s+1 hits way w and
        responds after ``tlbi_done``.
      - serious
-     - A lookup captures the open invalidation at C2 and filters its hit at
-       C4 against that copy. Completion waits until every lookup that read a
-       set before the last clear has responded.
+     - A lookup copies the open invalidation with its request at the bank
+       pins and filters its hit at C4 against that copy. Completion waits
+       until every lookup that read a set before the last clear has
+       responded.
      - ``+test=tlbi_race``, ``make model``
    * - R3
      - Splinters B+0 (bank 0, set 0) and B+5 (bank 1, set 1) of one 2 MB
@@ -51,9 +55,9 @@ script that covers it.
        leaves lookups 1.714 - 0.25 = 1.46 slots a cycle, and fills to one
        bank every two cycles leave its sweep no slot.
      - serious
-     - The sweep runs at one set every 1.85 cycles and outranks lookups and
-       probes when it lags. A held fill back-pressures the walker and a
-       matching fill takes no slot. The specification derives the slot
+     - The sweep runs at one set every 1.85 cycles (1.9 since row C1) and
+       outranks lookups and probes when it lags. A held fill back-pressures
+       the walker and a matching fill takes no slot. The specification derives the slot
        budget and states a miss ratio of at most 5% and a fill rate of at
        most 0.08 a cycle.
      - ``+test=workload``, ``+test=sweep_fills``
@@ -74,8 +78,9 @@ script that covers it.
      - serious
      - Tag parity is checked in each way beside its compare. More than one
        matching way, or a matching way with a tag parity error, returns a
-       miss with error and clears those ways. Data parity is checked after
-       the select.
+       miss with error and clears those ways. Data parity is checked in
+       each way as well, and only a matching way's result counts, which
+       gives the outcome of a check after the select.
      - ``+test=parity``
    * - R7
      - The bank's IR analysis feeds its M6 straps along their length while
@@ -147,3 +152,34 @@ script that covers it.
      - Completion waits only for fills accepted before the invalidation
        opened and for matching fills that have not yet been dropped.
      - ``+test=sweep_fills``, ``make model``
+   * - M1
+     - A matching fill is offered in the last open cycle, while the buffer
+       is full. Completion sees the offer only one cycle later, so
+       ``tlbi_done`` comes, the fill is accepted with nothing open and it is
+       written after ``tlbi_done``.
+     - serious
+     - The done condition uses the walker pins combinationally in the cycle
+       that loads the ``tlbi_done`` register, and a matching offered fill is
+       accepted and discarded when the buffer can take it. The RTL does
+       this in ``stlb_fill_port`` and ``stlb_tlbi_engine``.
+     - ``make model``, ``+test=tlbi_race``
+   * - M2
+     - The engine reads ``large_held`` in the acceptance cycle while a 2 MB
+       splinter of the page is written at that edge, so an address
+       invalidation reads one set and leaves the splinter valid after
+       ``tlbi_done``.
+     - serious
+     - An address invalidation that reads one set in a bank turns into a
+       sweep of all sets of that bank when the bank's ``large_held`` rises
+       while the invalidation is open, and completion waits for it.
+     - ``make model``, ``+test=tlbi_race``
+   * - C1
+     - The workload run at the planned pace of one set every 1.85 cycles
+       completed 1.497 lookups a cycle, below the 1.5 target, because a
+       lagging sweep took its slots from lookups.
+     - serious
+     - The sweep pace is one set every 1.9 cycles, kept as 20 credits a
+       cycle against 38 a set. A full sweep then takes 128 x 1.9 + 7 = about
+       251 cycles, within the 256-cycle bound, and the workload completes
+       1.533 lookups a cycle with sweeps of 250 cycles (run r02).
+     - ``+test=workload``

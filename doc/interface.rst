@@ -368,7 +368,7 @@ its output register. The ports are listed in the following table.
      - in
      - 2
      - static
-     - tie, the bank's number (0 nw, 1 ne, 2 sw, 3 se), which is VPN[1:0] of its entries
+     - tie, the bank's number (0 nw, 1 ne, 2 sw, 3 se), which is VPN[1:0] of its entries, registered in the bank
    * - ``scan_en``
      - in
      - 1
@@ -483,7 +483,7 @@ its output register. The ports are listed in the following table.
      - out
      - 1
      - ``clk``
-     - lookup response valid, 4 cycles after the lookup was at the pins
+     - lookup response valid, 4 cycles after the lookup was at the pins, not used by the top
    * - ``rsp_hit``
      - out
      - 1
@@ -578,12 +578,14 @@ A fill that is not dropped is seen by each lookup accepted in or after the
 first cycle in which ``walk_fill_ready`` is high after the fill's acceptance.
 A lookup accepted earlier may or may not see it.
 
-A fill is dropped, and never written, when it matches the open invalidation
-in any cycle from the cycle it is offered to the cycle of its write. A fill
-that matches when it is offered is accepted and dropped at the port. The
-walker must discard a walk that is in progress when an invalidation is
-accepted, unless that walk's fill is already offered, and must hold an
-offered fill until it is accepted.
+A fill that matches the open invalidation in a cycle in which it is offered
+is accepted and dropped at the port as soon as ``walk_fill_ready`` is high,
+and it is never written. A matching fill accepted in or before the
+invalidation's acceptance cycle is either dropped or written and then
+removed before ``tlbi_done`` (section 6, case 10). The walker must discard a
+walk that is in progress when an invalidation is accepted, unless that
+walk's fill is already offered, and must hold an offered fill until it is
+accepted.
 
 3.4 Invalidations
 -----------------
@@ -594,20 +596,26 @@ in the cycle after ``tlbi_done``, unless a core reset intervenes. Each
 accepted invalidation gets one ``tlbi_done`` pulse. The following
 guarantees hold, with "matching" as in the specification, section 5.1:
 
-1. No response in a cycle after the ``tlbi_done`` cycle hits a matching entry
+1. No response in the ``tlbi_done`` cycle or later hits a matching entry
    that was written before cycle a, or whose fill was accepted in or before
    cycle a.
 2. A lookup accepted after cycle a never hits such an entry.
 3. A matching fill offered after cycle a, while the invalidation is open, is
    never written.
 4. A fill that does not match is written as if no invalidation were open and
-   does not delay ``tlbi_done``.
+   does not delay ``tlbi_done``. The one exception is a fill with a size
+   other than 0 that is written while an address request is open. Its bank
+   then sweeps all sets, and ``tlbi_done`` waits for that sweep.
 
-Kind 0 (and 5 to 7) and an address request while no bank holds a splinter of
-a large page (``STATUS[4:1]`` all 0) complete within a few cycles. VMID, ASID
-and range requests, and address requests while any bank holds a large-page
-splinter, sweep all sets, and under the workload of the specification,
-section 8, they complete within 256 cycles of acceptance.
+A matching fill that is offered holds ``tlbi_done`` for as long as it is
+offered, so a walker that offered matching fills in every cycle would hold it
+off. Without such fills, and with no fill in progress at acceptance,
+``tlbi_done`` comes 7 cycles after acceptance for kind 0 (and 5 to 7), and 8
+cycles after acceptance for an address request while no bank holds a splinter
+of a large page (``STATUS[4:1]`` all 0). VMID, ASID and range requests, and
+address requests while any bank holds a large-page splinter, sweep all sets.
+Under the workload of the specification, section 8, such a sweep completes
+within 256 cycles of acceptance, and about 251 in the design.
 
 3.5 L2 fill bus
 ---------------
@@ -625,25 +633,37 @@ The top presents at most one request to each bank in each cycle, and a cycle
 in which ``req_valid`` is high is that bank's slot t. The rules are:
 
 1. ``OP_LOOKUP`` at t gives ``rsp_valid`` and the result at the bank's pins
-   in cycle t + 4. Probes and sweeps give no response.
+   in cycle t + 4. Probes and sweeps give no response. The top does not use
+   ``rsp_valid``, because each lookup port follows its own lookups.
 2. ``OP_PROBE`` at t chooses the way (matching key, else the lowest-numbered
    invalid way, else the pseudo-LRU victim) and writes that way's tag and
-   data macros in t + 2. The top presents no request to that bank in t + 2
-   and no probe in t + 1 or t + 2. A lookup at t + 1 to the same set gets
-   the new entry from the forwarding register.
-3. A probe is compared with the open criterion in each cycle from t to its
-   write, and a match drops it (no write, no valid bit, no ``large_held``).
-4. ``OP_SWEEP`` at t with ``req_set`` reads all ways of that set and, two
-   cycles after the read, clears the valid bits of the ways that match the
-   criterion, skipping a way that a fill wrote in between.
-5. A lookup records whether ``tlbi_open`` was high when it read its set, and
-   if it was, a hit on a matching entry returns a miss.
-6. ``tlbi_clear_all`` clears all valid flops and ``large_held`` in one
-   cycle. ``large_held`` is set by the write of a fill with a size other
-   than 0.
-7. More than one matching way, or a matching way with a tag parity error,
-   returns a miss with ``rsp_error`` and clears those ways. A data parity
-   error on the hit way has the same outcome.
+   data macros and its valid bit at the edge that ends t + 3, in the write
+   slot t + 2. The top presents no request to that bank in t + 2 and no
+   probe in t + 1 or t + 2. A lookup at t + 1 to the same set gets the new
+   entry from the forwarding register unless the fill is dropped.
+3. The bank loads ``tlbi_open`` and the criterion pins into a register in
+   every cycle. A probe is compared with the copies of slots t and t + 1,
+   and a match drops it (no write, no valid bit, no ``large_held``). The
+   top raises ``tlbi_open`` no later than ``tlbi_clear_all`` and no later
+   than the first sweep request of an invalidation, so an invalidation that
+   first shows at t + 2 or later finds the written entry (specification,
+   section 4.5).
+4. ``OP_SWEEP`` at t reads all ways of set ``req_set``, matches them with
+   the copy of the criterion taken at t, and clears the valid bits of the
+   matching ways at the edge that ends t + 3. A way that a fill wrote at the
+   edge that ends t + 2 is skipped.
+5. A lookup at t copies ``tlbi_open`` and the criterion with its request.
+   If the copy shows an open invalidation, a hit on an entry that matches
+   the copy returns a miss.
+6. A ``tlbi_clear_all`` pulse at t clears all valid flops and
+   ``large_held`` at the edge that ends t + 1, and a lookup at t already
+   sees the cleared bits. Where the clear and a fill's valid bit meet on one
+   edge, the clear wins. ``large_held`` is set by the write of a fill with a
+   size other than 0.
+7. More than one matching way, or a matching way with a tag or data parity
+   error, returns a miss with ``rsp_error`` and clears those ways. Both
+   parities are checked in each way. The error takes precedence over the
+   invalidation filter.
 
 4 Register ring
 ===============
@@ -697,7 +717,9 @@ and a response packet is forwarded unchanged. A forwarded byte leaves on
 
 A request with hop count 0 is consumed. The node performs the access in the
 ``clk`` domain through a four-phase handshake and then sends its response.
-The response starts within 16 ``ring_clk`` cycles of the request's last byte.
+The response starts within 16 ``ring_clk`` cycles of the request's last byte,
+and in the design its first byte leaves 9 ``ring_clk`` cycles after the last
+byte of the request arrived.
 Only one request may be outstanding on the ring at a time. Bytes that arrive
 while the node holds a consumed request are discarded, and the node takes a
 new request whose first byte arrives after the last byte of its response has
@@ -768,9 +790,12 @@ A core reset alone (``rst_n`` low) is seen at the ports as follows:
 1. Each ready output (``itlb_req_ready``, ``dtlb_req_ready``,
    ``walk_fill_ready``, ``tlbi_req_ready``) is low from at most 4 ``clk``
    cycles after ``rst_n`` falls until at least 3 cycles after ``rst_n``
-   rises, and is high again within 10 cycles after ``rst_n`` rises.
+   rises, and is high again within 10 cycles after ``rst_n`` rises. In the
+   design the readies fall 3 ``clk`` edges after ``rst_n`` falls and rise 5
+   edges after it rises.
 2. ``itlb_rsp_valid``, ``dtlb_rsp_valid`` and ``tlbi_done`` are low while the
-   readies are low.
+   readies are low, because their flops share the reset of the ready
+   flops.
 3. A transfer accepted between the fall of ``rst_n`` and the fall of its
    ready is discarded. Lookups whose response has not been presented before
    the readies fall get no response, and an open invalidation gets no
@@ -827,8 +852,9 @@ are cycles at the ports.
      - Outcome
    * - 1
      - two ports to one bank in one cycle
-     - One request waits for a later slot, and which one waits is free. No
-       request is lost, and each port keeps the order of its requests.
+     - One request waits for a later slot, and which one waits is free (the
+       design lets the ports take turns at each bank). No request is lost,
+       and each port keeps the order of its requests.
    * - 2
      - two ports to one page
      - Both requests go to one bank, so case 1 applies. Each gets the state
@@ -870,8 +896,8 @@ are cycles at the ports.
    * - 9
      - lookup against an open invalidation
      - A lookup accepted in or before the acceptance cycle a may hit a
-       matching entry, and its response comes no later than the
-       ``tlbi_done`` cycle. A lookup accepted after cycle a never hits a
+       matching entry, and its response comes before the ``tlbi_done``
+       cycle. A lookup accepted after cycle a never hits a
        matching entry written before cycle a. A lookup that reads after
        ``tlbi_done`` sees the matching entries removed.
    * - 10
@@ -884,8 +910,11 @@ are cycles at the ports.
      - fill against an open invalidation, not accepted by cycle a
      - A matching fill is accepted and dropped at the port, including a fill
        that was offered earlier and was still waiting when the invalidation
-       opened. ``tlbi_done`` waits until it is dropped. A fill that does not
-       match is written normally and does not delay ``tlbi_done``.
+       opened. ``tlbi_done`` waits until it is dropped, and an offer raised
+       in the last cycle before ``tlbi_done`` would rise delays it. A fill
+       that does not match is written normally and does not delay
+       ``tlbi_done``, except a splinter of a large page written during an
+       address request (section 3.4).
    * - 12
      - fill and sweep on one set
      - A way written between the sweep's read and its clear is not cleared by
@@ -902,8 +931,8 @@ are cycles at the ports.
        Invalidations are handled one at a time in acceptance order.
    * - 15
      - invalidate-all against lookups in flight
-     - A lookup that read its set before the clear may hit and respond up to
-       the ``tlbi_done`` cycle. A lookup accepted after cycle a misses,
+     - A lookup that read its set before the clear may hit and responds
+       before the ``tlbi_done`` cycle. A lookup accepted after cycle a misses,
        unless it hits an entry of a fill offered after ``tlbi_done``, because
        each fill offered while it is open matches and is dropped. The
        ``large_held`` flags are cleared.

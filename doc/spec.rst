@@ -26,7 +26,10 @@ The parameter ``WAYS`` (default 8) sets the ways per bank. Values from 6 to 8
 are accepted, and the entry count (4 x 128 x ``WAYS``) and macro count
 (8 x ``WAYS``) follow it. Elaboration stops for any other value, because a
 generate branch then instantiates the undefined module
-``stlb_ways_out_of_range``. The figures below are given for 8 ways.
+``stlb_ways_out_of_range``. As placed, the design holds about 64,700 cells
+against the planned 92,000 (section 13.2). No accepted value reaches
+the planned size, so ``WAYS`` stays 8, the largest accepted value. The
+figures below are given for 8 ways.
 
 The ports and registers are specified in the interface specification, which
 also gives the outcome of each collision at the ports.
@@ -45,10 +48,13 @@ set            8:2         selects one of 128 sets in the bank
 tag            35:9        stored in the tag macro (27 bits)
 =============  ==========  =====================================
 
-A bank rebuilds the full VPN of an entry as {tag, set, ``bank_index``}.
-Each entry covers one 4 KB page. Its splintered size code is 0 for 4 KB,
-1 for 2 MB (512 pages) and 2 for 1 GB. Codes 3 to 7 are reserved and are
-treated as 1 GB, which can only widen what an invalidation removes.
+A bank rebuilds the full VPN of an entry as {tag, set, ``bank_index``}. The
+bank registers its ``bank_index`` tie (``bank_number``), because the tie is
+constant and the input budget of a pin would otherwise fall on the sweep's
+range compare (run r03). Each entry covers one 4 KB page. Its splintered size
+code is 0 for 4 KB, 1 for 2 MB (512 pages) and 2 for 1 GB. Codes 3 to 7 are
+reserved and are treated as 1 GB, which can only widen what an invalidation
+removes.
 
 The tag word of a way is laid out as follows (``rtl/stlb_pkg.sv``).
 
@@ -76,9 +82,10 @@ Bits        Field
 63:42       spare, written 0 and never read
 ==========  ======================================================
 
-Parity is even, and a parity bit is the exclusive OR of the bits it covers. A lookup hits a way when the way is valid, its tag equals VPN[35:9],
-its regime and VMID equal the request's, and it is global or its ASID equals
-the request's.
+Parity is even, and a parity bit is the exclusive OR of the bits it covers.
+A lookup hits a way when the way is valid, its tag equals VPN[35:9], its
+regime and VMID equal the request's, and it is global or its ASID equals the
+request's.
 
 3 Lookup pipeline
 =================
@@ -96,10 +103,10 @@ The lookup pipeline is shown in the following table. C0 is the cycle in which
 Cycle  Bank pins  Place                Work
 =====  =========  ===================  ==========================================================
 C0                north end of spine   request written into the port's skid buffer
-C1     t          spine                arbitration for each bank, flight to the bank pins, bank input register
-C2     t+1        bank                 address to the 16 macros, valid and pseudo-LRU rows read from flops, open invalidation captured
-C3     t+2        bank                 macro read, compare and tag parity in each way, 4:1 way select in each channel
-C4     t+3        bank                 2:1 select, data parity, multiple-hit check, invalidation filter, bank output register
+C1     t          spine                arbitration for each bank, flight to the bank pins, bank input register with a copy of the open invalidation
+C2     t+1        bank                 address to the 16 macros, valid and pseudo-LRU rows read from flops, filter match from the copied criterion
+C3     t+2        bank                 macro read, compare, tag and data parity in each way, 4:1 way select in each channel
+C4     t+3        bank                 2:1 select, multiple-hit and parity check, invalidation filter, bank output register
 C5     t+4        spine                response at the bank pins, flight to the north end, port merge, response register
 C6                port                 ``rsp_valid``
 =====  =========  ===================  ==========================================================
@@ -112,17 +119,25 @@ order of responses and makes the latency 7. The interface specification and
 this section are changed to the new figure, and the completion rule of
 section 5.6 counts the added register.
 
+Each port follows its own lookups from the grant to C5 in a four-stage shift
+register of bank flags and ``id``, and takes its response from the bank that
+the flag names. The bank's ``rsp_valid`` output is not used by the top.
+
 4 Fills
 =======
 
 4.1 Fill port
 -------------
 
-The walker fill port has a one-entry buffer and a registered ready. An
-offered fill (``walk_fill_valid`` high) is compared with the open
-invalidation from the cycle it is offered. A fill that matches it is accepted
-and dropped at the port and takes no bank slot. Any other fill is held in the
-buffer until the arbiter grants its probe.
+The walker fill port has a one-entry buffer and a registered ready, which is
+high in a cycle exactly when the buffer is empty at its start. An offered
+fill (``walk_fill_valid`` high) is compared with the open invalidation in
+every cycle in which it is offered, by logic that works straight from the
+walker pins and the engine's criterion registers. A fill that matches is
+accepted and discarded as soon as the buffer can take it, and it takes
+neither the buffer nor a bank slot. The same compare holds ``tlbi_done``
+while the fill waits (section 5.6). Any other fill is held in the buffer
+until the arbiter grants its probe.
 
 4.2 Probe and write
 -------------------
@@ -169,7 +184,10 @@ A lookup in slot t+1 to the same set reads the macros before the write. The
 bank gives it the new entry from its forwarding register instead, as the
 reference data cache with first-level TLB forwards a just-written row
 (``forward_data1``). A lookup in slot t+3 or later reads the written macros.
-A lookup in slot t-1 or earlier does not see the fill.
+A lookup in slot t-1 or earlier does not see the fill. A fill that is
+dropped is not forwarded, and a lookup in slot t+1 then sees the way's old
+content. A sweep read in slot t+1 skips the written way for the same
+reason.
 
 4.4 Two fills
 -------------
@@ -183,12 +201,25 @@ Fills leave the fill port in the order in which they were accepted.
 -------------
 
 A fill is compared with the open invalidation (``tlbi_match`` on the fill's
-fields) in each cycle from the cycle it is offered to the cycle of its
-write. A match sets a drop bit that the fill keeps. A dropped fill is not
-written and sets no valid bit, no pseudo-LRU state and no ``large_held``.
-Because the criterion is static while an invalidation is open, a fill that
-does not match it in the first cycle in which both are present cannot match
-it later.
+fields) in two places. The fill port compares it in every cycle in which it
+is offered and discards it at acceptance when it matches (section 4.1). The
+bank compares it against a registered copy of the criterion pins, loaded in
+every cycle, in its probe slot t and in slot t+1, and a match sets a drop bit
+that the fill keeps. A dropped fill is not written and sets no valid bit, no
+pseudo-LRU state and no ``large_held``. Because the criterion is static
+while an invalidation is open, a fill that does not match it in the first
+cycle in which both are present cannot match it later, and a fill waiting in
+the buffer needs no compare of its own.
+
+The two cycles of the bank's compare suffice because of an engine rule. The
+engine raises ``tlbi_open`` from a register in the cycle after acceptance,
+no later than ``tlbi_clear_all`` and no later than its first sweep read. An
+invalidation that is open in slot t or t+1 drops the fill. Any other
+invalidation first shows at the bank pins in the write slot t+2 or later.
+That slot carries no request, so its first sweep read in the bank comes in
+slot t+3 or later and reads the written way. Its ``tlbi_clear_all`` clears
+at the edge that ends t+3 or later, and where that clear and the fill's valid
+bit meet on one edge, the clear wins.
 
 4.6 Walker rule
 ---------------
@@ -238,71 +269,128 @@ splinters of the pages that overlap the range.
 Kind 0 (and 5 to 7) clears all valid flops of the four banks in one cycle
 through the one-cycle ``tlbi_clear_all`` pulse, which also clears the
 ``large_held`` flags. This is the one-cycle invalidate-all of the reference
-data cache with first-level TLB (``doall``).
+data cache with first-level TLB (``doall``). The engine raises the pulse in
+cycle a+1, where a is the acceptance cycle. A pulse at the bank pins in
+cycle t clears at the edge that ends t+1, and a lookup at the pins in cycle t
+already sees the cleared bits, because the cleared row is merged into its
+read. The lookups that see the old bits are therefore those at the pins up
+to cycle a, which sampled nothing open.
 
 An address request reads only the one set of its VPN in the VPN's bank when
-that bank's ``large_held`` is clear, and other banks with ``large_held``
-clear do nothing. A bank with ``large_held`` set sweeps all 128 of its
-sets, because a splinter of the page can sit in any set of any bank. VMID,
-ASID and range requests sweep all 128 sets of all four banks.
+that bank's ``large_held`` is clear at acceptance, and other banks with
+``large_held`` clear do nothing. A bank with ``large_held`` set sweeps all
+128 of its sets, because a splinter of the page can sit in any set of any
+bank. VMID, ASID and range requests sweep all 128 sets of all four banks.
+
+A splinter can be written at the acceptance edge or later, by a fill that
+was probed before the invalidation opened, and its bank's ``large_held``
+then rises while the request is open. The engine reads ``large_held`` in the
+acceptance cycle, so it also watches the flags while an address request is
+open. A bank whose flag rises then starts a sweep of all 128 sets, and
+``tlbi_done`` waits for it. Any splinter written while the request is open
+has this effect, whether it matches or not. An address request that already
+sweeps another bank can therefore take up to about two sweep lengths.
 
 5.4 Sweep
 ---------
 
-A sweep read (``OP_SWEEP``) reads the tag and data macros of all ways of one
-set. Two cycles after the read, the bank clears the valid bits of the ways
-that match, and it skips a way that a fill wrote in between, because that
-way now holds a new entry that the read did not see.
+A sweep read (``OP_SWEEP``) in slot t reads the tag and data macros of all
+ways of one set. Each way is matched in C3 against the bank's own copy of
+the criterion, taken with the sweep request. At the edge that ends t+3 the
+bank clears the valid bits of the ways that match. It skips a way that a
+fill wrote between the read and the clear (at the edge that ends t+2),
+because that way now holds a new entry that the read did not see. The sweep
+never clears an entry that the invalidation does not match.
 
-The four banks sweep in parallel at a pace of at least one set every 1.85
-cycles in each bank, and 128 sets take at most 237 cycles. A sweep may use
-any slot of its bank that no lookup or probe takes. A bank whose sweep has
-fallen behind the pace takes the next slot for the sweep ahead of lookups and
-probes. The reserved write slot of a fill is not available to the sweep.
+The four banks sweep in parallel at a pace of at least one set every 1.9
+cycles in each bank, and 128 sets take at most 243 cycles. The engine keeps
+the pace as a credit for each bank, which gains 20 in every cycle of the
+sweep and pays 38 for each read. The credit starts at one set, so the first
+read is due in cycle a+1. A bank whose credit holds a whole set is lagging
+and takes the next slot for the sweep ahead of lookups and probes. Otherwise
+the sweep uses slots of its bank that no lookup or fill asks for. The
+reserved write slot of a fill is not available to the sweep. The plan's pace
+of one set every 1.85 cycles left too few slots for the lookup rate
+(section 8).
 
 5.5 Lookups during an invalidation
 ----------------------------------
 
-A lookup captures in C2, when it reads its set, whether an invalidation is
-open. If one is, the lookup compares at C4 the hit way with the criterion
-(``tlbi_match`` with the lookup's VPN and the way's stored size, global bit,
-ASID, VMID and regime), and a hit on a matching entry returns a miss. This
-covers the cycles between a sweep read and its clear, and the lookups that
-read a set before the sweep reaches it.
+A lookup takes a copy of ``tlbi_open`` and the criterion pins into the
+bank's input register with its request, in C1. In C2 the bank matches the
+lookup's key against that copy for each splintered size and for both values
+of the global bit, and at C4 the hit way's stored size and global bit pick
+one of these results. A hit on a matching entry returns a miss. The
+lookup's own VPN, ASID, VMID and regime stand in for the entry's, because
+they are equal on a hit. This covers the cycles between a sweep read and its
+clear, and the lookups that read a set before the sweep reaches it. A
+filtered hit that is also in error returns the error (section 6).
+
+Each lookup carries its own copy through C4, so a new invalidation accepted
+right after ``tlbi_done`` does not change the filter of a lookup that is
+still in the bank.
 
 5.6 Completion
 --------------
 
-``tlbi_done`` is a one-cycle pulse. It is raised in the first cycle in which
-all of the following hold:
+An invalidation accepted in cycle a is open from cycle a+1 through the
+cycle d in which ``tlbi_done`` is high, and ``tlbi_req_ready`` is high again
+in d+1. ``tlbi_done`` is a one-cycle pulse from a register. It is raised in
+the cycle after the first cycle in which all of the following hold:
 
-1. the sweep is over, with all clears done (for kind 0 the one-cycle clear,
-   for a one-set address its one read and clear),
-2. each lookup that read a set before the last valid clear has presented its
-   response at its port, which counts any register added on the C5 flight
-   under section 3,
-3. each fill accepted before the invalidation opened has been written or
-   dropped,
-4. no offered fill that matches the invalidation is left undropped at the
-   fill port.
+1. the sweep is over in every bank, and no bank starts one in that cycle
+   (section 5.3),
+2. six cycles have passed since acceptance and since the last sweep read,
+   which lets every lookup in flight present its response,
+3. each fill accepted before the invalidation opened, including a fill
+   accepted in cycle a, has been dropped or is written at the end of that
+   cycle at the latest,
+4. no fill that matches the invalidation is offered at the fill port in
+   that cycle.
 
-Fills that are offered while the invalidation is open and match it are
-accepted and dropped at the port, and condition 4 holds completion until
-they are. Fills accepted while the invalidation is open that do not match it
-do not delay completion, and a steady stream of unrelated fills cannot hold
-off ``tlbi_done``. A full sweep takes about 245 cycles from acceptance to
-``tlbi_done`` (section 8), within the specification's 256.
+``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
+pins. With no fill in progress, invalidate-all completes 7 cycles after
+acceptance, an address request that reads one set 8 cycles after, and a
+full sweep about 251 cycles after (section 8), within the specification's
+256. A fill counts as written at its write edge, so ``tlbi_done`` can come in
+the cycle after that edge.
+
+A lookup is in flight for an invalidation when it was at the bank pins up to
+cycle a, or when it read its valid row before the last clear took effect.
+For a sweep read at t these are the lookups at the pins up to t+1, and for
+invalidate-all those up to cycle a. Each of them presents its response at
+its port by the cycle before ``tlbi_done``, and condition 2 counts any
+register added on the C5 flight under section 3. A response presented in
+the ``tlbi_done`` cycle or later counts as after ``tlbi_done``, so the
+testbench can check every response from that cycle on.
+
+Condition 4 is evaluated from the walker pins in the cycle that loads the
+``tlbi_done`` register, so an offer raised in that cycle delays
+``tlbi_done``. A matching offered fill is accepted and discarded when the
+buffer can take it, and it holds completion only while it is offered. Fills
+accepted while the invalidation is open that do not match it do not delay
+completion, except through the address upgrade of section 5.3, and a steady
+stream of unrelated fills cannot hold off ``tlbi_done``. A walker that
+offered a matching fill in every cycle would hold it off.
 
 6 Error handling
 ================
 
-Each way checks its tag parity beside its compare in C3. A set in which more
-than one way matches the lookup, or in which a matching way has a tag parity
-error, returns a miss with ``error`` set and clears the valid bits of those
-ways. The data parity is checked at C4 after the one-hot select. A corrupted
-second hit is caught before the select and cannot merge into a result, and a
-data parity error on the hit way has the same outcome. A response with
-``error`` set carries ``hit`` 0 and all other fields 0.
+Each way checks its tag parity and its data parity beside its compare in
+C3. A set in which more than one way matches the lookup, or in which a
+matching way has a tag or data parity error, returns a miss with ``error``
+set and clears the valid bits of the matching ways. A corrupted second hit
+is caught before the select and cannot merge into a result. Only the parity
+results of matching ways are used, so the error comes exactly when the hit
+way fails, as a check after the one-hot select would give, and the parity
+trees stay out of C4. A way that is being written in the lookup's C3 is
+served from the forwarding register and has no parity error.
+
+The error takes precedence over the invalidation filter, so a filtered hit
+that is also in error returns the error and clears its ways. A response with
+``error`` set carries ``hit`` 0 and all other fields 0. While ``CONTROL[0]``
+disables lookups, the bank still clears ways in error, and the port returns
+a plain miss that is not counted.
 
 Error responses are counted in the ``ERRORS`` ring register. Because a fill
 reuses the way of a present key (section 4.2), two matching ways arise only
@@ -312,23 +400,26 @@ VPN for other ASIDs (interface specification, section 6, case 8).
 7 Arbitration and ordering
 ==========================
 
-In each cycle the slot of each bank has at most one owner. The owners are
-ranked as the following table shows.
+In each cycle the slot of each bank has at most one owner. The arbiter ranks
+the owners as the following table shows.
 
-====  ========================  =====================================================
+====  ========================  ===========================================================
 Rank  Owner                     Note
-====  ========================  =====================================================
+====  ========================  ===========================================================
 1     fill write                slot t+2 after a probe, presented as no request
-2     sweep read behind pace    falls behind one set every 1.85 cycles
-3     lookups and fill probes   itlb, dtlb and the fill buffer, order among them free
-4     sweep read ahead of pace  uses an otherwise idle slot
-====  ========================  =====================================================
+2     sweep read behind pace    the bank's credit holds a whole set (section 5.4)
+3     waiting fill probe        the held fill has waited 4 cycles
+4     lookups                   itlb and dtlb, taking turns at each bank when both ask
+5     fill probe                a slot that neither port asks for
+6     sweep read ahead of pace  a slot that no lookup or fill asks for
+====  ========================  ===========================================================
 
 Lookups from the two ports to different banks proceed in the same cycle. Two
-requests to the same bank meet in rank 3, and one waits. The order among the
-two ports and the fill probe is free, but the arbiter must not starve any of
-them. A held fill keeps ``walk_fill_ready`` low and back-pressures the
-walker.
+requests to the same bank meet in rank 4, and one waits. The ports take
+turns at each bank, and a fill that has waited 4 cycles goes ahead of the
+lookups, so no requester is starved. Lookups can pass over a waiting probe
+at most 4 times in a row, and sweep reads behind pace can delay it further.
+A held fill keeps ``walk_fill_ready`` low and back-pressures the walker.
 
 The following outcomes are fixed: the responses of one port come in request
 order, the uncontended latency is 6 cycles for all banks, a fill that is not
@@ -352,33 +443,43 @@ back, is derived in the following table.
 Item                               Derivation                                   Value (a cycle)
 =================================  ===========================================  =================
 slots                              4 banks, one slot each                       4
-sweep                              4 / 1.85                                     2.16
-left for lookups and fills         4 - 2.16                                     1.84
+sweep                              4 / 1.9                                      2.11
+left for lookups and fills         4 - 2.11                                     1.89
 lookups, target                                                                 1.5
 fills at the walker's limit        0.08 fills x 2 slots                         0.16
 demand                             1.5 + 0.16                                   1.66
-spare                              1.84 - 1.66                                  0.18
-fill rate that still fits          (1.84 - 1.5) / 2                             0.17
+spare                              1.89 - 1.66                                  0.23
+fill rate that still fits          (1.89 - 1.5) / 2                             0.19
 =================================  ===========================================  =================
 
 Both throughput targets hold when the miss ratio is at most 5% and the
 walker's fill rate is at most 0.08 fills a cycle. At 1.5 lookups a cycle a 5%
 miss ratio gives 0.075 fills a cycle, inside that rate. With those figures
-1.5 lookups a cycle and their fills need 1.66 of the 1.84 slots a cycle that
-the sweep leaves, and the sweep keeps its pace of one set every 1.85 cycles
+1.5 lookups a cycle and their fills need 1.66 of the 1.89 slots a cycle that
+the sweep leaves, and the sweep keeps its pace of one set every 1.9 cycles
 because it outranks lookups and probes when it falls behind.
 
-A sweep then takes 128 x 1.85 = 237 cycles of reads, plus about 3 cycles
-from acceptance to the first read, 2 cycles to the last clear and 4 cycles
-until the last lookup that read before it has responded, which is about
-245 cycles against the specification's 256.
+A sweep then takes 128 x 1.9 = 243 cycles of reads. The start and drain add
+7 cycles, because the first read is at the bank pins in cycle a+1 and
+``tlbi_done`` comes 7 cycles after the last read. A full sweep therefore
+completes in about 251 cycles against the specification's 256.
 
-Each bank is then busy in about 96% of its slots, and two in-order ports meet
-at one bank in one pair of requests out of four. The spare of 0.18 slots a
+Each bank is then busy in about 94% of its slots, and two in-order ports meet
+at one bank in one pair of requests out of four. The spare of 0.23 slots a
 cycle must absorb those waits. The workload run of the testbench
 (``+test=workload``) therefore measures the rate and the sweep time together
 under these conditions. Without a sweep the rate is limited by the ports
 and their bank conflicts to about 1.75 lookups a cycle.
+
+The plan's pace of one set every 1.85 cycles (2.16 slots a cycle) left 1.84
+slots and was too tight. Each bank is asked for by a lookup in about 44% of
+cycles, so its free slots only just covered the pace, and a lagging sweep
+took its slots from lookups. The workload run completed 1,497 lookups per
+1,000 cycles at that pace and 1,533 at one set every 1.9 cycles, with sweeps
+of 250 cycles (run r02). The measured start and drain of 7 cycles is well
+below the 19 cycles that the plan held in reserve under the 256-cycle bound,
+which left room for the slower pace. The margins are thin on both sides, at
+2.2% on the lookup rate and 2.3% on the sweep bound.
 
 9 Clocks, resets and modes
 ==========================
@@ -417,16 +518,19 @@ shows.
 ==============  =========================================  ==================================================
 Copy            Taken from                                 Resets
 ==============  =========================================  ==================================================
-first           synchronizer output                        ready flops of the ports
+first           synchronizer output                        ready flops of the ports, lookup response registers, ``tlbi_done`` flop
 second          first copy, one register later             logic behind the ports (skid buffers, fill buffer, arbiter, engine, ring registers, L2 pipe valid)
 bank            second copy, one register later            each bank's ``rst_n``
 ==============  =========================================  ==================================================
 
-A ready therefore falls no later than the logic behind it enters reset, and
-rises only after the last copy is released. No port accepts a transfer
-while the logic behind it is in reset. The response valid flops and the
-``tlbi_done`` flop must fall no later than the ready flops, to avoid a
-response or completion from a port that is not ready.
+The flops of the first copy are reset while either the first or the bank
+copy is active. A ready therefore falls no later than the logic behind it
+enters reset, and rises only after the last copy is released. No port
+accepts a transfer while the logic behind it is in reset. The response
+valid flops and the ``tlbi_done`` flop share the reset of the ready flops,
+so no response or completion comes from a port that is not ready. In the
+design the ready outputs fall 3 ``clk`` edges after ``rst_n`` falls and rise
+5 edges after it rises.
 
 A core reset alone resets the top's ``clk`` logic, the banks (valid
 bits, pseudo-LRU rows and ``large_held`` flags) and the ring registers. It
@@ -477,10 +581,10 @@ the four banks. Shift runs both clocks at 10 ns.
 11.1 Top
 --------
 
-The top is a rectangle of about 290 x 264 um with a north-south spine for its
-logic. The banks sit at its corners as the following table shows. The east
-banks are mirrored, so each bank pin keeps its height and both sides meet the
-spine in one pin order.
+The top is a rectangle of 286.6 x 253.0 um with a north-south spine for its
+logic (run r04). The banks sit at its corners as the following table shows.
+The east banks are mirrored, so each bank pin keeps its height and both sides
+meet the spine in one pin order.
 
 ==============  ============  ==========  ===========
 Instance        Corner        Bank        Orientation
@@ -491,8 +595,8 @@ Instance        Corner        Bank        Orientation
 ``u_bank_se``   south-east    3           MY
 ==============  ============  ==========  ===========
 
-The north and south banks of a side are 10 um apart (12 um at most), with
-nothing placed in that channel. The spine is about 36 um wide (section 13.4).
+The north and south banks of a side are 10.2 um apart (12 um at most), with
+nothing placed in that channel. The spine is 36 um wide (section 13.4).
 The lookup ports and the L2 fill bus output sit on the north edge of the
 spine, and the walker, invalidation, ring, scan, clock and reset ports and
 the L2 fill bus input on its south edge. The arbiter and the invalidation
@@ -503,15 +607,18 @@ one third and two thirds of the height.
 11.2 Bank
 ---------
 
-The bank is about 127 um square. Its 16 macros stand in four columns of four,
-and the pin edges of each pair of columns face a 16 um logic channel. The
-west channel serves ways 0 to 3 (tags in the MY column, data in the R0
-column) and the east channel ways 4 to 7. With 6 or 7 ways the columns hold
-three or four macros. A 24 um strip along the spine edge holds the port
-registers, the control and the pseudo-LRU array, and the valid arrays sit in
-bands above and below the channels. Each macro keeps a halo on its pin edge
-with room for about five hold buffers for each macro input, because the
-macro inputs need hold repair at FF.
+The bank is 125.28 um wide and 120.96 um high, at 52.9% starting
+utilization (section 13.2, run r03). Its 16 macros stand in four columns of
+four, and the pin edges of each pair of columns face a logic channel of
+about 16 um (16.1 and 16.2 um on the macro placement grid). The west channel
+serves ways 0 to 3 (tags in the MY column, data in the R0 column) and the
+east channel ways 4 to 7. With 6 or 7 ways the columns hold three or four
+macros. A strip of 24.3 um along the spine edge holds the port registers,
+the control and the flop arrays. Placement uses no fences, and in the placed
+bank the logic fills the strip and the two channels, while the bands of
+about 16 um above and below the macro columns stay nearly empty. Each macro
+keeps a halo on its pin edge with room for about five hold buffers for each
+macro input, because the macro inputs need hold repair at FF.
 
 The bank pins are on M4 and M6, in one field centred on the spine edge. In
 the bank's own view all pins are on its east edge, which faces the spine in
@@ -562,27 +669,40 @@ every corner, and their figures are estimates. The macro's clock-to-output is
 750 ps after the macro read for compare, parity and the 4:1 select
 (estimate).
 
-13.2 Bank area
---------------
+13.2 Size and bank area
+-----------------------
 
-The bank's area is derived from its macros and cells at the specification's
-starting utilization of 53%, as the following table shows.
+The first synthesis at ``WAYS`` = 8 gave 14,013 cells for a bank and 5,243
+for the top (run r01). After placement a bank holds 14,560 cells and the top
+6,467, so the design as placed holds 4 x 14,560 + 6,467, about 64,700 cells,
+against the plan's 92,000. The shortfall is in the bank, whose cells take
+1,978 um2 against the planned 2,600 um2. Six or seven ways give fewer cells
+still, so ``WAYS`` stays 8.
 
-=================================  ==========================================  =============
+The bank's outline is derived from its macros and its synthesized cell area
+at the specification's starting utilization of 53%, as the following table
+shows.
+
+=================================  ==========================================  ====================
 Item                               Derivation                                  Value
-=================================  ==========================================  =============
+=================================  ==========================================  ====================
 macro area                         16 x 16.72 um x 21.6 um                     5,780 um2
-cell area                          about 20,000 cells                          2,600 um2
-bank area                          (5,780 + 2,600) / 0.53                      15,800 um2
-side                               square root of 15,800 um2                   125.7 um
+cell area                          14,013 cells (planned 2,600 um2)            1,978 um2
+bank area                          (5,780 + 1,978) / 0.53                      14,640 um2
+square side                        square root of 14,640 um2                   121.0 um
 width used                         24 strip + 4 x 16.72 macros + 2 x 16        122.9 um
-height used                        4 x 21.6 macros + two valid bands of 20 um  126.4 um
-side chosen                                                                    127 um
-=================================  ==========================================  =============
+core width                         width used on the 0.432 um macro grid       123.55 um
+core height                        14,640 / 123.55 on the 2.16 um row grid     118.8 um
+outline                            core and margins of 0.86 um and 1.08 um     125.28 x 120.96 um
+=================================  ==========================================  ====================
 
-A side of 127 um holds the macro columns and channels with about 4 um to
-spare across, and leaves 52% utilization at the estimated cell area. The top
-is then 2 x 127 + 36 = 290 um wide and 2 x 127 + 10 = 264 um high.
+The macro columns need more width than the square root gives, so the core
+takes the width of the columns and is lower than it is wide. The core then
+holds the macros and cells at 52.9% starting utilization, and the 4 x 21.6 =
+86.4 um macro stacks leave bands of 16.2 um above and below them. The top is
+2 x 125.28 + 36 = 286.6 um wide and 2 x 120.96 + 10.2 = 252.1 um high, plus
+the margins at its north and south edges that put the banks on the pin grid
+and the rails inside the die, which gives 253.0 um.
 
 13.3 Bank port budgets
 ----------------------
@@ -623,19 +743,21 @@ figures apply against the 10 ns period.
 -------------------
 
 The bank has 279 pins (231 inputs and 48 outputs, ``clk`` included), counted
-from the port list of ``stlb_bank``. The following table shows that they fit
-on M4 and M6 along the 127 um spine edge.
+from the port list of ``stlb_bank``. Each slot of 0.384 um on the edge holds
+one M6 and one M4 pin place, and an M6 place beside a supply strap is passed
+over. The following table shows how they fit along the 120.96 um spine edge.
 
 ==========  ===========  ============  ======  ==============  ===========
 Layer       Pitch        Edge tracks   Pins    Pin pitch       Field
 ==========  ===========  ============  ======  ==============  ===========
-M4          0.048 um     2,645         140     0.384 um (8)    54 um
-M6          0.064 um     1,984         139     0.384 um (6)    53 um
+M4          0.048 um     2,520         152     0.384 um (8)    60 um
+M6          0.064 um     1,890         127     0.384 um (6)    60 um
 ==========  ===========  ============  ======  ==============  ===========
 
-The two layers share one field of about 54 um centred on the edge. Pins then
-occupy 42% of the edge, and 7 of 8 M4 tracks in the field stay free for the
-bank's routing.
+The two layers share one field of about 60 um centred on the edge, with a
+gap between the response, request, clock and invalidation groups. Pins then
+occupy about half of the edge, and 7 of 8 M4 tracks in the field stay free
+for the bank's routing.
 
 The spine width is set by the top's pins and by the wires that run its
 length. The north edge of the spine carries 547 pins (the two lookup ports
@@ -668,3 +790,204 @@ invalidation               ``tlbi_``                               610 ps
 L2 fill bus                ``l2_fill_in_``, ``l2_fill_out_``       500 ps
 register ring              ``ring_in_``, ``ring_out_``             2.0 ns of 4.0 ns
 =========================  ======================================  ================
+
+14 Model checking
+=================
+
+14.1 Models
+-----------
+
+The order in which lookups, walker fills and invalidations meet was checked
+in two Murphi models (``model/murphi``, run by ``make model``), each at the
+smallest size at which requests collide on one entry. The message model
+(``stlb_messages.m``) has the requesters, the walker, the fill port, the
+banks, the engine and the invalidation requester as separate agents whose
+steps can be delayed for any time, and a message that its receiver does not
+expect is an error. It checks the rules of this specification without cycle
+timing, so it also covers another pipeline depth or arbiter. The cycle model
+(``stlb_pipeline.m``) clocks one bank and the engine cycle by cycle with the
+slot rules, the sweep clear timing, the forwarding register, the drop bit of
+a fill and the completion condition, and with no stall or bypass that this
+specification does not state.
+
+Both models check that no response in or after the ``tlbi_done`` cycle hits
+a matching entry written before acceptance, that a lookup accepted after
+acceptance never hits such an entry, that a matching fill offered while open
+or held at acceptance is never written, that every matching entry is invalid
+at ``tlbi_done``, that a sweep clears only matching entries, and that no
+state is without a next state. The message model also checks that every
+invalidation completes, and that no fill delays completion once the sweep,
+the lookups in flight and the older fills are done. The cycle model checks
+that ``tlbi_done`` comes by cycle a+17, its own bound for two sets.
+
+14.2 What the models leave out
+------------------------------
+
+The message model has one requester, because a lookup changes no state. With
+two requesters and without the completion property it passes in 1,133 s,
+which is too long for ``make model``. Each bank has one set of two ways, so
+no victim is needed and the pseudo-LRU state is not modelled. VMID, regime
+and the global bit are left out, and so are the VMID and range kinds, which
+sweep like the ASID kind. Parity errors, multiple hits, lookup disable,
+resets, the register ring and the order of responses on a port are not
+modelled.
+
+The cycle model holds one bank with two sets of two ways, and its address
+invalidation always names a set of that bank. The other banks only lengthen
+the open window, in which every new fill and lookup is compared. Lookups
+start at the bank pins, without skid buffers or port arbitration, and only
+lookups of the invalidated ASID are followed. The model takes one passed-over
+slot as the sweep pace and lets lookups pass over a waiting probe at most
+twice, where the design uses one set every 1.9 cycles and 4. Two sets stand
+for 128, which keeps the cases of the last set of a sweep.
+
+The cycle model differs from the RTL in three details, and none of them
+weakens its result. The model captures only the open bit, in C2, while the
+RTL copies the whole criterion one cycle earlier, at the bank pins. A lookup
+at the pins in cycle a therefore copies nothing open in the RTL and may
+return a matching entry, but it is in flight at acceptance and responds in
+a+5, before any ``tlbi_done``. The RTL's invalidate-all clears its flops one
+edge later than the model's but merges the cleared row into a read in that
+cycle, so in both a lookup that reads its set in a+2 or later sees the
+cleared bits. The model closes an invalidation in cycle d-1, and the RTL keeps it
+open through d, which only drops more fills and filters more lookups. The
+fixed model drops an offered fill with a registered flag and also holds
+``tlbi_done`` for it, while the RTL compares the offered fill in the cycle
+of its acceptance and in the cycle that loads the ``tlbi_done`` register,
+with no register in between.
+
+14.3 Results
+------------
+
+Both models were run with rumur v2025.02.02 and ``cc -O2 -mcx16`` on two
+threads, and ``make model`` takes about 4.5 minutes with generation and
+compilation. The results are given in the following table.
+
+==============  ============  ============  ========  ==========
+Model           States        Rules fired   Run time  Result
+==============  ============  ============  ========  ==========
+stlb_messages   7,295,016     32,842,601    142 s     no error
+stlb_pipeline   1,514,845     15,249,708    107 s     no error
+==============  ============  ============  ========  ==========
+
+The completion property takes about two thirds of the message model's time.
+The cycle model's bound of a+17 is tight, because a bound one cycle shorter
+fails. With a sweep that may be passed over twice and a probe that may be
+passed over three times, the cycle model passes with a bound of 40
+(1,911,170 states, 128 s).
+
+14.4 Counterexamples
+--------------------
+
+Each model carries a switch for each fix that it covers. With every switch
+on both models pass, and ``make model-faults`` turns each one off in a copy
+and fails if any copy passes. The counterexamples are listed in the
+following table, with the number of steps in the message model and in the
+cycle model, where one step of the cycle model is one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 38 9 13
+
+   * - Switch
+     - Fault when off
+     - Counterexample
+     - Steps
+     - Fix
+   * - FIX_R1
+     - a fill is compared only in its write cycle, and nothing is dropped
+       at the port
+     - a matching fill held at acceptance, or offered just after it, is
+       written after ``tlbi_done``
+     - 10, 6
+     - section 4.5
+   * - FIX_R2
+     - the C4 filter uses the live open bit, and completion waits only for
+       lookups older than the invalidation
+     - a lookup reads its set in the clear cycle and returns a stale hit
+       two cycles after ``tlbi_done``
+     - 14, 13
+     - sections 5.5 and 5.6
+   * - FIX_S1
+     - a fill is compared only from acceptance, and completion ignores an
+       offered fill
+     - a matching fill waits behind a full buffer through a short address
+       invalidation and is written after it
+     - 10, 12
+     - sections 4.1 and 5.6
+   * - FIX_S2
+     - completion waits only until the lookups in flight reach C4
+     - a lookup that read its set before acceptance returns a stale hit in
+       the ``tlbi_done`` cycle or later
+     - 14, 8
+     - section 5.6
+   * - FIX_S5
+     - completion waits for every fill accepted before or during the
+       invalidation
+     - a fill every three cycles keeps one fill outstanding, and
+       ``tlbi_done`` never comes
+     - 18, 17
+     - section 5.6
+   * - FIX_M1
+     - the offered fill has no drop flag, and completion sees an offer one
+       cycle after it is raised
+     - a matching fill offered in a+5 behind a full buffer is accepted after
+       ``tlbi_done`` in a+6 and written in a+11
+     - cycle model, 12
+     - sections 4.1 and 5.6
+   * - FIX_M2
+     - ``large_held`` is read in the acceptance cycle only
+     - a 2 MB splinter written at the end of cycle a stays valid after a
+       one-set address invalidation of its page
+     - cycle model, 10
+     - section 5.3
+
+M1 and M2 have no meaning in the message model, where each step is atomic.
+The design review table lists the testbench run that repeats each case.
+
+14.5 Decisions
+--------------
+
+Writing the models forced the decisions below, and each is stated in this
+specification where it belongs, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Decision
+     - Stated in
+   * - an invalidation is open from a+1 through the ``tlbi_done`` cycle d,
+       and ready is high again in d+1
+     - section 5.6
+   * - a response in the ``tlbi_done`` cycle counts as after it
+     - section 5.6
+   * - which lookups are in flight for completion
+     - section 5.6
+   * - a lookup carries a copy of the open invalidation taken at the bank
+       pins
+     - section 5.5
+   * - a sweep clears at the edge that ends t+3, skips a way written in
+       between and clears only matching entries
+     - section 5.4
+   * - invalidate-all clears at the edge after its pulse, and which
+       lookups see the old bits
+     - section 5.3
+   * - a dropped fill is not forwarded
+     - section 4.3
+   * - an offered fill is compared in every cycle, and completion uses the
+       walker pins in the cycle that loads the ``tlbi_done`` register
+     - sections 4.1, 4.5 and 5.6
+   * - ``large_held`` is watched after acceptance
+     - section 5.3
+   * - a fill accepted in cycle a counts as older, and a fill counts as
+       written at its write edge
+     - section 5.6
+   * - the number of times lookups can pass over a waiting probe is bounded
+     - section 7
+   * - the sweep pace and the priority of a lagging sweep
+     - section 5.4
+   * - ready of the fill port is high exactly when the buffer is empty
+     - section 4.1
+   * - completion within a bound whatever unrelated fills the walker sends
+     - section 5.6
