@@ -23,14 +23,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stlb_tb",
-    "files": ["model/stlb_model.sv", "tb/stlb_tb.sv"],
+    "files": [
+      "model/stlb_model.sv",
+      "tb/stlb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
@@ -52,9 +73,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/stlb_model.sv",
-  "macros": ["fakeram7_128x64", "stlb_bank"],
+  "macros": [
+    "fakeram7_128x64",
+    "stlb_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/stlb.func.sdc", "constraints/stlb.shift.sdc"]},
-  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stlb.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

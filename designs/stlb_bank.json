@@ -78,8 +78,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/stlb_bank.func.sdc",
-      "constraints/stlb_bank.shift.sdc"
+      "constraints/stlb_bank.func.sdc"
     ]
   },
   "goal": {

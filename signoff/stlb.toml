@@ -32,7 +32,7 @@ model = ["tb/stlb_sram_fault_pkg.sv", "rtl/macro/fakeram7_128x64.sv"]
 name = "stlb_bank"
 lef  = "build/stlb_views/stlb_bank.lef"
 gds  = "build/stlb_bank/6_final.gds"
-lib  = { slow = "build/stlb_views/stlb_bank_ss.lib", fast = "build/stlb_views/stlb_bank_ff.lib" }
+lib  = { slow = "build/stlb_views/stlb_bank_ss.lib", typical = "build/stlb_views/stlb_bank_tt.lib", fast = "build/stlb_views/stlb_bank_ff.lib" }
 
 # ---------------------------------------------------------------- scan
 

@@ -16,7 +16,8 @@ set corner                 SS
 set macro_cells            {}
 set bank_cell              stlb_bank
 set bank_lef               $views_dir/stlb_bank.lef
-set bank_libs              [dict create SS $views_dir/stlb_bank_ss.lib FF $views_dir/stlb_bank_ff.lib]
+set bank_libs              [dict create SS $views_dir/stlb_bank_ss.lib FF $views_dir/stlb_bank_ff.lib \
+                            TT $views_dir/stlb_bank_tt.lib]
 
 # ---------------------------------------------------------------- synthesis
 set library_files {

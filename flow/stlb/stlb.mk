@@ -29,6 +29,7 @@ TOP_BANK_DB  := build/stlb_bank/3_place.odb
 TOP_BANK_LEF := $(TOP_VIEWS)/stlb_bank.lef
 TOP_BANK_SS  := $(TOP_VIEWS)/stlb_bank_ss.lib
 TOP_BANK_FF  := $(TOP_VIEWS)/stlb_bank_ff.lib
+TOP_BANK_TT  := $(TOP_VIEWS)/stlb_bank_tt.lib
 
 # ---------------------------------------------------------------- targets
 .PHONY: top-synth top-floorplan top-place top-power-sources bank-views top-clean
@@ -37,7 +38,7 @@ top-synth:         $(TOP_BUILD)/1_synth.v
 top-floorplan:     $(TOP_BUILD)/2_floorplan.odb
 top-place:         $(TOP_BUILD)/3_place.odb
 top-power-sources: flow/stlb/power_sources.toml
-bank-views:        $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF)
+bank-views:        $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb \
@@ -91,4 +92,8 @@ $(TOP_BANK_SS) $(TOP_BANK_LEF) &: $(TOP_STAMPS)/bank_views.sha
 
 $(TOP_BANK_FF): $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_ff,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=FF BANK_DB=$(TOP_BANK_DB) \
+	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
+
+$(TOP_BANK_TT): $(TOP_STAMPS)/bank_views.sha
+	$(call run_stage,bank_views_tt,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=TT BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
