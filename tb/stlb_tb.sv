@@ -1,0 +1,3176 @@
+// ============================================================================
+// stlb_tb.sv
+// Self-checking top-level testbench of the shared TLB
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module stlb_tb;
+
+  import stlb_pkg::*;
+  import stlb_model::*;
+
+  // ---------------------------------------------------------------- limits of the specification
+  localparam int WAYS_EXPECTED  = 8;
+  localparam int LATENCY        = 6;
+  localparam int SWEEP_LIMIT    = 256;
+  localparam int SWEEP_READS    = 128;
+  localparam int SHORT_LIMIT    = 24;
+  localparam int DONE_ALL       = 7;
+  localparam int DONE_ONE_SET   = 8;
+  localparam int RING_REPLY     = 16;
+  localparam int READY_FALL     = 4;
+  localparam int READY_HOLD     = 3;
+  localparam int READY_RISE     = 10;
+  localparam int RING_QUIET     = 4;
+  localparam int RING_RESTART   = 6;
+  localparam int RING_CORE_WAIT = 8;
+  localparam int L2_LOSS_FROM   = 2;
+  localparam int L2_LOSS_TO     = 10;
+  localparam int WORKLOAD_RATE  = 1500;
+
+  // ---------------------------------------------------------------- bench settings
+  localparam int STALL_LIMIT    = 400;
+  localparam int HISTORY        = 128;
+  localparam int PAGES          = 768;
+  localparam int PREFILLED      = 640;
+  localparam int WINDOW         = 10000;
+  localparam int WALK_CYCLES    = 20;
+  localparam int MISS_PERCENT_X10 = 40;
+
+  localparam int EXPECT_MODEL   = 0;
+  localparam int EXPECT_HIT     = 1;
+  localparam int EXPECT_MISS    = 2;
+  localparam int EXPECT_ERROR   = 3;
+
+  localparam int STREAM_OFF     = 0;
+  localparam int STREAM_KEYS    = 1;
+  localparam int STREAM_PAGES   = 2;
+
+  localparam int PAGE_ABSENT    = 0;
+  localparam int PAGE_WALKING   = 1;
+  localparam int PAGE_PRESENT   = 2;
+
+  // ---------------------------------------------------------------- clocks
+  real  clk_period = 1.111;
+  real  clk_high   = 0.556;
+  real  clk_low    = 0.555;
+  real  ring_half  = 2.0;
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = real'(int'(clk_period * 500.0)) / 1000.0;
+    clk_low  = clk_period - clk_high;
+    forever begin
+      #(clk_low);
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(1.7);
+    forever begin
+      #(ring_half);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------- design ports
+  logic                       scan_en    = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in    = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  logic                       request_valid   [2];
+  logic                       request_ready   [2];
+  logic [VPN_BITS-1:0]        request_vpn     [2];
+  logic [ASID_BITS-1:0]       request_asid    [2];
+  logic [VMID_BITS-1:0]       request_vmid    [2];
+  logic [REGIME_BITS-1:0]     request_regime  [2];
+  logic [ID_BITS-1:0]         request_id      [2];
+  logic                       response_valid  [2];
+  logic [ID_BITS-1:0]         response_id     [2];
+  logic                       response_hit    [2];
+  logic                       response_error  [2];
+  logic [PPN_BITS-1:0]        response_ppn    [2];
+  logic [ATTR_BITS-1:0]       response_attr   [2];
+  logic [SIZE_BITS-1:0]       response_size   [2];
+  logic                       response_global [2];
+
+  logic                       fill_valid  = 1'b0;
+  logic                       fill_ready;
+  logic [VPN_BITS-1:0]        fill_vpn    = '0;
+  logic [ASID_BITS-1:0]       fill_asid   = '0;
+  logic [VMID_BITS-1:0]       fill_vmid   = '0;
+  logic [REGIME_BITS-1:0]     fill_regime = '0;
+  logic                       fill_global = 1'b0;
+  logic [PPN_BITS-1:0]        fill_ppn    = '0;
+  logic [ATTR_BITS-1:0]       fill_attr   = '0;
+  logic [SIZE_BITS-1:0]       fill_size   = '0;
+
+  logic                       tlbi_valid    = 1'b0;
+  logic                       tlbi_ready;
+  logic [2:0]                 tlbi_kind     = '0;
+  logic [VPN_BITS-1:0]        tlbi_vpn      = '0;
+  logic [VPN_BITS-1:0]        tlbi_last_vpn = '0;
+  logic [ASID_BITS-1:0]       tlbi_asid     = '0;
+  logic [VMID_BITS-1:0]       tlbi_vmid     = '0;
+  logic [REGIME_BITS-1:0]     tlbi_regime   = '0;
+  logic                       tlbi_done;
+
+  logic                       l2_in_valid  = 1'b0;
+  logic [L2_FILL_BITS-1:0]    l2_in_data   = '0;
+  logic                       l2_out_valid;
+  logic [L2_FILL_BITS-1:0]    l2_out_data;
+
+  logic                       ring_in_valid = 1'b0;
+  logic [RING_BITS-1:0]       ring_in_data  = '0;
+  logic                       ring_out_valid;
+  logic [RING_BITS-1:0]       ring_out_data;
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      request_valid[port]  = 1'b0;
+      request_vpn[port]    = '0;
+      request_asid[port]   = '0;
+      request_vmid[port]   = '0;
+      request_regime[port] = '0;
+      request_id[port]     = '0;
+    end
+  end
+
+  stlb dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .itlb_req_valid    (request_valid[0]),
+    .itlb_req_ready    (request_ready[0]),
+    .itlb_req_vpn      (request_vpn[0]),
+    .itlb_req_asid     (request_asid[0]),
+    .itlb_req_vmid     (request_vmid[0]),
+    .itlb_req_regime   (request_regime[0]),
+    .itlb_req_id       (request_id[0]),
+    .itlb_rsp_valid    (response_valid[0]),
+    .itlb_rsp_id       (response_id[0]),
+    .itlb_rsp_hit      (response_hit[0]),
+    .itlb_rsp_error    (response_error[0]),
+    .itlb_rsp_ppn      (response_ppn[0]),
+    .itlb_rsp_attr     (response_attr[0]),
+    .itlb_rsp_size     (response_size[0]),
+    .itlb_rsp_global   (response_global[0]),
+    .dtlb_req_valid    (request_valid[1]),
+    .dtlb_req_ready    (request_ready[1]),
+    .dtlb_req_vpn      (request_vpn[1]),
+    .dtlb_req_asid     (request_asid[1]),
+    .dtlb_req_vmid     (request_vmid[1]),
+    .dtlb_req_regime   (request_regime[1]),
+    .dtlb_req_id       (request_id[1]),
+    .dtlb_rsp_valid    (response_valid[1]),
+    .dtlb_rsp_id       (response_id[1]),
+    .dtlb_rsp_hit      (response_hit[1]),
+    .dtlb_rsp_error    (response_error[1]),
+    .dtlb_rsp_ppn      (response_ppn[1]),
+    .dtlb_rsp_attr     (response_attr[1]),
+    .dtlb_rsp_size     (response_size[1]),
+    .dtlb_rsp_global   (response_global[1]),
+    .walk_fill_valid   (fill_valid),
+    .walk_fill_ready   (fill_ready),
+    .walk_fill_vpn     (fill_vpn),
+    .walk_fill_asid    (fill_asid),
+    .walk_fill_vmid    (fill_vmid),
+    .walk_fill_regime  (fill_regime),
+    .walk_fill_global  (fill_global),
+    .walk_fill_ppn     (fill_ppn),
+    .walk_fill_attr    (fill_attr),
+    .walk_fill_size    (fill_size),
+    .tlbi_req_valid    (tlbi_valid),
+    .tlbi_req_ready    (tlbi_ready),
+    .tlbi_req_kind     (tlbi_kind),
+    .tlbi_req_vpn      (tlbi_vpn),
+    .tlbi_req_last_vpn (tlbi_last_vpn),
+    .tlbi_req_asid     (tlbi_asid),
+    .tlbi_req_vmid     (tlbi_vmid),
+    .tlbi_req_regime   (tlbi_regime),
+    .tlbi_done         (tlbi_done),
+    .l2_fill_in_valid  (l2_in_valid),
+    .l2_fill_in_data   (l2_in_data),
+    .l2_fill_out_valid (l2_out_valid),
+    .l2_fill_out_data  (l2_out_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data)
+  );
+
+  // ---------------------------------------------------------------- bench records
+  typedef struct {
+    lookup_key_t key;
+    int          expectation;
+    result_t     result;
+    int          tag;
+    int          page;
+  } lookup_request_t;
+
+  typedef struct {
+    lookup_request_t    request;
+    logic [ID_BITS-1:0] id;
+    longint             accepted;
+    bit                 other_busy;
+  } lookup_flight_t;
+
+  typedef struct {
+    translation_t offered;
+    translation_t stored;
+    bit           corrupt;
+    int           page;
+  } fill_request_t;
+
+  typedef struct {
+    invalidation_t request;
+    longint        accepted;
+    longint        done;
+    int            expect_length;
+    int            expect_exact;
+    longint        matching_offer;
+  } invalidation_log_t;
+
+  typedef struct {
+    logic [7:0] byte0;
+    logic [7:0] byte1;
+    logic [7:0] byte2;
+    longint     first_cycle;
+    longint     first_clk;
+    longint     last_clk;
+  } ring_packet_t;
+
+  typedef struct {
+    translation_t translation;
+    int           state;
+    model_entry   entry;
+  } page_t;
+
+  typedef struct {
+    int     page;
+    longint due;
+  } walk_t;
+
+  // ---------------------------------------------------------------- bench state
+  stlb_reference      model;
+  string              test_name;
+  int                 failures = 0;
+  longint             cycle = 0;
+  longint             ring_cycle = 0;
+
+  lookup_request_t    lookup_queue  [2][$];
+  lookup_flight_t     lookup_flight [2][$];
+  logic [ID_BITS-1:0] next_id       [2];
+  int                 stream_mode   [2];
+  int                 stream_percent[2];
+  lookup_key_t        stream_keys   [2][$];
+  result_t            result_by_tag [int];
+  longint             accepted_by_tag [int];
+  longint             completed     [2];
+  longint             misses        [2];
+  longint             ready_low     [2];
+  longint             last_response [2];
+  int                 uncontended_count = 0;
+  int                 uncontended_worst = 0;
+  int                 response_outstanding_before [2];
+  longint             ready_low_run [2];
+
+  fill_request_t      fill_queue[$];
+  bit                 fill_presenting = 1'b0;
+  longint             fill_offered_cycle = 0;
+  longint             fill_accepted_count = 0;
+  longint             fill_last_accepted = -1000;
+  longint             fill_ready_low_run = 0;
+  bit                 fill_stream_on = 1'b0;
+  int                 fill_stream_bank = -1;
+  translation_t       fill_stream_template;
+  translation_t       fill_stream_log[$];
+  int                 fill_stream_set = 0;
+  longint             older_after_done = 0;
+
+  invalidation_t      tlbi_queue[$];
+  bit                 tlbi_presenting = 1'b0;
+  bit                 tlbi_open = 1'b0;
+  invalidation_log_t  tlbi_current;
+  invalidation_log_t  tlbi_log[$];
+  longint             tlbi_last_done = -1000;
+  longint             tlbi_accepted_count = 0;
+  longint             tlbi_done_count = 0;
+  int                 exact_checked = 0;
+
+  bit                 history_fill  [HISTORY];
+  bit                 history_tlbi  [HISTORY];
+  bit                 history_error [HISTORY];
+  bit                 history_reset [HISTORY];
+  int                 history_bank  [2][HISTORY];
+
+  longint             reset_fall = 0;
+  longint             reset_rise = NEVER;
+  bit                 reset_low = 1'b1;
+  bit                 reset_initial = 1'b1;
+  bit                 reset_seen_ready [4];
+  int                 first_ready_transfers = 0;
+
+  int                 l2_percent = 0;
+  int                 l2_pattern = 0;
+  logic               l2_valid_history [4];
+  logic [L2_FILL_BITS-1:0] l2_data_history [4];
+  logic [L2_FILL_BITS-1:0] l2_out_previous = '0;
+  bit                 l2_known = 1'b0;
+  longint             l2_checked = 0;
+  longint             l2_held = 0;
+  int                 l2_walking = 0;
+
+  logic [8:0]         ring_send_queue[$];
+  ring_packet_t       ring_received[$];
+  logic [7:0]         ring_partial[$];
+  longint             ring_partial_first = 0;
+  longint             ring_partial_clk = 0;
+  longint             ring_sent_count = 0;
+  longint             ring_last_in_cycle = 0;
+  longint             ring_last_in_clk = 0;
+  bit                 ring_reset_low = 1'b1;
+  longint             ring_fall = 0;
+  longint             ring_rise = NEVER;
+  bit                 ring_silent = 1'b0;
+  bit                 ring_initial = 1'b1;
+
+  page_t              pages[PAGES];
+  walk_t              walks[$];
+  bit                 walker_on = 1'b0;
+  bit                 window_on = 1'b0;
+  longint             window_completed = 0;
+  longint             window_misses = 0;
+  longint             window_sweep_worst = 0;
+  int                 window_sweeps = 0;
+  bit                 tlbi_stream_on = 1'b0;
+
+  int                 tag_counter = 1;
+
+  // ---------------------------------------------------------------- reporting
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------- helpers
+  function automatic logic [VPN_BITS-1:0] make_vpn(int bank, int set, logic [TAG_BITS-1:0] tag);
+    return {tag, 7'(set), 2'(bank)};
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] fresh_tag();
+    logic [TAG_BITS-1:0] tag;
+    tag         = TAG_BITS'($urandom);
+    tag[13:0]   = 14'(tag_counter);
+    tag_counter = tag_counter + 1;
+    return tag;
+  endfunction
+
+  function automatic translation_t make_entry(logic [VPN_BITS-1:0] vpn, logic [ASID_BITS-1:0] asid,
+                                              logic [VMID_BITS-1:0] vmid, logic [REGIME_BITS-1:0] regime,
+                                              logic global_page, logic [SIZE_BITS-1:0] size);
+    translation_t entry;
+    entry.vpn         = vpn;
+    entry.asid        = asid;
+    entry.vmid        = vmid;
+    entry.regime      = regime;
+    entry.global_page = global_page;
+    entry.ppn         = $urandom;
+    entry.attr        = ATTR_BITS'($urandom);
+    entry.size        = size;
+    return entry;
+  endfunction
+
+  function automatic translation_t random_entry(int bank, int set);
+    return make_entry(make_vpn(bank, set, fresh_tag()), ASID_BITS'($urandom), VMID_BITS'($urandom),
+                      REGIME_BITS'($urandom), 1'b0, 3'd0);
+  endfunction
+
+  function automatic lookup_key_t key_with_asid(translation_t entry, logic [ASID_BITS-1:0] asid);
+    lookup_key_t key;
+    key      = key_of(entry);
+    key.asid = asid;
+    return key;
+  endfunction
+
+  function automatic invalidation_t make_invalidation(logic [2:0] kind, logic [VPN_BITS-1:0] vpn,
+                                                      logic [VPN_BITS-1:0] last_vpn, logic [ASID_BITS-1:0] asid,
+                                                      logic [VMID_BITS-1:0] vmid, logic [REGIME_BITS-1:0] regime);
+    invalidation_t request;
+    request.kind     = kind;
+    request.vpn      = vpn;
+    request.last_vpn = last_vpn;
+    request.asid     = asid;
+    request.vmid     = vmid;
+    request.regime   = regime;
+    return request;
+  endfunction
+
+  // 0 fill, 1 invalidation, 2 error, 3 reset
+  function automatic bit history_any(int kind, longint first, longint last);
+    for (longint index = first; index <= last; index++) begin
+      int slot;
+      if (index < 0) continue;
+      slot = int'(index % HISTORY);
+      case (kind)
+        0:       if (history_fill[slot]) return 1'b1;
+        1:       if (history_tlbi[slot]) return 1'b1;
+        2:       if (history_error[slot]) return 1'b1;
+        default: if (history_reset[slot]) return 1'b1;
+      endcase
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit bank_history_any(int port, int bank, longint first, longint last);
+    for (longint index = first; index <= last; index++) begin
+      if (index >= 0 && history_bank[port][int'(index % HISTORY)] == bank + 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------- reset phases
+  function automatic bit reset_window(longint at);
+    if (at < reset_fall) return 1'b0;
+    if (reset_rise == NEVER) return 1'b1;
+    return at <= reset_rise + READY_RISE + 2;
+  endfunction
+
+  function automatic bit ready_forced_low(longint at);
+    if (at < reset_fall + READY_FALL) return 1'b0;
+    if (reset_rise == NEVER) return 1'b1;
+    return at <= reset_rise + READY_HOLD;
+  endfunction
+
+  function automatic bit handshake_discarded(longint at);
+    return (at >= reset_fall) && (at < reset_fall + READY_FALL);
+  endfunction
+
+  // ---------------------------------------------------------------- clock-domain monitor
+  always @(posedge clk) begin
+    monitor_clk();
+    cycle = cycle + 1;
+  end
+
+  function automatic void monitor_clk();
+    int  slot;
+    bit  discard;
+    bit  flush_now;
+    bit  fill_flag;
+    bit  tlbi_flag;
+    bit  error_flag;
+
+    slot       = int'(cycle % HISTORY);
+    fill_flag  = 1'b0;
+    tlbi_flag  = 1'b0;
+    error_flag = 1'b0;
+
+    // reset tracking
+    if (!rst_n && !reset_low) begin
+      reset_low  = 1'b1;
+      reset_fall = cycle;
+      reset_rise = NEVER;
+      foreach (reset_seen_ready[index]) reset_seen_ready[index] = 1'b0;
+    end
+    if (rst_n && reset_low) begin
+      reset_low  = 1'b0;
+      reset_rise = cycle;
+      foreach (reset_seen_ready[index]) reset_seen_ready[index] = 1'b0;
+    end
+    discard   = handshake_discarded(cycle);
+    flush_now = (cycle == reset_fall + READY_FALL);
+    if (reset_initial && reset_rise != NEVER && cycle > reset_rise + READY_RISE + 2) reset_initial = 1'b0;
+
+    // readies during a core reset
+    if (ready_forced_low(cycle)) begin
+      if (request_ready[0]) fail("itlb_req_ready high during core reset");
+      if (request_ready[1]) fail("dtlb_req_ready high during core reset");
+      if (fill_ready) fail("walk_fill_ready high during core reset");
+      if (tlbi_ready) fail("tlbi_req_ready high during core reset");
+    end
+    if (reset_rise != NEVER && cycle > reset_rise + READY_HOLD && cycle <= reset_rise + READY_RISE) begin
+      if (request_ready[0] && !reset_seen_ready[0] && request_valid[0]) first_ready_transfers++;
+      if (request_ready[1] && !reset_seen_ready[1] && request_valid[1]) first_ready_transfers++;
+      if (fill_ready && !reset_seen_ready[2] && fill_valid) first_ready_transfers++;
+      if (tlbi_ready && !reset_seen_ready[3] && tlbi_valid) first_ready_transfers++;
+      if (request_ready[0]) reset_seen_ready[0] = 1'b1;
+      if (request_ready[1]) reset_seen_ready[1] = 1'b1;
+      if (fill_ready) reset_seen_ready[2] = 1'b1;
+      if (tlbi_ready) reset_seen_ready[3] = 1'b1;
+      if (cycle == reset_rise + READY_RISE) begin
+        foreach (reset_seen_ready[index]) begin
+          if (!reset_seen_ready[index]) fail($sformatf("ready %0d not high within %0d cycles after rst_n rises", index, READY_RISE));
+        end
+      end
+    end
+
+    // matching fills offered while an invalidation is open
+    if (tlbi_open && fill_valid && fill_queue.size() > 0 && cycle > tlbi_current.accepted &&
+        invalidation_hits(tlbi_current.request, fill_queue[0].offered)) begin
+      tlbi_current.matching_offer = cycle;
+    end
+
+    // completion
+    if (tlbi_done) begin
+      if (reset_initial && cycle < READY_FALL) begin
+      end
+      else if (reset_window(cycle) && cycle >= reset_fall + READY_FALL && (reset_rise == NEVER || cycle <= reset_rise + READY_HOLD)) begin
+        fail("tlbi_done during core reset");
+      end
+      else if (reset_window(cycle) && cycle == reset_fall + READY_FALL - 1 && !request_ready[0] && !request_ready[1]) begin
+        fail("tlbi_done after the readies fell in a core reset");
+      end
+      else if (!tlbi_open) fail("tlbi_done without an open invalidation");
+      else if (tlbi_current.accepted >= cycle) fail("tlbi_done in the acceptance cycle");
+      else complete_invalidation();
+      tlbi_flag = 1'b1;
+    end
+
+    // fill acceptance
+    if (fill_valid && fill_ready) begin
+      if (fill_queue.size() == 0) fail("fill accepted with no fill offered");
+      else begin
+        fill_request_t request;
+        request         = fill_queue.pop_front();
+        fill_presenting = 1'b0;
+        if (ready_forced_low(cycle)) fail("fill accepted during core reset");
+        else if (!discard) accept_fill(request);
+      end
+      fill_flag = 1'b1;
+    end
+    if (fill_valid) fill_flag = 1'b1;
+    if (!fill_ready && !reset_window(cycle)) begin
+      fill_flag = 1'b1;
+      fill_ready_low_run++;
+      if (fill_ready_low_run > STALL_LIMIT) begin
+        fail("walk_fill_ready low for too long");
+        fill_ready_low_run = 0;
+      end
+      if (cycle - fill_last_accepted > 32 && !tlbi_open_recent()) fail("walk_fill_ready low with the fill port empty");
+    end
+    else fill_ready_low_run = 0;
+    if (fill_ready && !ready_forced_low(cycle)) model.fill_ready_seen(cycle);
+
+    // invalidation acceptance
+    if (tlbi_valid && tlbi_ready) begin
+      if (tlbi_queue.size() == 0) fail("invalidation accepted with none offered");
+      else begin
+        invalidation_t request;
+        request         = tlbi_queue.pop_front();
+        tlbi_presenting = 1'b0;
+        if (ready_forced_low(cycle)) fail("invalidation accepted during core reset");
+        else if (!discard) accept_invalidation(request);
+      end
+      tlbi_flag = 1'b1;
+    end
+    check_tlbi_ready();
+    if (tlbi_open || tlbi_valid || cycle <= tlbi_last_done + 4) tlbi_flag = 1'b1;
+
+    // lookup acceptance and responses
+    for (int port = 0; port < 2; port++) begin
+      history_bank[port][slot] = 0;
+      if (request_valid[port] && request_ready[port]) begin
+        if (lookup_queue[port].size() == 0) fail($sformatf("port %0d accepted a request with none offered", port));
+        else begin
+          lookup_request_t request;
+          request = lookup_queue[port].pop_front();
+          if (ready_forced_low(cycle)) fail($sformatf("port %0d accepted a request during core reset", port));
+          else if (!discard) accept_lookup(port, request);
+          next_id[port] = next_id[port] + 1'b1;
+        end
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (response_valid[port]) begin
+        if (reset_initial && cycle < READY_FALL) begin
+        end
+        else if (reset_window(cycle) && cycle >= reset_fall + READY_FALL && (reset_rise == NEVER || cycle <= reset_rise + READY_HOLD)) begin
+          fail($sformatf("port %0d response during core reset", port));
+        end
+        else if (reset_window(cycle) && cycle == reset_fall + READY_FALL - 1 && !request_ready[port]) begin
+          fail($sformatf("port %0d response after its ready fell in a core reset", port));
+        end
+        else if (response_error[port] && !response_hit[port]) begin
+          error_flag = 1'b1;
+          respond(port);
+        end
+        else respond(port);
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      check_lookup_ready(port);
+    end
+
+    // flush at the fall of the readies
+    if (flush_now) begin
+      for (int port = 0; port < 2; port++) begin
+        lookup_flight[port].delete();
+      end
+      tlbi_open = 1'b0;
+      walks.delete();
+      model.reset();
+      foreach (pages[index]) begin
+        pages[index].state = PAGE_ABSENT;
+        pages[index].entry = null;
+      end
+    end
+
+    check_l2();
+
+    history_fill[slot]  = fill_flag;
+    history_tlbi[slot]  = tlbi_flag;
+    history_error[slot] = error_flag;
+    history_reset[slot] = reset_window(cycle);
+    if (window_on) begin
+      if (response_valid[0]) window_completed++;
+      if (response_valid[1]) window_completed++;
+    end
+  endfunction
+
+  function automatic bit tlbi_open_recent();
+    return tlbi_open || (cycle - tlbi_last_done < 8);
+  endfunction
+
+  // ---------------------------------------------------------------- lookups
+  function automatic void accept_lookup(int port, lookup_request_t request);
+    lookup_flight_t flight;
+    int             bank;
+    bank              = bank_of(request.key.vpn);
+    flight.request    = request;
+    flight.id         = next_id[port];
+    flight.accepted   = cycle;
+    flight.other_busy = 1'b0;
+    foreach (lookup_flight[1 - port][index]) begin
+      if (bank_of(lookup_flight[1 - port][index].request.key.vpn) == bank) flight.other_busy = 1'b1;
+    end
+    if (request_vpn[port] != request.key.vpn || request_asid[port] != request.key.asid ||
+        request_vmid[port] != request.key.vmid || request_regime[port] != request.key.regime) begin
+      fail("bench driver presented a different request");
+    end
+    lookup_flight[port].push_back(flight);
+    history_bank[port][int'(cycle % HISTORY)] = bank + 1;
+  endfunction
+
+  function automatic bit lookup_uncontended(int port, lookup_flight_t flight);
+    longint first;
+    int     bank;
+    first = flight.accepted;
+    bank  = bank_of(flight.request.key.vpn);
+    if (cycle - first > HISTORY - 24) return 1'b0;
+    if (first < 24) return 1'b0;
+    if (flight.other_busy) return 1'b0;
+    if (last_response[port] >= first + LATENCY) return 1'b0;
+    if (history_any(1, first - 10, first + 2)) return 1'b0;
+    if (history_any(3, first - 24, first + 2)) return 1'b0;
+    if (history_any(0, first - 16, first + 2)) return 1'b0;
+    if (history_any(2, first - 8, first)) return 1'b0;
+    if (bank_history_any(1 - port, bank, first - 10, first + 2)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void respond(int port);
+    lookup_flight_t flight;
+    result_t        got;
+    string          message;
+    int             latency;
+
+    if (lookup_flight[port].size() == 0) begin
+      fail($sformatf("port %0d response without a request", port));
+      return;
+    end
+    flight          = lookup_flight[port].pop_front();
+    got.hit         = response_hit[port];
+    got.error       = response_error[port];
+    got.ppn         = response_ppn[port];
+    got.attr        = response_attr[port];
+    got.size        = response_size[port];
+    got.global_page = response_global[port];
+    latency         = int'(cycle - flight.accepted);
+
+    if (response_id[port] != flight.id) begin
+      fail($sformatf("port %0d response id %0d, expected %0d", port, response_id[port], flight.id));
+    end
+    if (latency < LATENCY) fail($sformatf("port %0d latency %0d below %0d", port, latency, LATENCY));
+    if (lookup_uncontended(port, flight)) begin
+      uncontended_count++;
+      if (latency > uncontended_worst) uncontended_worst = latency;
+      if (latency != LATENCY) begin
+        fail($sformatf("port %0d uncontended lookup (%s) latency %0d, expected %0d", port,
+                       key_text(flight.request.key), latency, LATENCY));
+      end
+    end
+    last_response[port] = cycle;
+
+    message = model.check_lookup(flight.request.key, flight.accepted, cycle, got);
+    if (message != "") begin
+      fail($sformatf("port %0d lookup %s accepted %0d: %s", port, key_text(flight.request.key), flight.accepted, message));
+    end
+    case (flight.request.expectation)
+      EXPECT_HIT: begin
+        if (got != flight.request.result) begin
+          fail($sformatf("port %0d lookup %s: got %s, expected %s", port, key_text(flight.request.key),
+                         result_text(got), result_text(flight.request.result)));
+        end
+      end
+      EXPECT_MISS: begin
+        if (got.hit || got.error) begin
+          fail($sformatf("port %0d lookup %s: got %s, expected a miss", port, key_text(flight.request.key), result_text(got)));
+        end
+      end
+      EXPECT_ERROR: begin
+        if (!got.error) begin
+          fail($sformatf("port %0d lookup %s: got %s, expected an error", port, key_text(flight.request.key), result_text(got)));
+        end
+      end
+      default: ;
+    endcase
+    if (flight.request.tag >= 0) begin
+      result_by_tag[flight.request.tag]   = got;
+      accepted_by_tag[flight.request.tag] = flight.accepted;
+    end
+    if (tlbi_log.size() > 0 && flight.accepted <= tlbi_log[$].accepted && cycle > tlbi_log[$].done) older_after_done++;
+
+    completed[port]++;
+    if (!got.hit) misses[port]++;
+    if (window_on && !got.hit) window_misses++;
+    if (walker_on && flight.request.page >= 0 && !got.hit && !got.error) start_walk(flight.request.page);
+  endfunction
+
+  function automatic void check_lookup_ready(int port);
+    if (reset_window(cycle)) begin
+      ready_low_run[port] = 0;
+    end
+    else if (!request_ready[port]) begin
+      ready_low[port]++;
+      ready_low_run[port]++;
+      if (ready_low_run[port] == STALL_LIMIT) fail($sformatf("port %0d ready low for %0d cycles", port, STALL_LIMIT));
+      if (response_outstanding_before[port] == 0) fail($sformatf("port %0d ready low with nothing outstanding", port));
+    end
+    else ready_low_run[port] = 0;
+    response_outstanding_before[port] = lookup_flight[port].size();
+  endfunction
+
+  // ---------------------------------------------------------------- fills
+  function automatic void accept_fill(fill_request_t request);
+    fill_outcome_t outcome;
+    if (fill_vpn != request.offered.vpn || fill_asid != request.offered.asid || fill_ppn != request.offered.ppn) begin
+      fail("bench driver presented a different fill");
+    end
+    outcome             = model.fill(request.offered, request.stored, request.corrupt, fill_offered_cycle, cycle);
+    if (tlbi_open && tlbi_current.request.kind == TLBI_ADDRESS && request.offered.size != 3'd0 && outcome != FILL_DROPPED) begin
+      tlbi_current.expect_length = 0;
+      tlbi_current.expect_exact  = 0;
+    end
+    fill_accepted_count++;
+    fill_last_accepted  = cycle;
+    if (request.page >= 0) begin
+      if (outcome == FILL_WRITTEN) begin
+        pages[request.page].state = PAGE_PRESENT;
+        pages[request.page].entry = model.last_entry;
+      end
+      else begin
+        pages[request.page].state = PAGE_ABSENT;
+        pages[request.page].entry = null;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- invalidations
+  function automatic void accept_invalidation(invalidation_t request);
+    fill_request_t kept[$];
+    tlbi_open                    = 1'b1;
+    tlbi_current.request         = request;
+    tlbi_current.accepted        = cycle;
+    tlbi_current.done            = NEVER;
+    tlbi_current.expect_length   = 0;
+    tlbi_current.expect_exact    = 0;
+    tlbi_current.matching_offer  = -1000;
+    if (is_invalidate_all(request.kind)) tlbi_current.expect_length = 1;
+    else if (request.kind == TLBI_ADDRESS) begin
+      if (!model.any_large() && !model.large_unsure && cycle - model.large_changed > 16) tlbi_current.expect_length = 1;
+      else if (model.any_large() && !model.large_unsure && cycle - model.large_changed > 16) tlbi_current.expect_length = 2;
+    end
+    else tlbi_current.expect_length = 2;
+
+    // exact completion with no fill in progress
+    if (tlbi_current.expect_length == 1 && !history_any(0, cycle - 6, cycle - 1) && !fill_valid && fill_ready) begin
+      tlbi_current.expect_exact = is_invalidate_all(request.kind) ? DONE_ALL : DONE_ONE_SET;
+    end
+    tlbi_accepted_count++;
+    model.invalidation_accept(request, cycle);
+
+    // walker rule: discard every walk whose fill is not offered yet
+    foreach (walks[index]) pages[walks[index].page].state = PAGE_ABSENT;
+    walks.delete();
+    foreach (fill_queue[index]) begin
+      if (fill_queue[index].page < 0 || (index == 0 && fill_presenting)) kept.push_back(fill_queue[index]);
+      else pages[fill_queue[index].page].state = PAGE_ABSENT;
+    end
+    fill_queue = kept;
+
+    // the page table changes for every page that the invalidation removes
+    foreach (pages[index]) begin
+      if (pages[index].state == PAGE_PRESENT && invalidation_hits(request, pages[index].translation)) begin
+        pages[index].state             = PAGE_ABSENT;
+        pages[index].entry             = null;
+        pages[index].translation.ppn   = $urandom;
+      end
+    end
+  endfunction
+
+  function automatic void complete_invalidation();
+    longint length;
+    length            = cycle - tlbi_current.accepted;
+    tlbi_current.done = cycle;
+    tlbi_open         = 1'b0;
+    tlbi_last_done    = cycle;
+    tlbi_done_count++;
+    model.invalidation_done(cycle);
+    tlbi_log.push_back(tlbi_current);
+    if (tlbi_log.size() > 64) void'(tlbi_log.pop_front());
+    if (length > SWEEP_LIMIT) fail($sformatf("invalidation kind %0d took %0d cycles", tlbi_current.request.kind, length));
+    if (tlbi_current.expect_length == 1 && length > SHORT_LIMIT) begin
+      fail($sformatf("invalidation kind %0d without a sweep took %0d cycles", tlbi_current.request.kind, length));
+    end
+    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted) exact_checked++;
+    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted &&
+        length != tlbi_current.expect_exact) begin
+      fail($sformatf("invalidation kind %0d with no fill in progress took %0d cycles, expected %0d",
+                     tlbi_current.request.kind, length, tlbi_current.expect_exact));
+    end
+    if (tlbi_current.matching_offer == cycle - 1) fail("tlbi_done right after a cycle with a matching fill offered");
+    if (tlbi_current.expect_length == 2 && length < SWEEP_READS) begin
+      fail($sformatf("invalidation kind %0d finished its sweep of 128 sets in %0d cycles", tlbi_current.request.kind, length));
+    end
+    if (window_on && !is_invalidate_all(tlbi_current.request.kind)) begin
+      window_sweeps++;
+      if (length > window_sweep_worst) window_sweep_worst = length;
+    end
+
+  endfunction
+
+  function automatic void check_tlbi_ready();
+    if (reset_window(cycle)) return;
+    if (tlbi_open && cycle > tlbi_current.accepted && tlbi_ready) fail("tlbi_req_ready high while an invalidation is open");
+    if (tlbi_done && tlbi_ready) fail("tlbi_req_ready high in the tlbi_done cycle");
+    if (!tlbi_open && !tlbi_done && !tlbi_ready) fail("tlbi_req_ready low with no invalidation open");
+  endfunction
+
+  // ---------------------------------------------------------------- L2 fill bus
+  function automatic void check_l2();
+    int     slot;
+    int     source;
+    bit     expected;
+    bit     lossy;
+    longint entered;
+
+    slot     = int'(cycle % 4);
+    source   = int'((cycle + 2) % 4);
+    entered  = cycle - 2;
+    expected = (cycle >= 2) ? l2_valid_history[source] : 1'b0;
+    lossy    = 1'b0;
+    if (entered >= reset_fall + L2_LOSS_FROM && (reset_rise == NEVER || entered <= reset_rise + L2_LOSS_TO)) lossy = 1'b1;
+
+    if (!reset_initial) begin
+      if (l2_out_valid) begin
+        if (!expected) fail("l2_fill_out_valid without a transfer two cycles earlier");
+        else if (l2_out_data != l2_data_history[source]) fail("l2_fill_out_data differs from the input two cycles earlier");
+        else l2_checked++;
+      end
+      else if (expected && !lossy) fail("L2 fill transfer lost outside a core reset");
+      if (!l2_out_valid && l2_known && !reset_window(cycle) && !reset_window(cycle - 1)) begin
+        if (l2_out_data != l2_out_previous) fail("l2_fill_out_data changed while valid is low");
+        else l2_held++;
+      end
+      if (l2_out_valid) l2_known = 1'b1;
+    end
+    l2_out_previous        = l2_out_data;
+    l2_valid_history[slot] = l2_in_valid;
+    l2_data_history[slot]  = l2_in_data;
+  endfunction
+
+  // ---------------------------------------------------------------- drivers
+  always @(negedge clk) begin
+    #(0.001);
+    for (int port = 0; port < 2; port++) drive_lookup(port);
+    drive_fill();
+    drive_tlbi();
+    drive_l2();
+    run_walker();
+  end
+
+  function automatic void drive_lookup(int port);
+    if (lookup_queue[port].size() == 0 && stream_mode[port] != STREAM_OFF) begin
+      if (($urandom % 100) < stream_percent[port]) generate_lookup(port);
+    end
+    if (lookup_queue[port].size() > 0) begin
+      request_valid[port]  = 1'b1;
+      request_vpn[port]    = lookup_queue[port][0].key.vpn;
+      request_asid[port]   = lookup_queue[port][0].key.asid;
+      request_vmid[port]   = lookup_queue[port][0].key.vmid;
+      request_regime[port] = lookup_queue[port][0].key.regime;
+      request_id[port]     = next_id[port];
+    end
+    else begin
+      request_valid[port]  = 1'b0;
+      request_vpn[port]    = VPN_BITS'({$urandom, $urandom});
+      request_asid[port]   = ASID_BITS'($urandom);
+      request_vmid[port]   = VMID_BITS'($urandom);
+      request_regime[port] = REGIME_BITS'($urandom);
+      request_id[port]     = ID_BITS'($urandom);
+    end
+  endfunction
+
+  function automatic void generate_lookup(int port);
+    lookup_request_t request;
+    request.expectation = EXPECT_MODEL;
+    request.result = '0;
+    request.tag    = -1;
+    request.page   = -1;
+    if (stream_mode[port] == STREAM_KEYS) begin
+      if (stream_keys[port].size() == 0) return;
+      request.key = stream_keys[port][$urandom % stream_keys[port].size()];
+    end
+    else begin
+      request.page = pick_page(($urandom % 1000) >= MISS_PERCENT_X10);
+      if (request.page < 0) return;
+      request.key = key_of(pages[request.page].translation);
+      if (pages[request.page].translation.global_page) request.key.asid = ASID_BITS'(1 + $urandom % 16);
+    end
+    lookup_queue[port].push_back(request);
+  endfunction
+
+  function automatic int pick_page(bit want_hit);
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      int index;
+      index = $urandom % PAGES;
+      if (want_hit && pages[index].state == PAGE_PRESENT && pages[index].entry != null &&
+          pages[index].entry.visible < cycle) return index;
+      if (!want_hit && pages[index].state == PAGE_ABSENT) return index;
+    end
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      int index;
+      index = $urandom % PAGES;
+      if (pages[index].state != PAGE_PRESENT) return index;
+    end
+    return $urandom % PAGES;
+  endfunction
+
+  function automatic void drive_fill();
+    if (fill_queue.size() == 0 && fill_stream_on) begin
+      translation_t entry;
+      int           bank;
+      bank            = (fill_stream_bank >= 0) ? fill_stream_bank : int'($urandom % BANKS);
+      entry           = fill_stream_template;
+      entry.vpn       = make_vpn(bank, fill_stream_set % SETS, fresh_tag());
+      entry.ppn       = $urandom;
+      entry.attr      = ATTR_BITS'($urandom);
+      fill_stream_set = fill_stream_set + 1;
+      fill(entry);
+      fill_stream_log.push_back(entry);
+    end
+    if (fill_queue.size() > 0) begin
+      if (!fill_presenting) begin
+        fill_presenting    = 1'b1;
+        fill_offered_cycle = cycle;
+      end
+      fill_valid  = 1'b1;
+      fill_vpn    = fill_queue[0].offered.vpn;
+      fill_asid   = fill_queue[0].offered.asid;
+      fill_vmid   = fill_queue[0].offered.vmid;
+      fill_regime = fill_queue[0].offered.regime;
+      fill_global = fill_queue[0].offered.global_page;
+      fill_ppn    = fill_queue[0].offered.ppn;
+      fill_attr   = fill_queue[0].offered.attr;
+      fill_size   = fill_queue[0].offered.size;
+    end
+    else begin
+      fill_valid  = 1'b0;
+      fill_vpn    = VPN_BITS'({$urandom, $urandom});
+      fill_asid   = ASID_BITS'($urandom);
+      fill_vmid   = VMID_BITS'($urandom);
+      fill_regime = REGIME_BITS'($urandom);
+      fill_global = 1'($urandom);
+      fill_ppn    = $urandom;
+      fill_attr   = ATTR_BITS'($urandom);
+      fill_size   = SIZE_BITS'($urandom);
+    end
+  endfunction
+
+  function automatic void drive_tlbi();
+    if (tlbi_queue.size() == 0 && tlbi_stream_on) tlbi_queue.push_back(stream_invalidation());
+    if (tlbi_queue.size() > 0) begin
+      tlbi_presenting = 1'b1;
+      tlbi_valid      = 1'b1;
+      tlbi_kind       = tlbi_queue[0].kind;
+      tlbi_vpn        = tlbi_queue[0].vpn;
+      tlbi_last_vpn   = tlbi_queue[0].last_vpn;
+      tlbi_asid       = tlbi_queue[0].asid;
+      tlbi_vmid       = tlbi_queue[0].vmid;
+      tlbi_regime     = tlbi_queue[0].regime;
+    end
+    else begin
+      tlbi_valid      = 1'b0;
+      tlbi_kind       = 3'($urandom);
+      tlbi_vpn        = VPN_BITS'({$urandom, $urandom});
+      tlbi_last_vpn   = VPN_BITS'({$urandom, $urandom});
+      tlbi_asid       = ASID_BITS'($urandom);
+      tlbi_vmid       = VMID_BITS'($urandom);
+      tlbi_regime     = REGIME_BITS'($urandom);
+    end
+  endfunction
+
+  // Back-to-back ASID and VMID invalidations of the workload.
+  function automatic invalidation_t stream_invalidation();
+    page_t page;
+    page = pages[$urandom % PAGES];
+    if (tlbi_accepted_count % 2 == 0) begin
+      return make_invalidation(TLBI_ASID, '0, '0, page.translation.asid, page.translation.vmid, page.translation.regime);
+    end
+    return make_invalidation(TLBI_VMID, '0, '0, '0, VMID_BITS'(1 + $urandom % 8), page.translation.regime);
+  endfunction
+
+  function automatic void drive_l2();
+    logic [L2_FILL_BITS-1:0] data;
+    for (int word = 0; word < L2_FILL_BITS / 32; word++) data[word*32 +: 32] = $urandom;
+    if (l2_pattern == 1) begin
+      data       = '0;
+      data[l2_walking % L2_FILL_BITS] = 1'b1;
+    end
+    if (l2_pattern == 2) data = (cycle % 2 == 0) ? '1 : '0;
+    l2_in_valid = (($urandom % 100) < l2_percent);
+    l2_in_data  = data;
+    if (l2_in_valid) l2_walking++;
+  endfunction
+
+  // ---------------------------------------------------------------- walker
+  function automatic void start_walk(int page);
+    walk_t walk;
+    if (pages[page].state != PAGE_ABSENT) return;
+    pages[page].state = PAGE_WALKING;
+    walk.page         = page;
+    walk.due          = cycle + WALK_CYCLES;
+    walks.push_back(walk);
+  endfunction
+
+  function automatic void run_walker();
+    while (walks.size() > 0 && walks[0].due <= cycle) begin
+      fill_request_t request;
+      walk_t         walk;
+      walk            = walks.pop_front();
+      request.offered = pages[walk.page].translation;
+      request.stored  = request.offered;
+      request.corrupt = 1'b0;
+      request.page    = walk.page;
+      fill_queue.push_back(request);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- ring monitor and driver
+  always @(posedge ring_clk) begin
+    monitor_ring();
+    ring_cycle = ring_cycle + 1;
+  end
+
+  function automatic void monitor_ring();
+    if (!ring_rst_n && !ring_reset_low) begin
+      ring_reset_low = 1'b1;
+      ring_fall      = ring_cycle;
+      ring_rise      = NEVER;
+    end
+    if (ring_rst_n && ring_reset_low) begin
+      ring_reset_low = 1'b0;
+      ring_rise      = ring_cycle;
+    end
+    if (ring_reset_low && ring_cycle >= ring_fall + RING_QUIET) begin
+      ring_silent = 1'b1;
+      ring_partial.delete();
+    end
+    if (!ring_reset_low && ring_cycle > ring_rise + RING_QUIET) ring_initial = 1'b0;
+
+    // bytes sent
+    if (ring_in_valid) begin
+      if (!ring_reset_low) ring_silent = 1'b0;
+      ring_sent_count++;
+      ring_last_in_cycle = ring_cycle;
+      ring_last_in_clk   = cycle;
+    end
+
+    // bytes received
+    if (ring_initial && ring_cycle < ring_fall + RING_QUIET + 1) return;
+    if (ring_out_valid) begin
+      if (ring_silent) fail("ring_out_valid during or after a ring reset with nothing sent");
+      if (ring_partial.size() == 0) begin
+        ring_partial_first = ring_cycle;
+        ring_partial_clk   = cycle;
+      end
+      ring_partial.push_back(ring_out_data);
+      if (ring_partial.size() == 3) begin
+        ring_packet_t packet;
+        packet.byte0       = ring_partial[0];
+        packet.byte1       = ring_partial[1];
+        packet.byte2       = ring_partial[2];
+        packet.first_cycle = ring_partial_first;
+        packet.first_clk   = ring_partial_clk;
+        packet.last_clk    = cycle;
+        ring_received.push_back(packet);
+        ring_partial.delete();
+      end
+    end
+    else if (ring_partial.size() > 0) begin
+      if (!(ring_cycle >= ring_fall && ring_cycle <= ring_fall + RING_QUIET)) begin
+        fail($sformatf("ring_out packet cut after %0d bytes", ring_partial.size()));
+      end
+      ring_partial.delete();
+    end
+  endfunction
+
+  always @(negedge ring_clk) begin
+    #(0.001);
+    if (ring_send_queue.size() > 0) begin
+      logic [8:0] item;
+      item          = ring_send_queue.pop_front();
+      ring_in_valid = item[8];
+      ring_in_data  = item[7:0];
+    end
+    else begin
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'($urandom);
+    end
+  end
+
+  // ---------------------------------------------------------------- waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  function automatic bit idle();
+    if (lookup_queue[0].size() > 0 || lookup_queue[1].size() > 0) return 1'b0;
+    if (lookup_flight[0].size() > 0 || lookup_flight[1].size() > 0) return 1'b0;
+    if (fill_queue.size() > 0 || tlbi_queue.size() > 0 || tlbi_open) return 1'b0;
+    if (walks.size() > 0 || model.fills_unseen()) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic settle(int extra = 8);
+    int guard;
+    guard = 0;
+    while (!idle()) begin
+      @(negedge clk);
+      guard++;
+      if (guard == 4000) begin
+        fail($sformatf("bench did not settle: queues %0d %0d flights %0d %0d fills %0d tlbi %0d open %0d",
+                       lookup_queue[0].size(), lookup_queue[1].size(), lookup_flight[0].size(),
+                       lookup_flight[1].size(), fill_queue.size(), tlbi_queue.size(), tlbi_open));
+        break;
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
+  // ---------------------------------------------------------------- requests
+  task automatic lookup(int port, lookup_key_t key, int expectation = EXPECT_MODEL, result_t result = '0, int tag = -1);
+    lookup_request_t request;
+    request.key    = key;
+    request.expectation = expectation;
+    request.result = result;
+    request.tag    = tag;
+    request.page   = -1;
+    lookup_queue[port].push_back(request);
+  endtask
+
+  task automatic expect_hit(int port, translation_t entry, int tag = -1);
+    lookup(port, key_of(entry), EXPECT_HIT, hit_result(entry), tag);
+  endtask
+
+  task automatic expect_miss(int port, lookup_key_t key, int tag = -1);
+    lookup(port, key, EXPECT_MISS, '0, tag);
+  endtask
+
+  task automatic expect_error(int port, lookup_key_t key, int tag = -1);
+    lookup(port, key, EXPECT_ERROR, '0, tag);
+  endtask
+
+  // One lookup at a time, each answered before the next.
+  task automatic probe_hit(int port, translation_t entry);
+    expect_hit(port, entry);
+    settle(2);
+  endtask
+
+  task automatic probe_miss(int port, lookup_key_t key);
+    expect_miss(port, key);
+    settle(2);
+  endtask
+
+  function automatic void fill(translation_t entry, int page = -1);
+    fill_request_t request;
+    request.offered = entry;
+    request.stored  = entry;
+    request.corrupt = 1'b0;
+    request.page    = page;
+    fill_queue.push_back(request);
+  endfunction
+
+  task automatic fill_upset(translation_t entry, translation_t stored, bit corrupt);
+    fill_request_t request;
+    request.offered = entry;
+    request.stored  = stored;
+    request.corrupt = corrupt;
+    request.page    = -1;
+    fill_queue.push_back(request);
+  endtask
+
+  task automatic fill_all(translation_t entries[$]);
+    foreach (entries[index]) fill(entries[index]);
+    settle(4);
+  endtask
+
+  task automatic invalidate(invalidation_t request, output invalidation_log_t record);
+    longint done_before;
+    int     guard;
+    done_before = tlbi_done_count;
+    tlbi_queue.push_back(request);
+    guard = 0;
+    while (tlbi_done_count == done_before && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (tlbi_done_count == done_before) fail("invalidation never completed");
+    record = tlbi_log[$];
+  endtask
+
+  task automatic invalidate_settled(invalidation_t request);
+    invalidation_log_t record;
+    invalidate(request, record);
+    settle(4);
+  endtask
+
+  // ---------------------------------------------------------------- ring transfers
+  task automatic ring_send(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] byte2,
+                           output longint last_cycle, output longint first_clk);
+    longint target;
+    target = ring_sent_count + 3;
+    ring_send_queue.push_back({1'b1, byte0});
+    ring_send_queue.push_back({1'b1, byte1});
+    ring_send_queue.push_back({1'b1, byte2});
+    @(posedge ring_clk);
+    #(0.01);
+    first_clk = ring_last_in_clk;
+    while (ring_sent_count < target) begin
+      @(posedge ring_clk);
+      #(0.01);
+    end
+    last_cycle = ring_last_in_cycle;
+  endtask
+
+  task automatic ring_wait_packet(int limit, output bit got, output ring_packet_t packet);
+    int waited;
+    waited = 0;
+    got    = 1'b0;
+    while (ring_received.size() == 0 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_received.size() > 0) begin
+      got    = 1'b1;
+      packet = ring_received.pop_front();
+    end
+  endtask
+
+  // An access with the reply that the model predicts.
+  task automatic ring_access(bit write, logic [7:0] address, logic [7:0] data, bit core_reset = 1'b0);
+    bit           expected_error;
+    logic [7:0]   expected_data;
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    bit           control_write;
+
+    control_write = write && (address == RING_REG_CONTROL) && !core_reset;
+    if (control_write) model.control_change_started(cycle);
+    ring_send({1'b0, write, 6'd0}, address, write ? data : 8'($urandom), last_cycle, first_clk);
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    if (!got) begin
+      fail($sformatf("no ring reply to %s of 0x%02h", write ? "write" : "read", address));
+      return;
+    end
+    model.ring_access(write, address, data, core_reset, expected_error, expected_data);
+    if (control_write) model.control_change_settled(packet.last_clk);
+    if (packet.first_cycle - last_cycle > RING_REPLY) begin
+      fail($sformatf("ring reply started %0d cycles after the request", packet.first_cycle - last_cycle));
+    end
+    if (packet.byte0 != {1'b1, expected_error, 6'd0} || packet.byte1 != address || packet.byte2 != expected_data) begin
+      fail($sformatf("ring %s of 0x%02h: reply %02h %02h %02h, expected %02h %02h %02h", write ? "write" : "read",
+                     address, packet.byte0, packet.byte1, packet.byte2, {1'b1, expected_error, 6'd0}, address,
+                     expected_data));
+    end
+    wait_ring_cycles(1);
+    if (ring_received.size() > 0) fail("extra packet on ring_out after a reply");
+  endtask
+
+  task automatic ring_read_value(logic [7:0] address, output bit error, output logic [7:0] value);
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    ring_send(8'h00, address, 8'($urandom), last_cycle, first_clk);
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    error = 1'b1;
+    value = 8'h00;
+    if (!got) begin
+      fail($sformatf("no ring reply to read of 0x%02h", address));
+      return;
+    end
+    if (packet.byte0[7] != 1'b1 || packet.byte0[5:0] != 6'd0 || packet.byte1 != address) begin
+      fail($sformatf("malformed ring reply %02h %02h %02h", packet.byte0, packet.byte1, packet.byte2));
+    end
+    error = packet.byte0[6];
+    value = packet.byte2;
+    wait_ring_cycles(1);
+  endtask
+
+  // A request for another node comes back with its hop count less one, each
+  // byte one ring cycle later.
+  task automatic ring_forward(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] byte2);
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    logic [7:0]   expected0;
+    expected0 = byte0[7] ? byte0 : {byte0[7:6], byte0[5:0] - 6'd1};
+    ring_send(byte0, byte1, byte2, last_cycle, first_clk);
+    ring_wait_packet(8, got, packet);
+    if (!got) begin
+      fail($sformatf("packet %02h %02h %02h was not forwarded", byte0, byte1, byte2));
+      return;
+    end
+    if (packet.byte0 != expected0 || packet.byte1 != byte1 || packet.byte2 != byte2) begin
+      fail($sformatf("forwarded %02h %02h %02h as %02h %02h %02h", byte0, byte1, byte2, packet.byte0, packet.byte1,
+                     packet.byte2));
+    end
+    if (packet.first_cycle != last_cycle - 1) begin
+      fail($sformatf("forwarded packet left %0d cycles after it arrived, expected 1", packet.first_cycle - (last_cycle - 2)));
+    end
+    wait_ring_cycles(1);
+  endtask
+
+  task automatic ring_expect_silence(int cycles_to_wait);
+    wait_ring_cycles(cycles_to_wait);
+    if (ring_received.size() > 0) begin
+      fail($sformatf("unexpected ring packet %02h %02h %02h", ring_received[0].byte0, ring_received[0].byte1,
+                     ring_received[0].byte2));
+      ring_received.delete();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- core reset
+  task automatic core_reset_pulse(int low_cycles);
+    @(negedge clk);
+    #(0.2);
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    #(0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    next_id[0] = '0;
+    next_id[1] = '0;
+    for (int port = 0; port < 2; port++) begin
+      stream_mode[port]    = STREAM_OFF;
+      stream_percent[port] = 100;
+      completed[port]      = 0;
+      misses[port]         = 0;
+      ready_low[port]      = 0;
+      last_response[port]  = -1000;
+      ready_low_run[port]  = 0;
+      response_outstanding_before[port] = 0;
+      for (int index = 0; index < HISTORY; index++) history_bank[port][index] = 0;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      history_fill[index]  = 1'b0;
+      history_tlbi[index]  = 1'b0;
+      history_error[index] = 1'b0;
+      history_reset[index] = 1'b1;
+    end
+    foreach (l2_valid_history[index]) begin
+      l2_valid_history[index] = 1'b0;
+      l2_data_history[index]  = '0;
+    end
+    wait_cycles(20);
+    #(0.25);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_cycles(READY_RISE + 4);
+    if (!request_ready[0] || !request_ready[1] || !fill_ready || !tlbi_ready) fail("readies low after the first reset");
+  endtask
+
+  // ---------------------------------------------------------------- directed checks
+  // Lookups on both ports, one at a time, with exact results.
+  task automatic check_entries(translation_t entries[$], bit present);
+    foreach (entries[index]) begin
+      if (present) expect_hit(index % 2, entries[index]);
+      else expect_miss(index % 2, key_of(entries[index]));
+      wait_cycles(2);
+    end
+    settle(2);
+  endtask
+
+  // Every entry hits or misses as the invalidation decides.
+  task automatic check_after_invalidation(translation_t entries[$], invalidation_t request, string label);
+    int matched;
+    int kept;
+    matched = 0;
+    kept    = 0;
+    foreach (entries[index]) begin
+      if (invalidation_hits(request, entries[index])) begin
+        expect_miss(index % 2, key_of(entries[index]));
+        matched++;
+      end
+      else begin
+        expect_hit(index % 2, entries[index]);
+        kept++;
+      end
+      wait_cycles(1);
+    end
+    settle(2);
+    if (matched == 0 || kept == 0) fail($sformatf("%s: population has %0d matching and %0d other entries", label, matched, kept));
+  endtask
+
+  // Streams lookups of keys on both ports while an invalidation runs.
+  task automatic invalidate_under_lookups(invalidation_t request, translation_t entries[$], int percent,
+                                          output invalidation_log_t record);
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    stream_percent[0] = percent;
+    stream_percent[1] = percent;
+    stream_mode[0]    = STREAM_KEYS;
+    stream_mode[1]    = STREAM_KEYS;
+    wait_cycles(12);
+    invalidate(request, record);
+    wait_cycles(12);
+    stream_mode[0]    = STREAM_OFF;
+    stream_mode[1]    = STREAM_OFF;
+    stream_percent[0] = 100;
+    stream_percent[1] = 100;
+    settle(4);
+  endtask
+
+  task automatic clear_all();
+    invalidate_settled(make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0));
+  endtask
+
+  // ================================================================ tests
+
+  // ---------------------------------------------------------------- basic
+  task automatic test_basic();
+    translation_t entries[$];
+    translation_t entry;
+    lookup_key_t  key;
+
+    // misses on the empty table, every bank, both ports
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int port = 0; port < 2; port++) probe_miss(port, key_of(random_entry(bank, $urandom % SETS)));
+    end
+
+    // entries with varied fields
+    for (int index = 0; index < 16; index++) begin
+      entry = make_entry(make_vpn(index % BANKS, $urandom % SETS, fresh_tag()), ASID_BITS'($urandom),
+                         VMID_BITS'($urandom), REGIME_BITS'(index % 4), (index % 5) == 0, SIZE_BITS'(index % 8));
+      if (index == 0) begin
+        entry.ppn  = '1;
+        entry.attr = '1;
+      end
+      if (index == 1) begin
+        entry.ppn  = '0;
+        entry.attr = '0;
+      end
+      entries.push_back(entry);
+    end
+    foreach (entries[index]) begin
+      fill(entries[index]);
+      settle(2);
+    end
+
+    // hits from each port, one at a time
+    foreach (entries[index]) begin
+      probe_hit(0, entries[index]);
+      probe_hit(1, entries[index]);
+    end
+
+    // keys that differ in one field
+    foreach (entries[index]) begin
+      entry = entries[index];
+      if (entry.global_page) begin
+        key = key_with_asid(entry, entry.asid ^ 16'h0101);
+        lookup(index % 2, key, EXPECT_HIT, hit_result(entry));
+      end
+      else expect_miss(index % 2, key_with_asid(entry, entry.asid ^ 16'h0001));
+      key = key_of(entry);
+      key.vmid = key.vmid ^ 16'h8000;
+      expect_miss(1 - index % 2, key);
+      key = key_of(entry);
+      key.regime = key.regime ^ 2'b01;
+      expect_miss(index % 2, key);
+      key = key_of(entry);
+      key.vpn[35] = !key.vpn[35];
+      expect_miss(1 - index % 2, key);
+      key = key_of(entry);
+      key.vpn[9] = !key.vpn[9];
+      expect_miss(index % 2, key);
+      key = key_of(entry);
+      key.vpn[1:0] = key.vpn[1:0] + 2'd1;
+      expect_miss(1 - index % 2, key);
+      settle(2);
+    end
+
+    // both ports in one cycle to different banks
+    for (int index = 0; index + 1 < 16; index += 2) begin
+      if (bank_of(entries[index].vpn) == bank_of(entries[index + 1].vpn)) continue;
+      expect_hit(0, entries[index]);
+      expect_hit(1, entries[index + 1]);
+      settle(2);
+    end
+
+    // steady stream of hits and misses on both ports
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    for (int index = 0; index < 8; index++) begin
+      stream_keys[index % 2].push_back(key_of(random_entry(index % BANKS, $urandom % SETS)));
+    end
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    wait_cycles(400);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(4);
+    check_entries(entries, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------- conflict
+  task automatic test_conflict();
+    translation_t entries[$];
+    translation_t entry;
+    longint       start_completed[2];
+    longint       start_ready_low[2];
+    longint       got[2];
+    longint       low[2];
+    int           span;
+
+    for (int index = 0; index < 32; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+
+    // two ports to one bank in one cycle, hits and misses
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int round = 0; round < 4; round++) begin
+        entry = entries[bank + BANKS * round];
+        expect_hit(0, entry);
+        if (round % 2 == 0) expect_hit(1, entries[bank + BANKS * (round + 1)]);
+        else expect_miss(1, key_of(random_entry(bank, $urandom % SETS)));
+        settle(2);
+      end
+    end
+
+    // two ports to one page in one cycle
+    for (int index = 0; index < 8; index++) begin
+      expect_hit(0, entries[index]);
+      expect_hit(1, entries[index]);
+      settle(2);
+    end
+
+    // both ports streaming into one bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      foreach (entries[index]) begin
+        if (bank_of(entries[index].vpn) == bank) begin
+          stream_keys[0].push_back(key_of(entries[index]));
+          stream_keys[1].push_back(key_of(entries[index]));
+        end
+      end
+      stream_keys[1].push_back(key_of(random_entry(bank, $urandom % SETS)));
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_cycles(20);
+      start_completed = completed;
+      span = 200;
+      wait_cycles(span);
+      got[0] = completed[0] - start_completed[0];
+      got[1] = completed[1] - start_completed[1];
+      stream_mode[0] = STREAM_OFF;
+      stream_mode[1] = STREAM_OFF;
+      settle(4);
+      note($sformatf("bank %0d shared by both ports: %0d and %0d responses in %0d cycles", bank, got[0], got[1], span));
+      if (got[0] < span / 5 || got[1] < span / 5) fail($sformatf("a port starved at bank %0d (%0d, %0d)", bank, got[0], got[1]));
+      if (got[0] + got[1] < span * 9 / 10) fail($sformatf("bank %0d gave only %0d responses in %0d cycles", bank, got[0] + got[1], span));
+    end
+
+    // each port streaming into its own bank: two per cycle, never back-pressured
+    for (int pair = 0; pair < 4; pair++) begin
+      int bank_a;
+      int bank_b;
+      bank_a = pair;
+      bank_b = (pair + 1 + pair / 2) % BANKS;
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      foreach (entries[index]) begin
+        if (bank_of(entries[index].vpn) == bank_a) stream_keys[0].push_back(key_of(entries[index]));
+        if (bank_of(entries[index].vpn) == bank_b) stream_keys[1].push_back(key_of(entries[index]));
+      end
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_cycles(12);
+      start_completed = completed;
+      start_ready_low = ready_low;
+      span = 200;
+      wait_cycles(span);
+      got[0] = completed[0] - start_completed[0];
+      got[1] = completed[1] - start_completed[1];
+      low[0] = ready_low[0] - start_ready_low[0];
+      low[1] = ready_low[1] - start_ready_low[1];
+      stream_mode[0] = STREAM_OFF;
+      stream_mode[1] = STREAM_OFF;
+      settle(4);
+      if (got[0] != span || got[1] != span || low[0] != 0 || low[1] != 0) begin
+        fail($sformatf("banks %0d and %0d: %0d and %0d responses in %0d cycles, ready low %0d and %0d cycles",
+                       bank_a, bank_b, got[0], got[1], span, low[0], low[1]));
+      end
+    end
+
+    // random banks on both ports
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    wait_cycles(12);
+    start_completed = completed;
+    span = 1000;
+    wait_cycles(span);
+    got[0] = completed[0] - start_completed[0];
+    got[1] = completed[1] - start_completed[1];
+    note($sformatf("random banks: %0d lookups in %0d cycles", got[0] + got[1], span));
+    if (got[0] + got[1] < span * 3 / 2) fail($sformatf("random banks gave %0d lookups in %0d cycles", got[0] + got[1], span));
+
+    // fills into the same banks while both ports stream
+    for (int index = 0; index < 24; index++) begin
+      entry = random_entry(index % BANKS, $urandom % SETS);
+      entries.push_back(entry);
+      fill(entry);
+      stream_keys[index % 2].push_back(key_of(entry));
+    end
+    wait_cycles(300);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(4);
+    check_entries(entries, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------- fill_order
+  task automatic test_fill_order();
+    translation_t entry;
+    translation_t second;
+    translation_t entries[$];
+    translation_t set_entries[$];
+    lookup_key_t  key;
+    int           evicted;
+    int           protect;
+
+    // a fill and lookups of its set at every offset: a new key beside an
+    // entry of the set, or a new translation of that entry's key
+    for (int offset = -2; offset <= 8; offset++) begin
+      for (int variant = 0; variant < 2 * BANKS; variant++) begin
+        translation_t neighbour;
+        int           bank;
+        bank      = variant % BANKS;
+        neighbour = random_entry(bank, $urandom % SETS);
+        fill(neighbour);
+        settle(2);
+        entry = random_entry(bank, set_of(neighbour.vpn));
+        if (variant >= BANKS) begin
+          entry      = neighbour;
+          entry.ppn  = ~neighbour.ppn;
+          entry.attr = neighbour.attr ^ 6'h15;
+        end
+        while (!fill_ready) @(negedge clk);
+        if (offset < 0) begin
+          lookup(bank % 2, key_of(entry));
+          wait_cycles(-offset);
+          fill(entry);
+        end
+        else begin
+          longint accepted_count;
+          longint ready_again;
+          accepted_count = fill_accepted_count;
+          result_by_tag.delete();
+          accepted_by_tag.delete();
+          fill(entry);
+          wait_cycles(offset);
+          lookup(bank % 2, key_of(entry), EXPECT_MODEL, '0, 0);
+          if (variant < BANKS) lookup(1 - bank % 2, key_of(neighbour), EXPECT_HIT, hit_result(neighbour));
+          else lookup(1 - bank % 2, key_of(entry), EXPECT_MODEL, '0, 1);
+          while (fill_accepted_count == accepted_count) @(negedge clk);
+          while (!fill_ready) @(negedge clk);
+          ready_again = cycle - fill_last_accepted;
+          if (offset == 1 && variant == 0) note($sformatf("walk_fill_ready high again %0d cycles after a quiet fill", ready_again));
+          settle(2);
+
+          // The fill waited in the buffer for its probe until the cycle
+          // before ready rose, so a lookup accepted in that cycle reaches
+          // the bank one slot after the probe (forwarding) or after the
+          // write slot, and sees the fill either way.
+          if (ready_again == 2) begin
+            foreach (result_by_tag[tag]) begin
+              if (accepted_by_tag[tag] == fill_last_accepted + 1 && result_by_tag[tag] != hit_result(entry)) begin
+                fail($sformatf("lookup accepted the cycle after a fill (probe slot + 1) got %s, expected %s",
+                               result_text(result_by_tag[tag]), result_text(hit_result(entry))));
+              end
+            end
+          end
+        end
+        settle(2);
+        probe_hit(bank % 2, entry);
+        if (variant < BANKS) probe_hit(1 - bank % 2, neighbour);
+      end
+    end
+
+    // back-to-back fills into one set, different keys, with lookups behind them
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int set;
+      set = $urandom % SETS;
+      set_entries.delete();
+      for (int index = 0; index < 6; index++) set_entries.push_back(random_entry(bank, set));
+      foreach (set_entries[index]) fill(set_entries[index]);
+      for (int index = 0; index < 30; index++) begin
+        lookup(index % 2, key_of(set_entries[index % 6]));
+        wait_cycles(1);
+      end
+      settle(2);
+      check_entries(set_entries, 1'b1);
+    end
+
+    // a second fill of one key replaces the first, with lookups around it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entry  = random_entry(bank, $urandom % SETS);
+      second = entry;
+      second.ppn  = ~entry.ppn;
+      second.attr = ~entry.attr;
+      fill(entry);
+      settle(2);
+      fill(second);
+      for (int index = 0; index < 8; index++) begin
+        lookup(index % 2, key_of(entry));
+        wait_cycles(1);
+      end
+      settle(2);
+      probe_hit(0, second);
+      probe_hit(1, second);
+
+      // back to back, the later fields remain
+      entry.ppn = $urandom;
+      second.ppn = $urandom;
+      fill(entry);
+      fill(second);
+      settle(2);
+      probe_hit(bank % 2, second);
+    end
+
+    // global and non-global entries of one page
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entry             = random_entry(bank, $urandom % SETS);
+      entry.global_page = 1'b1;
+      fill(entry);
+      settle(2);
+      probe_hit(0, entry);
+      second             = entry;
+      second.global_page = 1'b0;
+      second.ppn         = ~entry.ppn;
+      fill(second);
+      settle(2);
+      probe_hit(1, second);
+      probe_miss(0, key_with_asid(entry, entry.asid ^ 16'h0040));
+
+      // a global fill of the same ASID replaces the non-global entry
+      entry.ppn = $urandom;
+      fill(entry);
+      settle(2);
+      probe_hit(0, entry);
+      lookup(1, key_with_asid(entry, entry.asid ^ 16'h0200), EXPECT_HIT, hit_result(entry));
+      settle(2);
+
+      // non-global entries of two ASIDs in one set
+      entry  = random_entry(bank, $urandom % SETS);
+      second = entry;
+      second.asid = entry.asid ^ 16'h0003;
+      second.ppn  = ~entry.ppn;
+      fill(entry);
+      fill(second);
+      settle(2);
+      probe_hit(0, entry);
+      probe_hit(1, second);
+    end
+
+    // fills to one bank faster than its probe spacing
+    entries.delete();
+    for (int index = 0; index < 12; index++) entries.push_back(random_entry(2, index * 9 % SETS));
+    fill_all(entries);
+    check_entries(entries, 1'b1);
+
+    // a full set evicts one entry, never the one written or hit last
+    clear_all();
+    for (int round = 0; round <= WAYS_EXPECTED; round++) begin
+      int set;
+      int bank;
+      bank = round % BANKS;
+      set  = 100 + round;
+      set_entries.delete();
+      for (int index = 0; index < WAYS_EXPECTED; index++) set_entries.push_back(random_entry(bank, set));
+      foreach (set_entries[index]) begin
+        fill(set_entries[index]);
+        settle(2);
+      end
+      check_entries(set_entries, 1'b1);
+      protect = WAYS_EXPECTED - 1;
+      if (round < WAYS_EXPECTED) begin
+        protect = round;
+        probe_hit(0, set_entries[protect]);
+      end
+      entry = random_entry(bank, set);
+      fill(entry);
+      settle(2);
+      probe_hit(1, entry);
+      result_by_tag.delete();
+      foreach (set_entries[index]) begin
+        lookup(index % 2, key_of(set_entries[index]), EXPECT_MODEL, '0, index);
+        settle(1);
+      end
+      evicted = -1;
+      foreach (set_entries[index]) begin
+        if (!result_by_tag.exists(index)) fail("eviction check lost a lookup");
+        else if (!result_by_tag[index].hit) begin
+          if (evicted >= 0) fail($sformatf("fill into a full set evicted ways %0d and %0d", evicted, index));
+          evicted = index;
+        end
+      end
+      if (evicted < 0) fail("fill into a full set evicted nothing");
+      if (evicted == protect) fail($sformatf("fill evicted the entry %s last", round < WAYS_EXPECTED ? "hit" : "written"));
+      foreach (set_entries[index]) model.resolve(key_of(set_entries[index]), index != evicted, cycle);
+      if (evicted == 0) probe_miss(1, key_of(set_entries[0]));
+      else probe_hit(1, set_entries[0]);
+      probe_hit(0, entry);
+    end
+
+    // longer walks of hits and fills on full sets
+    clear_all();
+    for (int bank = 0; bank < BANKS; bank++) eviction_walk(bank, 40 + bank, 15);
+  endtask
+
+  // Lookups of every entry of a full set; returns the one that missed.
+  task automatic find_evicted(translation_t set_entries[$], int expected_misses, output int evicted);
+    int missed;
+    result_by_tag.delete();
+    foreach (set_entries[index]) begin
+      lookup(index % 2, key_of(set_entries[index]), EXPECT_MODEL, '0, index);
+      settle(1);
+    end
+    evicted = -1;
+    missed  = 0;
+    foreach (set_entries[index]) begin
+      if (!result_by_tag.exists(index)) fail("eviction check lost a lookup");
+      else if (!result_by_tag[index].hit) begin
+        missed++;
+        evicted = index;
+      end
+    end
+    if (missed != expected_misses) fail($sformatf("fills into a full set evicted %0d entries, expected %0d", missed, expected_misses));
+    foreach (set_entries[index]) model.resolve(key_of(set_entries[index]), result_by_tag[index].hit, cycle);
+  endtask
+
+  // Hits and fills on a full set; a fill never evicts the entry written or
+  // hit last in the set.
+  task automatic eviction_walk(int bank, int set, int steps);
+    translation_t set_entries[$];
+    translation_t entry;
+    translation_t second;
+    int           protect;
+    int           evicted;
+    for (int index = 0; index < WAYS_EXPECTED; index++) begin
+      set_entries.push_back(random_entry(bank, set));
+      fill(set_entries[index]);
+      settle(2);
+    end
+    for (int step = 0; step < steps; step++) begin
+      if (step % 3 != 2) begin
+        protect = $urandom % WAYS_EXPECTED;
+        probe_hit(step % 2, set_entries[protect]);
+        entry = random_entry(bank, set);
+        fill(entry);
+        settle(2);
+        find_evicted(set_entries, 1, evicted);
+        if (evicted == protect) fail($sformatf("fill evicted the entry hit last (way order %0d)", protect));
+        if (evicted >= 0) set_entries[evicted] = entry;
+        probe_hit(1 - step % 2, entry);
+      end
+      else begin
+        entry  = random_entry(bank, set);
+        second = random_entry(bank, set);
+        fill(entry);
+        settle(2);
+        fill(second);
+        settle(2);
+        probe_hit(0, entry);
+        probe_hit(1, second);
+        find_evicted(set_entries, 2, evicted);
+        for (int index = 0; index < WAYS_EXPECTED; index++) begin
+          if (!result_by_tag[index].hit) begin
+            set_entries[index] = entry;
+            entry = second;
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tlbi_kinds
+  // A population around one space (regime, VMID, ASID) and one address range.
+  function automatic void populate(ref translation_t entries[$], input logic [REGIME_BITS-1:0] regime,
+                                   input logic [VMID_BITS-1:0] vmid, input logic [ASID_BITS-1:0] asid,
+                                   input logic [VPN_BITS-1:0] first, input logic [VPN_BITS-1:0] last);
+    translation_t entry;
+    entries.delete();
+    for (int index = 0; index < 6; index++) begin
+      entries.push_back(make_entry(make_vpn(index % BANKS, $urandom % SETS, fresh_tag()), asid, vmid, regime, 1'b0, 3'd0));
+    end
+    entries.push_back(make_entry(make_vpn(1, $urandom % SETS, fresh_tag()), asid ^ 16'h0005, vmid, regime, 1'b0, 3'd0));
+    entries.push_back(make_entry(make_vpn(2, $urandom % SETS, fresh_tag()), asid ^ 16'h0005, vmid, regime, 1'b1, 3'd0));
+    entries.push_back(make_entry(make_vpn(3, $urandom % SETS, fresh_tag()), asid, vmid ^ 16'h0010, regime, 1'b0, 3'd0));
+    entries.push_back(make_entry(make_vpn(0, $urandom % SETS, fresh_tag()), asid, vmid, regime ^ 2'b10, 1'b0, 3'd0));
+    entries.push_back(make_entry(make_vpn(1, $urandom % SETS, fresh_tag()), asid, vmid ^ 16'h0010, regime, 1'b1, 3'd0));
+
+    // around the address or range
+    entries.push_back(make_entry(first - 1, asid, vmid, regime, 1'b0, 3'd0));
+    entries.push_back(make_entry(first, asid, vmid, regime, 1'b0, 3'd0));
+    entries.push_back(make_entry(first, asid ^ 16'h0009, vmid, regime, 1'b0, 3'd0));
+    entries.push_back(make_entry(first + 1, asid ^ 16'h0009, vmid, regime, 1'b1, 3'd0));
+    entries.push_back(make_entry(first + 2, asid, vmid ^ 16'h0001, regime, 1'b0, 3'd0));
+    if (last != first) begin
+      entries.push_back(make_entry(first + (last - first) / 2, asid, vmid, regime, 1'b0, 3'd0));
+      entries.push_back(make_entry(last, asid, vmid, regime, 1'b1, 3'd0));
+      entries.push_back(make_entry(last + 1, asid, vmid, regime, 1'b0, 3'd0));
+      entries.push_back(make_entry(last + 3, asid ^ 16'h0009, vmid, regime, 1'b1, 3'd0));
+    end
+    entry = make_entry(make_vpn(3, $urandom % SETS, fresh_tag()), asid, vmid, regime, 1'b0, 3'd0);
+    entry.vpn[35:30] = 6'h2A;
+    entries.push_back(entry);
+  endfunction
+
+  task automatic kind_trial(invalidation_t request, translation_t entries[$], string label);
+    invalidation_log_t record;
+    clear_all();
+    fill_all(entries);
+    check_entries(entries, 1'b1);
+    invalidate_under_lookups(request, entries, 60, record);
+    note($sformatf("%s: kind %0d done %0d cycles after acceptance", label, request.kind, record.done - record.accepted));
+    check_after_invalidation(entries, request, label);
+  endtask
+
+  task automatic test_tlbi_kinds();
+    translation_t      entries[$];
+    translation_t      splinters[$];
+    translation_t      entry;
+    invalidation_t     request;
+    logic [VPN_BITS-1:0] base;
+    logic [REGIME_BITS-1:0] regime;
+    logic [VMID_BITS-1:0] vmid;
+    logic [ASID_BITS-1:0] asid;
+    logic [VPN_BITS-1:0] first;
+    logic [VPN_BITS-1:0] last;
+
+    regime = 2'd1;
+    vmid   = 16'h0123;
+    asid   = 16'h0456;
+    first  = make_vpn(1, 20, fresh_tag());
+    last   = first + 36'd13;
+
+    // kinds over one population each
+    populate(entries, regime, vmid, asid, first, last);
+    kind_trial(make_invalidation(TLBI_VMID, first, last, asid, vmid, regime), entries, "vmid");
+    populate(entries, regime, vmid, asid, first, last);
+    kind_trial(make_invalidation(TLBI_ASID, first, last, asid, vmid, regime), entries, "asid");
+    populate(entries, regime, vmid, asid, first, first);
+    kind_trial(make_invalidation(TLBI_ADDRESS, first, first, asid, vmid, regime), entries, "address");
+    populate(entries, regime, vmid, asid, first, first);
+    kind_trial(make_invalidation(TLBI_ADDRESS, first + 1, first + 1, asid, vmid, regime), entries, "address global");
+    populate(entries, regime, vmid, asid, first, last);
+    kind_trial(make_invalidation(TLBI_RANGE, first, last, asid, vmid, regime), entries, "range");
+    populate(entries, regime ^ 2'b11, vmid ^ 16'h0700, asid ^ 16'h0070, first + 36'd40, first + 36'd47);
+    kind_trial(make_invalidation(TLBI_RANGE, first + 36'd40, first + 36'd47, asid ^ 16'h0070, vmid ^ 16'h0700,
+                                 regime ^ 2'b11), entries, "range other space");
+
+    // range with large pages overlapping its ends
+    populate(entries, regime, vmid, asid, first, last);
+    entries.push_back(make_entry((first & ~36'h1FF) | 36'h0C1, asid, vmid, regime, 1'b0, SIZE_2M));
+    entries.push_back(make_entry((first & ~36'h1FF) + 36'h200 + 36'h4, asid, vmid, regime, 1'b0, SIZE_2M));
+    entries.push_back(make_entry((first & ~36'h3FFFF) + 36'h40000 + 36'h8, asid, vmid, regime, 1'b0, SIZE_1G));
+    kind_trial(make_invalidation(TLBI_RANGE, first, last, asid, vmid, regime), entries, "range with large pages");
+
+    // everything, and the reserved kinds
+    for (int kind = 0; kind < 8; kind++) begin
+      if (kind inside {1, 2, 3, 4}) continue;
+      populate(entries, regime, vmid, asid, first, last);
+      request = make_invalidation(3'(kind), first, last, asid, vmid, regime);
+      clear_all();
+      fill_all(entries);
+      begin
+        invalidation_log_t record;
+        invalidate_under_lookups(request, entries, 60, record);
+        note($sformatf("kind %0d done %0d cycles after acceptance", kind, record.done - record.accepted));
+      end
+      check_entries(entries, 1'b0);
+    end
+
+    // a 2 MB page splintered into all four banks, one address inside it
+    clear_all();
+    base = {fresh_tag(), 9'd0} & ~36'h1FF;
+    splinters.delete();
+    splinters.push_back(make_entry(base + 36'd0, asid, vmid, regime, 1'b0, SIZE_2M));
+    splinters.push_back(make_entry(base + 36'd1, asid, vmid, regime, 1'b0, SIZE_2M));
+    splinters.push_back(make_entry(base + 36'd6, asid, vmid, regime, 1'b0, SIZE_2M));
+    splinters.push_back(make_entry(base + 36'd511, asid, vmid, regime, 1'b0, SIZE_2M));
+    splinters.push_back(make_entry(base + 36'd258, asid, vmid, regime, 1'b0, SIZE_2M));
+    entries = splinters;
+    entries.push_back(make_entry(base + 36'd512, asid, vmid, regime, 1'b0, SIZE_2M));
+    entries.push_back(make_entry(base + 36'd1023, asid, vmid, regime, 1'b0, SIZE_2M));
+    entries.push_back(make_entry(base + 36'd7, asid ^ 16'h0001, vmid, regime, 1'b0, SIZE_2M));
+    entries.push_back(make_entry(base - 36'd1, asid, vmid, regime, 1'b0, 3'd0));
+    fill_all(entries);
+    check_entries(entries, 1'b1);
+    request = make_invalidation(TLBI_ADDRESS, base + 36'd300, base + 36'd300, asid, vmid, regime);
+    begin
+      invalidation_log_t record;
+      invalidate_under_lookups(request, splinters, 100, record);
+      note($sformatf("address inside a 2 MB page: done %0d cycles after acceptance", record.done - record.accepted));
+      if (record.done - record.accepted < SWEEP_READS) fail("address invalidation with large pages held did not sweep");
+    end
+    check_after_invalidation(entries, request, "2 MB splinters");
+
+    // a 1 GB splinter pair
+    clear_all();
+    base = {fresh_tag(), 9'd0} & ~36'h3FFFF;
+    entries.delete();
+    entries.push_back(make_entry(base + 36'h12345, asid, vmid, regime, 1'b1, SIZE_1G));
+    entries.push_back(make_entry(base + 36'h00002, asid ^ 16'h0011, vmid, regime, 1'b1, 3'd5));
+    entries.push_back(make_entry(base + 36'h40003, asid, vmid, regime, 1'b0, SIZE_1G));
+    entries.push_back(make_entry(base + 36'h3FFFF, asid, vmid ^ 16'h0002, regime, 1'b0, SIZE_1G));
+    fill_all(entries);
+    request = make_invalidation(TLBI_ADDRESS, base + 36'h20001, base, asid, vmid, regime);
+    begin
+      invalidation_log_t record;
+      invalidate_under_lookups(request, entries, 100, record);
+    end
+    check_after_invalidation(entries, request, "1 GB splinters");
+  endtask
+
+  // ---------------------------------------------------------------- tlbi_race
+  task automatic test_tlbi_race();
+    translation_t        page;
+    translation_t        again;
+    translation_t        other;
+    translation_t        entries[$];
+    invalidation_t       request;
+    invalidation_log_t   record;
+    longint              quiet_length;
+    longint              estimate;
+    bit                  covered[11];
+    int                  attempts[11];
+    int                  s1_hits;
+    longint              older_before;
+    longint              accept_cycle;
+    longint              count;
+
+    // sweep length with quiet ports
+    page = make_entry(make_vpn(1, 77, fresh_tag()), 16'h0042, 16'h0007, 2'd2, 1'b0, 3'd0);
+    request = make_invalidation(TLBI_ASID, '0, '0, page.asid, page.vmid, page.regime);
+    fill(page);
+    settle(2);
+    invalidate(request, record);
+    settle(2);
+    quiet_length = record.done - record.accepted;
+    note($sformatf("quiet ASID sweep: %0d cycles", quiet_length));
+
+    // a matching fill accepted in each of the last ten cycles before tlbi_done
+    foreach (covered[index]) begin
+      covered[index]  = 1'b0;
+      attempts[index] = 0;
+    end
+    estimate = quiet_length;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      longint fill_cycle;
+      int     offset;
+      offset = 0;
+      for (int index = 1; index <= 10 && offset == 0; index++) begin
+        if (!covered[1 + (index + attempt) % 10] && attempts[1 + (index + attempt) % 10] < 5) begin
+          offset = 1 + (index + attempt) % 10;
+        end
+      end
+      if (offset == 0) break;
+      attempts[offset]++;
+      page.ppn = $urandom;
+      fill(page);
+      other = make_entry(make_vpn(offset % BANKS, $urandom % SETS, fresh_tag()), page.asid ^ 16'h0100, page.vmid,
+                         page.regime, 1'b0, 3'd0);
+      settle(2);
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+      accept_cycle = tlbi_current.accepted;
+      fill(other);
+      wait_until(accept_cycle + estimate - offset);
+      again     = page;
+      again.ppn = $urandom;
+      fill(again);
+      fill_cycle = -1;
+      while (tlbi_open) begin
+        @(negedge clk);
+        if (fill_queue.size() == 0 && fill_cycle < 0) fill_cycle = fill_last_accepted;
+      end
+      settle(2);
+      record = tlbi_log[$];
+      if (fill_cycle >= 0 && record.done - fill_cycle >= 1 && record.done - fill_cycle <= 10) begin
+        covered[record.done - fill_cycle] = 1'b1;
+      end
+      if (fill_cycle < 0 || record.done - fill_cycle != offset) estimate = record.done - record.accepted;
+      note($sformatf("matching fill for offset %0d: accepted %0d, tlbi_done %0d", offset,
+                     fill_cycle - record.accepted, record.done - record.accepted));
+      probe_miss(0, key_of(page));
+      probe_miss(1, key_of(page));
+      probe_hit(0, other);
+    end
+
+    // A matching fill offered in the cycle before tlbi_done would rise
+    // delays it, so no fill is accepted there; the monitor checks that rule
+    // on every attempt at offset 1.
+    for (int offset = 2; offset <= 10; offset++) begin
+      if (!covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
+    end
+    if (covered[1]) fail("a matching fill was accepted in the cycle before tlbi_done");
+
+    // matching fills accepted just before the invalidation
+    for (int offset = 0; offset <= 3; offset++) begin
+      page.ppn = $urandom;
+      fill(page);
+      settle(2);
+      again     = page;
+      again.ppn = $urandom;
+      fill(again);
+      wait_cycles(offset);
+      tlbi_queue.push_back(request);
+      settle(2);
+      probe_miss(0, key_of(page));
+    end
+
+    // a matching fill offered while walk_fill_ready is low at the acceptance
+    s1_hits = 0;
+    for (int attempt = 0; attempt < 24 && s1_hits < 3; attempt++) begin
+      translation_t blocker;
+      int           bank;
+      bank    = bank_of(page.vpn);
+      blocker = make_entry(make_vpn(bank, $urandom % SETS, fresh_tag()), page.asid ^ 16'h0300, page.vmid, page.regime,
+                           1'b0, 3'd0);
+      page.ppn = $urandom;
+      fill(page);
+      settle(2);
+      entries.delete();
+      entries.push_back(page);
+      entries.push_back(blocker);
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      stream_keys[0].push_back(key_of(random_entry(bank, 5)));
+      stream_keys[1].push_back(key_of(random_entry(bank, 6)));
+      if (attempt % 2 == 1) begin
+        stream_mode[0] = STREAM_KEYS;
+        stream_mode[1] = STREAM_KEYS;
+      end
+      wait_cycles(6 + attempt % 3);
+      count = fill_accepted_count;
+      again     = page;
+      again.ppn = $urandom;
+      fill(blocker);
+      fill(again);
+      while (fill_accepted_count == count) @(negedge clk);
+      if (!fill_ready) s1_hits++;
+      tlbi_queue.push_back(request);
+      while (tlbi_queue.size() > 0) @(negedge clk);
+      stream_mode[0] = STREAM_OFF;
+      stream_mode[1] = STREAM_OFF;
+      settle(2);
+      probe_miss(0, key_of(page));
+      probe_hit(1, blocker);
+    end
+    note($sformatf("matching fills offered while walk_fill_ready was low at the acceptance: %0d", s1_hits));
+    if (s1_hits == 0) fail("walk_fill_ready was never low when an invalidation was accepted");
+
+    // lookups of the page in every cycle around the clear of an address
+    // request, an invalidate-all and the last sets of a sweep
+    older_before = older_after_done;
+    for (int kind_index = 0; kind_index < 3; kind_index++) begin
+      for (int trial = 0; trial < ((kind_index == 2) ? 2 : 5); trial++) begin
+        int ports;
+        ports = (trial == 0) ? 1 : 2;
+        entries.delete();
+        page.ppn = $urandom;
+        entries.push_back(page);
+        for (int index = 0; index < 8; index++) begin
+          other = make_entry(make_vpn(index % BANKS, (index < 4) ? 127 : 0, fresh_tag()), page.asid, page.vmid,
+                             page.regime, 1'b0, 3'd0);
+          entries.push_back(other);
+        end
+        fill_all(entries);
+        if (kind_index == 0) request = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+        else if (kind_index == 1) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+        else request = make_invalidation(TLBI_ASID, '0, '0, page.asid, page.vmid, page.regime);
+        stream_keys[0].delete();
+        stream_keys[1].delete();
+        foreach (entries[index]) begin
+          if (ports == 1 || bank_of(entries[index].vpn) == bank_of(page.vpn)) begin
+            stream_keys[0].push_back(key_of(entries[index]));
+            stream_keys[0].push_back(key_of(page));
+            stream_keys[1].push_back(key_of(entries[index]));
+            stream_keys[1].push_back(key_of(page));
+          end
+        end
+        if (kind_index == 2) begin
+          tlbi_queue.push_back(request);
+          while (!tlbi_open) @(negedge clk);
+          wait_until(tlbi_current.accepted + quiet_length - 24);
+          stream_mode[0] = STREAM_KEYS;
+          if (ports == 2) stream_mode[1] = STREAM_KEYS;
+        end
+        else begin
+          stream_mode[0] = STREAM_KEYS;
+          if (ports == 2) stream_mode[1] = STREAM_KEYS;
+          wait_cycles(10);
+          tlbi_queue.push_back(request);
+        end
+        while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
+        wait_cycles(12);
+        stream_mode[0] = STREAM_OFF;
+        stream_mode[1] = STREAM_OFF;
+        settle(2);
+        record = tlbi_log[$];
+        note($sformatf("kind %0d with %0d ports streaming: tlbi_done %0d cycles after acceptance", request.kind, ports,
+                       record.done - record.accepted));
+        probe_miss(0, key_of(page));
+        foreach (entries[index]) begin
+          if (invalidation_hits(request, entries[index])) probe_miss(1, key_of(entries[index]));
+        end
+      end
+    end
+    note($sformatf("lookups accepted before an invalidation and answered after its tlbi_done: %0d",
+                   older_after_done - older_before));
+    if (older_after_done == older_before) fail("no lookup accepted before an invalidation was answered after tlbi_done");
+
+    // non-matching fills held back to back during a sweep
+    clear_all();
+    page.ppn = $urandom;
+    fill(page);
+    settle(2);
+    fill_stream_log.delete();
+    fill_stream_bank                 = -1;
+    fill_stream_template             = page;
+    fill_stream_template.asid        = page.asid ^ 16'h0800;
+    fill_stream_on                   = 1'b1;
+    wait_cycles(4);
+    count = fill_accepted_count;
+    invalidate(request, record);
+    count = fill_accepted_count - count;
+    fill_stream_on = 1'b0;
+    note($sformatf("sweep under a fill stream: %0d cycles, %0d fills accepted", record.done - record.accepted, count));
+    if (count < 16) fail($sformatf("only %0d fills accepted during the sweep", count));
+    settle(4);
+    check_entries(fill_stream_log, 1'b1);
+    probe_miss(0, key_of(page));
+  endtask
+
+  // ---------------------------------------------------------------- parity
+  task automatic arm_upset(logic [63:0] word, logic [63:0] flip);
+    stlb_sram_fault_pkg::match_word = word;
+    stlb_sram_fault_pkg::flip_mask  = flip;
+    stlb_sram_fault_pkg::armed      = 1'b1;
+  endtask
+
+  task automatic disarm_upset();
+    stlb_sram_fault_pkg::armed = 1'b0;
+  endtask
+
+  // Fills an entry whose tag or data word is written with bits flipped.
+  task automatic fill_with_upset(translation_t entry, bit data_macro, logic [63:0] flip, bit corrupt,
+                                 output translation_t stored);
+    stored = data_macro ? entry : tag_upset(entry, flip);
+    if (data_macro && !corrupt) begin
+      stored.ppn  = entry.ppn ^ flip[31:0];
+      stored.attr = entry.attr ^ flip[37:32];
+      stored.size = entry.size ^ flip[40:38];
+    end
+    arm_upset(data_macro ? data_word(entry) : tag_word(entry), flip);
+    fill_upset(entry, stored, corrupt);
+    settle(6);
+    disarm_upset();
+  endtask
+
+  task automatic check_errors_register();
+    ring_access(1'b0, RING_REG_ERRORS, 8'h00);
+  endtask
+
+  task automatic test_parity();
+    translation_t first;
+    translation_t second;
+    translation_t stored;
+    translation_t fillers[$];
+    translation_t batch[$];
+    logic [63:0]  flip;
+    int           set;
+    int           tag_bits[5];
+    int           data_bits[8];
+
+    tag_bits  = '{TAG_PARITY_LOW, TAG_PARITY_HIGH, 3, 33, 61};
+    data_bits = '{0, 17, 31, 32, 37, 38, 40, DATA_PARITY_BIT};
+
+    // two ways match after an ASID upset, same channel (ways 0 and 1)
+    set    = 11;
+    first  = make_entry(make_vpn(0, set, fresh_tag()), 16'h0004, 16'h0031, 2'd1, 1'b0, 3'd0);
+    second = first;
+    second.asid = 16'h0005;
+    second.ppn  = ~first.ppn;
+    fill(first);
+    settle(2);
+    flip = (64'd1 << ASID_LSB) | (64'd1 << TAG_PARITY_LOW);
+    fill_with_upset(second, 1'b0, flip, 1'b0, stored);
+    if (key_of(stored) != key_of(first)) fail("bench upset did not turn the second key into the first");
+    expect_error(0, key_of(first));
+    settle(2);
+    probe_miss(1, key_of(first));
+    probe_miss(0, key_of(second));
+    check_errors_register();
+
+    // opposite channels (ways 0 and 4)
+    set    = 12;
+    first  = make_entry(make_vpn(1, set, fresh_tag()), 16'h0004, 16'h0031, 2'd1, 1'b0, 3'd0);
+    second = first;
+    second.asid = 16'h0005;
+    fillers.delete();
+    for (int index = 0; index < 3; index++) fillers.push_back(random_entry(1, set));
+    fill(first);
+    settle(2);
+    fill_all(fillers);
+    fill_with_upset(second, 1'b0, flip, 1'b0, stored);
+    check_entries(fillers, 1'b1);
+    expect_error(1, key_of(first));
+    settle(2);
+    check_entries(fillers, 1'b1);
+    probe_miss(0, key_of(first));
+    fill(first);
+    settle(2);
+    probe_hit(1, first);
+    check_errors_register();
+
+    // tag parity errors in one way
+    foreach (tag_bits[index]) begin
+      int bit_index;
+      bit_index = tag_bits[index];
+      first = random_entry(index % BANKS, 20 + index);
+      fill_with_upset(first, 1'b0, 64'd1 << bit_index, 1'b1, stored);
+      if (bit_index >= TAG_PARITY_LOW) begin
+        expect_error(index % 2, key_of(first));
+        settle(2);
+        probe_miss(1 - index % 2, key_of(first));
+      end
+      else begin
+        probe_miss(index % 2, key_of(first));
+        expect_error(1 - index % 2, key_of(stored));
+        settle(2);
+        probe_miss(index % 2, key_of(stored));
+      end
+    end
+    check_errors_register();
+
+    // data parity errors and flips that parity does not see
+    foreach (data_bits[index]) begin
+      int bit_index;
+      bit_index = data_bits[index];
+      first  = random_entry(index % BANKS, 30 + index);
+      other_in_set(first, second);
+      fill(second);
+      fill_with_upset(first, 1'b1, 64'd1 << bit_index, 1'b1, stored);
+      expect_error(index % 2, key_of(first));
+      settle(2);
+      probe_miss(1 - index % 2, key_of(first));
+      probe_hit(index % 2, second);
+    end
+    for (int index = 0; index < 3; index++) begin
+      logic [63:0] spare_flip;
+      spare_flip = 64'd1 << (42 + index * 9);
+      first = random_entry(index, 40 + index);
+      fill_with_upset(first, 1'b1, spare_flip, 1'b0, stored);
+      probe_hit(index % 2, first);
+      first = random_entry(index, 44 + index);
+      fill_with_upset(first, 1'b1, (64'd1 << (ATTR_LSB + index)) | (64'd1 << DATA_PARITY_BIT), 1'b0, stored);
+      lookup(index % 2, key_of(first), EXPECT_HIT, hit_result(stored));
+      settle(2);
+    end
+    check_errors_register();
+
+    // a global fill beside a non-global entry of another ASID
+    first  = random_entry(2, 50);
+    second = first;
+    second.global_page = 1'b1;
+    second.asid        = first.asid ^ 16'h0001;
+    second.ppn         = ~first.ppn;
+    fill(first);
+    fill(second);
+    settle(2);
+    lookup(0, key_with_asid(first, first.asid ^ 16'h0020), EXPECT_HIT, hit_result(second));
+    settle(2);
+    expect_error(1, key_of(first));
+    settle(2);
+    probe_miss(0, key_with_asid(first, first.asid ^ 16'h0020));
+    probe_miss(1, key_of(first));
+    check_errors_register();
+
+    // two errors in one cycle, one on each port
+    first  = random_entry(0, 60);
+    second = random_entry(1, 60);
+    second.ppn  = first.ppn;
+    second.attr = first.attr;
+    second.size = first.size;
+    arm_upset(data_word(first), 64'd1 << 9);
+    fill_upset(first, first, 1'b1);
+    fill_upset(second, second, 1'b1);
+    settle(6);
+    disarm_upset();
+    expect_error(0, key_of(first));
+    expect_error(1, key_of(second));
+    settle(2);
+    check_errors_register();
+
+    // an error while lookups are disabled still clears the ways, uncounted
+    first = random_entry(3, 61);
+    fill_with_upset(first, 1'b1, 64'd1 << 4, 1'b1, stored);
+    ring_access(1'b1, RING_REG_CONTROL, 8'h01);
+    wait_cycles(4);
+    probe_miss(0, key_of(first));
+    ring_access(1'b1, RING_REG_CONTROL, 8'h00);
+    wait_cycles(4);
+    probe_miss(1, key_of(first));
+    check_errors_register();
+
+    // the counter saturates and a write clears it
+    batch.delete();
+    for (int index = 0; index < 8; index++) begin
+      translation_t entry;
+      entry = random_entry(index % BANKS, 70 + index);
+      if (index > 0) begin
+        entry.ppn  = batch[0].ppn;
+        entry.attr = batch[0].attr;
+        entry.size = batch[0].size;
+      end
+      batch.push_back(entry);
+    end
+    for (int round = 0; round < 33; round++) begin
+      arm_upset(data_word(batch[0]), 64'd1 << (round % 32));
+      foreach (batch[index]) fill_upset(batch[index], batch[index], 1'b1);
+      settle(6);
+      disarm_upset();
+      foreach (batch[index]) expect_error(index % 2, key_of(batch[index]));
+      settle(2);
+      if (round == 16) check_errors_register();
+    end
+    check_errors_register();
+    ring_access(1'b1, RING_REG_ERRORS, 8'h5A);
+    check_errors_register();
+    arm_upset(data_word(batch[0]), 64'd1 << 2);
+    fill_upset(batch[0], batch[0], 1'b1);
+    settle(6);
+    disarm_upset();
+    expect_error(0, key_of(batch[0]));
+    settle(2);
+    check_errors_register();
+  endtask
+
+  task automatic other_in_set(translation_t entry, output translation_t other);
+    other = random_entry(bank_of(entry.vpn), set_of(entry.vpn));
+  endtask
+
+  // ---------------------------------------------------------------- core_reset
+  task automatic test_core_reset();
+    int           first;
+    translation_t entries[$];
+    translation_t entry;
+    translation_t global_entry;
+    translation_t large_entry;
+
+    for (int round = 0; round < 3; round++) begin
+      entries.delete();
+      for (int index = 0; index < 24; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+      large_entry = make_entry(make_vpn(2, 9, fresh_tag()), 16'h0001, 16'h0002, 2'd0, 1'b0, SIZE_2M);
+      entries.push_back(large_entry);
+      fill_all(entries);
+      ring_access(1'b1, RING_REG_SCRATCH, 8'h3C + 8'(round));
+
+      // an error so that ERRORS is not zero
+      entry                    = random_entry(1, 99);
+      global_entry             = entry;
+      global_entry.global_page = 1'b1;
+      global_entry.asid        = entry.asid ^ 16'h0001;
+      fill(entry);
+      fill(global_entry);
+      settle(2);
+      expect_error(0, key_of(entry));
+      settle(2);
+      check_errors_register();
+      ring_access(1'b0, RING_REG_STATUS, 8'h00);
+      if (round == 1) ring_access(1'b1, RING_REG_CONTROL, 8'h01);
+
+      // every requester keeps valid high
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      foreach (entries[index]) begin
+        stream_keys[0].push_back(key_of(entries[index]));
+        stream_keys[1].push_back(key_of(entries[index]));
+      end
+      stream_mode[0]       = STREAM_KEYS;
+      stream_mode[1]       = STREAM_KEYS;
+      fill_stream_template = random_entry(0, 0);
+      fill_stream_bank     = -1;
+      fill_stream_on       = 1'b1;
+      tlbi_stream_on       = 1'b1;
+      l2_percent           = 70;
+      wait_cycles(60 + round * 37);
+      if (round == 2) begin
+        while (!(tlbi_valid && tlbi_ready)) @(negedge clk);
+      end
+
+      // reset in the middle of the traffic
+      first = first_ready_transfers;
+      core_reset_pulse(160);
+      while (!(request_ready[0] && request_ready[1] && fill_ready && tlbi_ready)) @(negedge clk);
+      wait_cycles(80);
+      if (first_ready_transfers - first != 4) begin
+        fail($sformatf("%0d of four ports took a transfer in their first ready cycle after the reset",
+                       first_ready_transfers - first));
+      end
+      tlbi_stream_on = 1'b0;
+      fill_stream_on = 1'b0;
+      stream_mode[0] = STREAM_OFF;
+      stream_mode[1] = STREAM_OFF;
+      l2_percent     = 30;
+      settle(8);
+
+      // registers and entries after the reset
+      ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+      ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+      ring_access(1'b0, RING_REG_ERRORS, 8'h00);
+      ring_access(1'b0, RING_REG_STATUS, 8'h00);
+      ring_access(1'b0, RING_REG_ID, 8'h00);
+      check_entries(entries, 1'b0);
+      fill(entries[0]);
+      settle(2);
+      probe_hit(0, entries[0]);
+    end
+
+    // ring accesses while the core reset is held
+    fork
+      core_reset_pulse(400);
+    join_none
+    wait_cycles(RING_CORE_WAIT + 4);
+    ring_access(1'b0, RING_REG_ID, 8'h00, 1'b1);
+    ring_access(1'b1, RING_REG_SCRATCH, 8'h77, 1'b1);
+    ring_forward(8'h02, RING_REG_ID, 8'h00);
+    while (!rst_n) @(negedge clk);
+    wait_cycles(READY_RISE + 4);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    ring_access(1'b0, RING_REG_ID, 8'h00);
+    probe_miss(0, key_of(entries[0]));
+  endtask
+
+  // ---------------------------------------------------------------- ring
+  task automatic test_ring();
+    translation_t entries[$];
+    translation_t large_entry;
+    bit           error;
+    logic [7:0]   value;
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    logic [7:0]   values[7];
+    logic [7:0]   read_only[3];
+    logic [7:0]   outside[8];
+
+    values    = '{8'hA5, 8'h5A, 8'hFF, 8'h00, 8'h01, 8'h80, 8'h3C};
+    read_only = '{RING_REG_ID, RING_REG_CONFIG, RING_REG_STATUS};
+    outside   = '{8'h06, 8'h07, 8'h08, 8'h10, 8'h45, 8'h80, 8'hFE, 8'hFF};
+
+    // every register read after reset
+    ring_access(1'b0, RING_REG_ID, 8'h00);
+    ring_access(1'b0, RING_REG_CONFIG, 8'h00);
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+    ring_access(1'b0, RING_REG_ERRORS, 8'h00);
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    ring_read_value(RING_REG_CONFIG, error, value);
+    if (error || value != {4'(BANKS), 4'(WAYS_EXPECTED)}) fail($sformatf("CONFIG reads %02h", value));
+
+    // read and write registers
+    foreach (values[index]) begin
+      ring_access(1'b1, RING_REG_SCRATCH, values[index]);
+      ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    end
+    for (int position = 0; position < 8; position++) begin
+      ring_access(1'b1, RING_REG_SCRATCH, 8'h01 << position);
+    end
+    ring_access(1'b1, RING_REG_ERRORS, 8'hFF);
+    ring_access(1'b0, RING_REG_ERRORS, 8'h00);
+
+    // read-only registers and addresses outside the map
+    foreach (read_only[index]) begin
+      ring_access(1'b1, read_only[index], 8'hFF);
+      ring_access(1'b0, read_only[index], 8'h00);
+    end
+    foreach (outside[index]) begin
+      ring_access(1'b0, outside[index], 8'h00);
+      ring_access(1'b1, outside[index], 8'h3C);
+    end
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+
+    // lookup disable
+    for (int index = 0; index < 8; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    check_entries(entries, 1'b1);
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    ring_access(1'b1, RING_REG_CONTROL, 8'hFF);
+    wait_cycles(40);
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    ring_access(1'b1, RING_REG_CONTROL, 8'hFE);
+    wait_cycles(40);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(4);
+    ring_access(1'b1, RING_REG_CONTROL, 8'h03);
+    wait_cycles(4);
+    check_entries(entries, 1'b0);
+    ring_access(1'b1, RING_REG_CONTROL, 8'h00);
+    wait_cycles(4);
+    check_entries(entries, 1'b1);
+
+    // large_held flags
+    for (int bank = 0; bank < BANKS; bank++) begin
+      large_entry = make_entry(make_vpn(bank, 3 + bank, fresh_tag()), 16'h0011, 16'h0022, 2'd3, 1'b0, 3'(1 + bank));
+      fill(large_entry);
+      settle(4);
+      ring_access(1'b0, RING_REG_STATUS, 8'h00);
+    end
+    clear_all();
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+    large_entry = make_entry(make_vpn(2, 3, fresh_tag()), 16'h0011, 16'h0022, 2'd3, 1'b0, SIZE_2M);
+    fill(large_entry);
+    settle(4);
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+
+    // STATUS[0] while an invalidation is open
+    tlbi_queue.push_back(make_invalidation(TLBI_VMID, '0, '0, '0, 16'h0999, 2'd0));
+    while (!tlbi_open) @(negedge clk);
+    ring_send(8'h00, RING_REG_STATUS, 8'h00, last_cycle, first_clk);
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    if (!got) fail("no reply to STATUS read");
+    else if (!tlbi_open) fail("bench: invalidation closed before the STATUS reply");
+    else if (packet.byte2 != 8'h09 || packet.byte0 != 8'h80) fail($sformatf("STATUS during a sweep reads %02h %02h", packet.byte0, packet.byte2));
+    settle(4);
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+
+    // forwarding of requests and replies for other nodes
+    ring_forward(8'h02, RING_REG_SCRATCH, 8'h00);
+    ring_forward(8'h41, RING_REG_SCRATCH, 8'h99);
+    ring_forward(8'h3F, 8'hC3, 8'h5A);
+    ring_forward(8'h7F, 8'h00, 8'hFF);
+    ring_forward(8'h80, RING_REG_ID, 8'h5B);
+    ring_forward(8'hC0, 8'h77, 8'h00);
+    ring_forward(8'hBF, 8'h12, 8'h34);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+
+    // two packets back to back pass
+    ring_send_queue.push_back({1'b1, 8'h05});
+    ring_send_queue.push_back({1'b1, 8'h01});
+    ring_send_queue.push_back({1'b1, 8'h02});
+    ring_send_queue.push_back({1'b1, 8'h80});
+    ring_send_queue.push_back({1'b1, 8'h04});
+    ring_send_queue.push_back({1'b1, 8'h05});
+    wait_ring_cycles(12);
+    if (ring_received.size() != 2) fail($sformatf("%0d of two back-to-back packets forwarded", ring_received.size()));
+    else begin
+      if (ring_received[0].byte0 != 8'h04 || ring_received[0].byte2 != 8'h02) fail("first back-to-back packet altered");
+      if (ring_received[1].byte0 != 8'h80 || ring_received[1].byte2 != 8'h05) fail("second back-to-back packet altered");
+      if (ring_received[1].first_cycle != ring_received[0].first_cycle + 3) fail("back-to-back packets not consecutive");
+    end
+    ring_received.delete();
+
+    // bytes that arrive while a request is held are discarded
+    ring_send_queue.push_back({1'b1, 8'h00});
+    ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+    ring_send_queue.push_back({1'b1, 8'h00});
+    ring_send_queue.push_back({1'b1, 8'h03});
+    ring_send_queue.push_back({1'b1, 8'h44});
+    ring_send_queue.push_back({1'b1, 8'h55});
+    ring_send_queue.push_back({1'b1, 8'h40});
+    ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+    ring_send_queue.push_back({1'b1, 8'hEE});
+    ring_wait_packet(RING_REPLY + 12, got, packet);
+    if (!got) fail("no reply while extra bytes arrived");
+    else if (packet.byte0 != 8'h80 || packet.byte1 != RING_REG_SCRATCH || packet.byte2 != model.scratch) begin
+      fail($sformatf("reply %02h %02h %02h while extra bytes arrived", packet.byte0, packet.byte1, packet.byte2));
+    end
+    ring_expect_silence(20);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+
+    // a request right after the last byte of a reply
+    ring_send(8'h40, RING_REG_SCRATCH, 8'h6D, last_cycle, first_clk);
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    model.scratch = 8'h6D;
+    if (!got || packet.byte2 != 8'h6D) fail("write of SCRATCH not answered");
+    ring_send_queue.push_back({1'b1, 8'h00});
+    ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+    ring_send_queue.push_back({1'b1, 8'h00});
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    if (!got || packet.byte2 != 8'h6D || packet.byte0 != 8'h80) fail("request right after a reply not answered");
+    ring_expect_silence(4);
+
+    // accesses during a core reset get error replies
+    fork
+      core_reset_pulse(900);
+    join_none
+    wait_cycles(RING_CORE_WAIT + 2);
+    ring_access(1'b0, RING_REG_ID, 8'h00, 1'b1);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00, 1'b1);
+    ring_access(1'b1, RING_REG_SCRATCH, 8'h12, 1'b1);
+    ring_access(1'b1, RING_REG_CONTROL, 8'h01, 1'b1);
+    ring_forward(8'h01, RING_REG_SCRATCH, 8'h00);
+
+    // a ring reset inside the core reset, then an access
+    ring_reset_pulse(8);
+    ring_access(1'b0, RING_REG_ID, 8'h00, 1'b1);
+    if (rst_n) fail("bench: core reset ended before the ring accesses");
+    while (!rst_n) @(negedge clk);
+    wait_cycles(READY_RISE + 4);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+    ring_access(1'b0, RING_REG_ID, 8'h00);
+  endtask
+
+  // ---------------------------------------------------------------- ring_reset
+  task automatic ring_reset_pulse(int low_cycles);
+    ring_send_queue.delete();
+    @(negedge ring_clk);
+    #(0.7);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(low_cycles);
+    #(0.9);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(RING_RESTART);
+  endtask
+
+  task automatic test_ring_reset();
+    translation_t entries[$];
+    bit           error;
+    logic [7:0]   value;
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+
+    // core traffic that must not notice the ring resets
+    for (int index = 0; index < 24; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    stream_percent[0] = 70;
+    stream_percent[1] = 70;
+    stream_mode[0]    = STREAM_KEYS;
+    stream_mode[1]    = STREAM_KEYS;
+    l2_percent        = 60;
+
+    ring_access(1'b1, RING_REG_SCRATCH, 8'h5C);
+
+    // reset while the request bytes arrive
+    for (int cut = 1; cut <= 4; cut++) begin
+      longint target;
+      target = ring_sent_count + 1 + (cut - 1) % 2;
+      ring_send_queue.push_back({1'b1, (cut > 2) ? 8'h40 : 8'h00});
+      ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+      ring_send_queue.push_back({1'b1, 8'h11});
+      while (ring_sent_count < target) begin
+        @(posedge ring_clk);
+        #(0.01);
+      end
+      ring_reset_pulse(8);
+      ring_expect_silence(2);
+      ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    end
+
+    // reset while the core side handles a read, then a write
+    for (int delay = 1; delay <= 6; delay++) begin
+      ring_send(8'h00, RING_REG_SCRATCH, 8'h00, last_cycle, first_clk);
+      wait_ring_cycles(delay);
+      ring_reset_pulse(6 + delay);
+      ring_received.delete();
+      ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    end
+    for (int delay = 1; delay <= 6; delay++) begin
+      logic [7:0] previous_scratch;
+      previous_scratch = model.scratch;
+      ring_send(8'h40, RING_REG_SCRATCH, 8'h90 + 8'(delay), last_cycle, first_clk);
+      wait_ring_cycles(delay);
+      ring_reset_pulse(8);
+      ring_received.delete();
+      ring_read_value(RING_REG_SCRATCH, error, value);
+      if (error || (value != previous_scratch && value != 8'h90 + 8'(delay))) begin
+        fail($sformatf("SCRATCH reads %02h after a write cut by a ring reset (old %02h, new %02h)", value, previous_scratch,
+                       8'h90 + 8'(delay)));
+      end
+      model.scratch = value;
+    end
+
+    // reset while the reply leaves ring_out
+    for (int delay = 0; delay <= 2; delay++) begin
+      ring_send(8'h00, RING_REG_ID, 8'h00, last_cycle, first_clk);
+      while (!ring_out_valid) @(negedge ring_clk);
+      wait_ring_cycles(delay);
+      ring_reset_pulse(5);
+      ring_received.delete();
+      ring_access(1'b0, RING_REG_ID, 8'h00);
+    end
+
+    // reset while a packet for another node passes
+    ring_send_queue.push_back({1'b1, 8'h05});
+    ring_send_queue.push_back({1'b1, 8'h01});
+    ring_send_queue.push_back({1'b1, 8'h02});
+    wait_ring_cycles(2);
+    ring_reset_pulse(10);
+    ring_received.delete();
+    ring_forward(8'h05, 8'h01, 8'h02);
+
+    // long reset, then the first access allowed
+    ring_reset_pulse(40);
+    ring_access(1'b1, RING_REG_SCRATCH, 8'hC7);
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    ring_access(1'b0, RING_REG_ID, 8'h00);
+
+    stream_mode[0]    = STREAM_OFF;
+    stream_mode[1]    = STREAM_OFF;
+    stream_percent[0] = 100;
+    stream_percent[1] = 100;
+    settle(4);
+    check_entries(entries, 1'b1);
+    ring_access(1'b0, RING_REG_ERRORS, 8'h00);
+  endtask
+
+  // ---------------------------------------------------------------- l2_pipe
+  task automatic test_l2_pipe();
+    translation_t entries[$];
+    longint       checked_before;
+    longint       held_before;
+    int           densities[8];
+
+    densities      = '{100, 0, 50, 10, 90, 100, 0, 30};
+    checked_before = l2_checked;
+    held_before    = l2_held;
+    for (int index = 0; index < 8; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    stream_keys[0].delete();
+    foreach (entries[index]) stream_keys[0].push_back(key_of(entries[index]));
+    stream_percent[0] = 30;
+    stream_mode[0]    = STREAM_KEYS;
+    foreach (densities[index]) begin
+      l2_percent = densities[index];
+      l2_pattern = index % 3;
+      wait_cycles(300);
+    end
+    l2_pattern = 0;
+    for (int index = 0; index < 200; index++) begin
+      l2_percent = (index % 3 == 0) ? 0 : 100;
+      wait_cycles(1 + index % 4);
+    end
+    l2_percent        = 0;
+    stream_mode[0]    = STREAM_OFF;
+    stream_percent[0] = 100;
+    settle(4);
+    note($sformatf("L2 transfers checked %0d, held cycles checked %0d", l2_checked - checked_before, l2_held - held_before));
+    if (l2_checked - checked_before < 1000 || l2_held - held_before < 300) fail("L2 pipe run checked too little");
+  endtask
+
+  // ---------------------------------------------------------------- sweep_fills
+  task automatic test_sweep_fills();
+    translation_t         entries[$];
+    invalidation_t        request;
+    invalidation_log_t    record;
+    logic [ASID_BITS-1:0] asid;
+    logic [VMID_BITS-1:0] vmid;
+    longint               count;
+
+    asid = 16'h0AB0;
+    vmid = 16'h0CD0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int kind_index = 0; kind_index < 4; kind_index++) begin
+        clear_all();
+        entries.delete();
+        for (int index = 0; index < 16; index++) begin
+          entries.push_back(make_entry(make_vpn(index % BANKS, $urandom % SETS, fresh_tag()),
+                                       (index % 2) ? asid : asid + 16'd1, (index % 4 < 2) ? vmid : vmid + 16'd1, 2'd1,
+                                       1'b0, (kind_index == 3 && index == 0) ? SIZE_2M : 3'd0));
+        end
+        fill_all(entries);
+        case (kind_index)
+          0:       request = make_invalidation(TLBI_ASID, '0, '0, asid, vmid, 2'd1);
+          1:       request = make_invalidation(TLBI_VMID, '0, '0, '0, vmid, 2'd1);
+          2:       request = make_invalidation(TLBI_RANGE, entries[1].vpn - 36'd2, entries[1].vpn + 36'd20, asid, vmid, 2'd1);
+          default: request = make_invalidation(TLBI_ADDRESS, entries[5].vpn, entries[5].vpn, asid, vmid, 2'd1);
+        endcase
+        stream_keys[0].delete();
+        stream_keys[1].delete();
+        foreach (entries[index]) begin
+          stream_keys[0].push_back(key_of(entries[index]));
+          stream_keys[1].push_back(key_of(entries[index]));
+        end
+        stream_mode[0]            = STREAM_KEYS;
+        stream_mode[1]            = STREAM_KEYS;
+        fill_stream_log.delete();
+        fill_stream_bank          = bank;
+        fill_stream_template      = make_entry('0, asid + 16'h0100, vmid + 16'h0100, 2'd1, 1'b0, 3'd0);
+        fill_stream_on            = 1'b1;
+        wait_cycles(6);
+        count = fill_accepted_count;
+        invalidate(request, record);
+        count = fill_accepted_count - count;
+        fill_stream_on = 1'b0;
+        note($sformatf("bank %0d kind %0d under a one-bank fill stream: %0d cycles, %0d fills accepted", bank,
+                       request.kind, record.done - record.accepted, count));
+        if (count < 16) fail($sformatf("only %0d fills accepted during the sweep", count));
+        stream_mode[0] = STREAM_OFF;
+        stream_mode[1] = STREAM_OFF;
+        settle(4);
+        check_after_invalidation(entries, request, "sweep under fills");
+        for (int index = 0; index < fill_stream_log.size(); index += 5) probe_hit(index % 2, fill_stream_log[index]);
+      end
+    end
+    for (int pace = 0; pace < 4; pace++) sweep_way_reuse(pace, pace);
+  endtask
+
+  // Non-global fills of another ASID reuse the ways of global entries that
+  // a range sweep removes. A fill written between the sweep's read of its
+  // set and the clear must stay.
+  task automatic sweep_way_reuse(int bank, int pace);
+    translation_t         globals[$];
+    translation_t         refills[$];
+    translation_t         entry;
+    invalidation_t        request;
+    invalidation_log_t    record;
+    logic [VPN_BITS-1:0]  first;
+    clear_all();
+    first = make_vpn(0, 0, fresh_tag());
+    for (int set = 0; set < SETS; set += 2) begin
+      entry = make_entry(first + VPN_BITS'(set * BANKS + bank), 16'h0005, 16'h0077, 2'd2, 1'b1, 3'd0);
+      globals.push_back(entry);
+      entry.global_page = 1'b0;
+      entry.asid        = 16'h0007;
+      entry.ppn         = ~entry.ppn;
+      refills.push_back(entry);
+    end
+    fill_all(globals);
+    request = make_invalidation(TLBI_RANGE, first, first + VPN_BITS'(SETS * BANKS), 16'h0005, 16'h0077, 2'd2);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    foreach (refills[index]) begin
+      fill(refills[index]);
+      while (fill_queue.size() > 0) @(negedge clk);
+      wait_cycles(pace);
+    end
+    while (tlbi_open) @(negedge clk);
+    settle(4);
+    record = tlbi_log[$];
+    note($sformatf("range sweep with way reuse in bank %0d: %0d cycles", bank, record.done - record.accepted));
+    check_entries(refills, 1'b1);
+    foreach (globals[index]) begin
+      if (index % 8 == 0) probe_miss(index % 2, key_with_asid(globals[index], 16'h0009));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- workload
+  task automatic make_pages();
+    for (int index = 0; index < PAGES; index++) begin
+      translation_t entry;
+      logic [TAG_BITS-1:0] tag;
+      tag = fresh_tag();
+      entry = make_entry(make_vpn(index % BANKS, (index / BANKS) % SETS, tag), ASID_BITS'(1 + $urandom % 16),
+                         VMID_BITS'(1 + $urandom % 4), REGIME_BITS'(1 + $urandom % 2), ($urandom % 8) == 0,
+                         (($urandom % 16) == 0) ? SIZE_2M : 3'd0);
+      pages[index].translation = entry;
+      pages[index].state       = PAGE_ABSENT;
+      pages[index].entry       = null;
+    end
+  endtask
+
+  task automatic lone_lookups();
+    for (int port = 0; port < 2; port++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int index;
+        index = bank + BANKS * (port + 2 * $urandom_range(0, 7));
+        lookup(port, key_of(pages[index].translation));
+        settle(8);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start;
+    longint rate;
+
+    make_pages();
+    wait_cycles(30);
+    lone_lookups();
+
+    // prefill most pages
+    for (int index = 0; index < PREFILLED; index++) fill(pages[index].translation, index);
+    stream_mode[0] = STREAM_PAGES;
+    stream_mode[1] = STREAM_PAGES;
+    walker_on      = 1'b1;
+    l2_percent     = 40;
+    while (fill_queue.size() > 0) @(negedge clk);
+
+    // the measured window under back-to-back invalidations
+    tlbi_stream_on = 1'b1;
+    while (!tlbi_open) @(negedge clk);
+    wait_cycles(300);
+    start            = cycle;
+    window_completed = 0;
+    window_misses    = 0;
+    window_on        = 1'b1;
+    wait_cycles(WINDOW);
+    window_on        = 1'b0;
+    tlbi_stream_on   = 1'b0;
+    stream_mode[0]   = STREAM_OFF;
+    stream_mode[1]   = STREAM_OFF;
+    settle(8);
+    walker_on        = 1'b0;
+    lone_lookups();
+
+    rate = window_completed * 1000 / WINDOW;
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    $display("FIGURE sweep_cycles %0d", window_sweep_worst);
+    $display("FIGURE lookup_latency_cycles %0d", uncontended_worst);
+    note($sformatf("window %0d cycles: %0d lookups, %0d misses, %0d invalidations, %0d fills, %0d dropped",
+                   WINDOW, window_completed, window_misses, window_sweeps, model.fills_written, model.fills_dropped));
+    if (rate < WORKLOAD_RATE) fail($sformatf("lookups_per_kcycle %0d below %0d", rate, WORKLOAD_RATE));
+    if (window_sweeps < 10) fail($sformatf("only %0d sweeps in the window", window_sweeps));
+    if (window_sweep_worst > SWEEP_LIMIT) fail($sformatf("sweep_cycles %0d above %0d", window_sweep_worst, SWEEP_LIMIT));
+    if (uncontended_count < 8) fail($sformatf("only %0d uncontended lookups measured", uncontended_count));
+    if (uncontended_worst > 7) fail($sformatf("lookup_latency_cycles %0d above 7", uncontended_worst));
+    if (window_misses * 100 > window_completed * 5) fail($sformatf("miss ratio %0d of %0d above 5%%", window_misses, window_completed));
+  endtask
+
+  // ================================================================ run
+  initial begin
+    longint limit_ns;
+    model = new(WAYS_EXPECTED);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    start_up();
+    l2_percent = 40;
+    case (test_name)
+      "basic":       test_basic();
+      "conflict":    test_conflict();
+      "fill_order":  test_fill_order();
+      "tlbi_kinds":  test_tlbi_kinds();
+      "tlbi_race":   test_tlbi_race();
+      "parity":      test_parity();
+      "core_reset":  test_core_reset();
+      "ring":        test_ring();
+      "ring_reset":  test_ring_reset();
+      "l2_pipe":     test_l2_pipe();
+      "sweep_fills": test_sweep_fills();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    l2_percent = 0;
+    settle(8);
+    if (ring_received.size() > 0) fail("ring packets left unchecked");
+    note($sformatf("lookups %0d and %0d, uncontended %0d (worst latency %0d), fills %0d written %0d dropped, invalidations %0d (%0d with exact completion)",
+                   completed[0], completed[1], uncontended_count, uncontended_worst, model.fills_written,
+                   model.fills_dropped, tlbi_done_count, exact_checked));
+    finish();
+  end
+
+  // ---------------------------------------------------------------- watchdog
+  // Every run ends within 16 us of simulated time; a hang stops here.
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "basic";
+    if (name == "workload") #(40000.0);
+    else #(20000.0);
+    fail("watchdog expired");
+    finish();
+  end
+
+  task automatic finish();
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d failures)", failures);
+    $finish;
+  endtask
+
+endmodule
