@@ -369,7 +369,7 @@ module stlb_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // ---------------------------------------------------------------- helpers
+  // ---------------------------------------------------------------- entry builders
   function automatic logic [VPN_BITS-1:0] make_vpn(int bank, int set, logic [TAG_BITS-1:0] tag);
     return {tag, 7'(set), 2'(bank)};
   endfunction
@@ -2192,18 +2192,60 @@ module stlb_tb;
     end
     if (covered[1]) fail("a matching fill was accepted in the cycle before tlbi_done");
 
-    // matching fills accepted just before the invalidation
-    for (int offset = 0; offset <= 3; offset++) begin
-      page.ppn = $urandom;
-      fill(page);
+    // matching fills accepted just before an invalidation, with lookups of
+    // the page in every cycle around the acceptance
+    for (int kind_index = 0; kind_index < 3; kind_index++) begin
+      invalidation_t near;
+      if (kind_index == 0) near = request;
+      else if (kind_index == 1) near = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+      else near = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+      for (int offset = 0; offset <= 5; offset++) begin
+        page.ppn = $urandom;
+        fill(page);
+        settle(2);
+        again     = page;
+        again.ppn = $urandom;
+        stream_keys[0].delete();
+        stream_keys[1].delete();
+        stream_keys[0].push_back(key_of(page));
+        stream_keys[1].push_back(key_of(page));
+        stream_mode[0] = STREAM_KEYS;
+        stream_mode[1] = STREAM_KEYS;
+        wait_cycles(3);
+        fill(again);
+        wait_cycles(offset);
+        tlbi_queue.push_back(near);
+        while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
+        wait_cycles(8);
+        stream_mode[0] = STREAM_OFF;
+        stream_mode[1] = STREAM_OFF;
+        settle(2);
+        probe_miss(0, key_of(page));
+      end
+    end
+
+    // a splinter of a large page written while a one-set address request is
+    // open widens it to a sweep of that bank
+    for (int offset = 0; offset <= 4; offset++) begin
+      translation_t        splinter;
+      translation_t        near_entry;
+      invalidation_t       address;
+      logic [VPN_BITS-1:0] base;
+      clear_all();
+      base     = {fresh_tag(), 9'd0};
+      near_entry    = make_entry(base + 36'd20, page.asid, page.vmid, page.regime, 1'b0, 3'd0);
+      splinter = make_entry(base + 36'd301, page.asid, page.vmid, page.regime, 1'b0, SIZE_2M);
+      address  = make_invalidation(TLBI_ADDRESS, base + 36'd20, base + 36'd20, page.asid, page.vmid, page.regime);
+      fill(near_entry);
       settle(2);
-      again     = page;
-      again.ppn = $urandom;
-      fill(again);
+      fill(splinter);
       wait_cycles(offset);
-      tlbi_queue.push_back(request);
+      invalidate(address, record);
       settle(2);
-      probe_miss(0, key_of(page));
+      note($sformatf("address request %0d cycles after a 2 MB splinter fill: %0d cycles", offset,
+                     record.done - record.accepted));
+      probe_miss(0, key_of(near_entry));
+      probe_miss(1, key_of(splinter));
     end
 
     // a matching fill offered while walk_fill_ready is low at the acceptance
