@@ -896,8 +896,9 @@ are cycles at the ports.
    * - 9
      - lookup against an open invalidation
      - A lookup accepted in or before the acceptance cycle a may hit a
-       matching entry, and its response comes before the ``tlbi_done``
-       cycle. A lookup accepted after cycle a never hits a
+       matching entry only if its response comes before the ``tlbi_done``
+       cycle, and otherwise it misses. A lookup accepted after cycle a never
+       hits a
        matching entry written before cycle a. A lookup that reads after
        ``tlbi_done`` sees the matching entries removed.
    * - 10

@@ -429,7 +429,8 @@ The following orders are free: which request waits when two meet at one
 bank, the order of responses of different ports, the pseudo-LRU victim
 when lookups and a probe to one set meet within four cycles,
 whether a sweep runs ahead of its pace, and the exact cycle of
-``tlbi_done`` within its bound. The interface specification gives the
+``tlbi_done`` within its bound while a sweep or a fill is in progress
+(without them it is fixed, section 5.6). The interface specification gives the
 outcome of each collision at the ports.
 
 8 Throughput
