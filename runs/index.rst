@@ -76,3 +76,13 @@ given from global and detailed routing onwards.
      - n/a
      - 1,069
      - 6,467
+   * - r05
+     - stlb_bank
+     - global route
+     - 0.0 (worst +12.6)
+     - 0.0
+     - 10.1 (FF)
+     - 0
+     - n/a
+     - 2,365
+     - 15,851

@@ -12,6 +12,7 @@ module stlb_tb;
 
   // ---------------------------------------------------------------- limits of the specification
   localparam int WAYS_EXPECTED  = 8;
+  localparam int PLRU_SETS [6]  = '{0, 37, 64, 95, 102, 127};
   localparam int LATENCY        = 6;
   localparam int SWEEP_LIMIT    = 256;
   localparam int SWEEP_READS    = 128;
@@ -1493,6 +1494,78 @@ module stlb_tb;
 
   // ================================================================ tests
 
+  // ---------------------------------------------------------------- full table
+  // Every way of every set of every bank holds its own key; near misses of a
+  // sample of entries in every way differ in one key field.
+  task automatic fill_everything();
+    translation_t table_entries[$];
+    translation_t extra_entries[$];
+    translation_t entry;
+    lookup_key_t  key;
+    int           index;
+
+    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int bank = 0; bank < BANKS; bank++) table_entries.push_back(random_entry(bank, set));
+      end
+    end
+
+    // walker fills back to back
+    foreach (table_entries[position]) begin
+      fill(table_entries[position]);
+      if (position % 512 == 511) settle(2);
+    end
+    settle(4);
+
+    // every row is back at 0 after the fills in way order, so one more fill
+    // per set evicts way 0 in every set
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) extra_entries.push_back(random_entry(bank, set));
+    end
+    foreach (extra_entries[position]) fill(extra_entries[position]);
+    settle(4);
+
+    // every entry hits but the evicted ones
+    foreach (table_entries[position]) begin
+      if (position < SETS * BANKS) expect_miss(position % 2, key_of(table_entries[position]));
+      else expect_hit(position % 2, table_entries[position]);
+      if (position % 512 == 511) settle(2);
+    end
+    settle(4);
+    foreach (table_entries[position]) model.resolve(key_of(table_entries[position]), position >= SETS * BANKS, cycle);
+    foreach (extra_entries[position]) begin
+      table_entries[position] = extra_entries[position];
+      expect_hit(position % 2, extra_entries[position]);
+    end
+    settle(4);
+
+    // near misses in every way of every bank
+    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int sample = 0; sample < 3; sample++) begin
+          index = (way * SETS + ($urandom % SETS)) * BANKS + bank;
+          entry = table_entries[index];
+          key      = key_of(entry);
+          key.asid = ~key.asid;
+          expect_miss(0, key);
+          key      = key_of(entry);
+          key.vmid = ~key.vmid;
+          expect_miss(1, key);
+          key        = key_of(entry);
+          key.regime = ~key.regime;
+          expect_miss(0, key);
+          key     = key_of(entry);
+          key.vpn[9 + (sample * 9 + way) % TAG_BITS] = ~key.vpn[9 + (sample * 9 + way) % TAG_BITS];
+          expect_miss(1, key);
+          expect_hit(sample % 2, entry);
+        end
+      end
+      settle(2);
+    end
+    clear_all();
+    check_entries(table_entries[0:15], 1'b0);
+  endtask
+
   // ---------------------------------------------------------------- basic
   task automatic test_basic();
     translation_t entries[$];
@@ -1503,6 +1576,8 @@ module stlb_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < 2; port++) probe_miss(port, key_of(random_entry(bank, $urandom % SETS)));
     end
+
+    fill_everything();
 
     // entries with varied fields
     for (int index = 0; index < 16; index++) begin
@@ -1714,6 +1789,18 @@ module stlb_tb;
     int           evicted;
     int           protect;
 
+    // exact pseudo-LRU victims from reset rows
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (PLRU_SETS[index]) plru_trial(bank, PLRU_SETS[index], 2);
+    end
+
+    // the rows return to 0 at a core reset
+    core_reset_pulse(20);
+    while (!rst_n) @(negedge clk);
+    wait_cycles(READY_RISE + 4);
+    for (int bank = 0; bank < BANKS; bank++) plru_trial(bank, PLRU_SETS[1], 1);
+    clear_all();
+
     // a fill and lookups of its set at every offset: a new key beside an
     // entry of the set, or a new translation of that entry's key
     for (int offset = -2; offset <= 8; offset++) begin
@@ -1901,6 +1988,70 @@ module stlb_tb;
     // longer walks of hits and fills on full sets
     clear_all();
     for (int bank = 0; bank < BANKS; bank++) eviction_walk(bank, 40 + bank, 15);
+  endtask
+
+  // ---------------------------------------------------------------- pseudo-LRU
+  function automatic int plru_victim(logic [6:0] row);
+    int way;
+    way = row[0] ? 4 : 0;
+    if (row[1 + way / 4]) way += 2;
+    if (row[3 + way / 2]) way += 1;
+    return way;
+  endfunction
+
+  function automatic logic [6:0] plru_touch(logic [6:0] row, int way);
+    logic [2:0] bits;
+    bits                   = 3'(way);
+    row[0]                 = ~bits[2];
+    row[1 + bits[2]]       = ~bits[1];
+    row[3 + bits[2:1]]     = ~bits[0];
+    return row;
+  endfunction
+
+  // An empty set with a reset row, filled in way order, then hits and one
+  // fill per round; every lookup is alone on the ports, so the row follows
+  // the order of acceptance.
+  task automatic plru_trial(int bank, int set, int rounds);
+    translation_t held [WAYS_EXPECTED];
+    translation_t entry;
+    logic [6:0]   row;
+    int           victim;
+    int           way;
+
+    row = '0;
+    for (way = 0; way < WAYS_EXPECTED; way++) begin
+      held[way] = random_entry(bank, set);
+      fill(held[way]);
+      settle(10);
+      row = plru_touch(row, way);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      repeat ($urandom % 4) begin
+        way = $urandom % WAYS_EXPECTED;
+        expect_hit(round % 2, held[way]);
+        settle(10);
+        row = plru_touch(row, way);
+      end
+      victim = plru_victim(row);
+      entry  = random_entry(bank, set);
+      fill(entry);
+      settle(10);
+      row = plru_touch(row, victim);
+
+      // exactly the predicted way's entry is gone
+      for (way = 0; way < WAYS_EXPECTED; way++) begin
+        if (way == victim) expect_miss(way % 2, key_of(held[way]));
+        else expect_hit(way % 2, held[way]);
+        settle(10);
+        model.resolve(key_of(held[way]), way != victim, cycle);
+        if (way != victim) row = plru_touch(row, way);
+      end
+      held[victim] = entry;
+      expect_hit(round % 2, entry);
+      settle(10);
+      row = plru_touch(row, victim);
+    end
   endtask
 
   // Lookups of every entry of a full set; returns the one that missed.
@@ -3199,12 +3350,12 @@ module stlb_tb;
   end
 
   // ---------------------------------------------------------------- watchdog
-  // Every run ends within 16 us of simulated time; a hang stops here.
+  // Every run ends within 55 us of simulated time; a hang stops here.
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) name = "basic";
     if (name == "workload") #(40000.0);
-    else #(20000.0);
+    else #(60000.0);
     fail("watchdog expired");
     finish();
   end

@@ -12,8 +12,10 @@ in the top level's spine.
 ![Top level after placement, run r04](runs/img/r04_top_place.png)
 
 The design is **not signed off**. Both levels are placed at full size at
-1.111 ns; clock trees, routing, GDS and the complete sign-off runs are the
-next work (see `signoff/pending`).
+1.111 ns with setup met at SS, and the bank's clock tree and global route
+meet setup and hold at SS and FF. Detailed routing, GDS, the complete
+sign-off runs and flat timing across both levels are the next work; the
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,10 +31,11 @@ measured. Each figure names the run that made it; runs are described in
 | Full sweep under that load | at most 256 cycles | 250 | `+test=workload` |
 | Bank starting utilization | 53% | 52.9% | r03 |
 | Channel between the banks of a side | at most 12 um | 10.2 um | r04 |
-| SLVT share of cells | at most 35% | bank 9.9%, top 8.8% (placed) | r03b, r04 |
+| SLVT share of cells | at most 35% | 9.8% of 64,707 placed cells (bank 9.9%, top 8.8%) | r03b, r04, `make slvt-check` |
+| Bank clock insertion delay | 150 to 300 ps at SS, 80 to 200 ps at FF | 206 ps and 113 ps mean, 63 ps and 41 ps spread | r05 |
 | Static IR drop | 1.0% bank, 2.0% top | not measured yet | |
-| Setup and hold, extracted, SS and FF | no negative slack | not measured yet | |
-| Size | about 92,000 cells, 64 macros | about 64,700 cells placed, 64 macros | r01, r03b, r04 |
+| Setup and hold, extracted, SS and FF | no negative slack | not measured yet; bank at global route: setup +12.6 ps (SS), hold +10.1 ps (FF) | r05 |
+| Size | about 92,000 cells, 64 macros | 64,707 cells placed, 64 macros | r01, r03b, r04 |
 
 The bench figures come from `signoff run signoff/stlb.toml --only bench`.
 The SRAM paths rest on a typical-only timing view with a 10% derate, so
