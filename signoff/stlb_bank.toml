@@ -3,7 +3,7 @@
 # Sign-off configuration of the bank partition
 # ============================================================================
 
-include = "signoff/stlb_bank.limits.toml"
+include = ["signoff/stlb_bank.limits.toml", "flow/stlb_bank/power_sources.toml"]
 design  = "designs/stlb_bank.json"
 
 [files]

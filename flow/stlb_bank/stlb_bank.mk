@@ -82,4 +82,38 @@ $(BANK_STAMPS)/power_sources.sha: $(BANK_BUILD)/2_floorplan.odb FORCE
 flow/stlb_bank/power_sources.toml: $(BANK_STAMPS)/power_sources.sha
 	$(call run_stage,power_sources,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/power_sources.tcl)
 
+# ---------------------------------------------------------------- clock tree
+BANK_BACKEND := flow/lib/corners.tcl flow/lib/clock_tree.tcl
+
+.PHONY: bank-cts bank-route bank-final
+
+bank-cts:   $(BANK_BUILD)/4_cts.odb
+bank-route: $(BANK_BUILD)/5_route.odb
+bank-final: $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.v
+
+$(BANK_STAMPS)/cts.sha: $(BANK_BUILD)/3_place.odb FORCE
+	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
+	  flow/stlb_bank/clock.tcl,$(BANK_TOOLS))
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_STAMPS)/cts.sha
+	$(call run_stage,4_cts,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/clock.tcl)
+
+# ---------------------------------------------------------------- routing
+$(BANK_STAMPS)/route.sha: $(BANK_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
+	  flow/stlb_bank/route.tcl,$(BANK_TOOLS))
+
+$(BANK_BUILD)/5_route.odb: $(BANK_STAMPS)/route.sha
+	$(call run_stage,5_route,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/route.tcl)
+
+# ---------------------------------------------------------------- final views
+# The stage ends with the layout picture, so it runs under a virtual display.
+$(BANK_STAMPS)/final.sha: $(BANK_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
+	  flow/lib/stream.tcl flow/stlb_bank/finish.tcl,$(BANK_TOOLS) $(shell klayout -v))
+
+$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.v &: $(BANK_STAMPS)/final.sha
+	$(call run_stage,6_final,$(BANK_LOGS),$(BANK_ENV) $(XVFB_RUN) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/stlb_bank/finish.tcl)
+
 .DEFAULT_GOAL := $(bank_default_goal)

@@ -1,0 +1,118 @@
+# ============================================================================
+# route.tcl
+# Global route, repair, detailed route, antennas, fill
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/rc.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/corners.tcl
+source flow/stlb_bank/setup.tcl
+
+set_thread_count 8
+set repair_corners {SS FF}
+open_stage_corners $build_dir/4_cts.odb $repair_corners $flavours $macro_cells
+set ::clock_tree_built 1
+read_sdc_checked $sdc_func
+set_flow_rc $signal_layers $clock_layers
+set_platform_dont_use
+
+# ---------------------------------------------------------------- global route
+# A run that ends with overflow stops here, and its congestion report
+# names the places to fix.
+# Signals route on the layers of set_flow_rc, M2 to M6, with M1 for pin
+# access only.
+pin_access
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing $report_dir/5_1_grt_timing_before_repair.txt $repair_corners
+
+# ---------------------------------------------------------------- repair on global routes
+# Each repair is followed by legalization and an incremental global route
+# of the nets that it changed. Hold is repaired with scan_en free, so that
+# the shift paths are repaired too.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports $scan_enable]
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose -report_file_name $report_dir/5_1_grt_check_placement.txt
+report_corner_timing $report_dir/5_1_grt_timing.txt $repair_corners
+write_guides $build_dir/5_1_grt.guide
+
+# Detailed routing starts only from timing that is nearly met, because
+# repair after it costs another routing pass.
+set setup_floor -25.0
+set hold_floor  -5.0
+foreach corner $repair_corners {
+  set setup [sta::worst_slack -corner $corner -max]
+  set hold  [sta::worst_slack -corner $corner -min]
+  if {$setup < $setup_floor || $hold < $hold_floor} {
+    save_stage $build_dir/5_1_grt.odb
+    error "at global route $corner has setup $setup ps and hold $hold ps, below $setup_floor and $hold_floor"
+  }
+}
+
+# ---------------------------------------------------------------- detailed route
+# Violations that are left after ten passes sit on fixed shapes, which
+# later passes cannot move, and each pass costs minutes. The stage then
+# ends with them in the report.
+detailed_route \
+  -output_drc           $report_dir/5_2_route_drc.rpt \
+  -output_maze          $build_dir/5_2_route_maze.log \
+  -drc_report_iter_step 5 \
+  -droute_end_iter      10 \
+  -verbose              1
+
+set drc_file $report_dir/5_2_route_drc.rpt
+set handle   [open $drc_file]
+set markers  [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "detailed route: $markers violations left, see $drc_file"
+
+# ---------------------------------------------------------------- antennas
+# The platform's technology LEF has no antenna rules, so the check must
+# come out clean, and any finding stops the stage.
+set antenna_nets [check_antennas -report_file $report_dir/5_2_route_antennas.txt]
+if {$antenna_nets} {
+  error "$antenna_nets nets break antenna rules, see $report_dir/5_2_route_antennas.txt"
+}
+
+# Cells are counted before the fillers join them.
+report_cell_summary $report_dir/5_route_cells.txt route
+
+# ---------------------------------------------------------------- fill
+# Plain fillers only: decap cells put in after routing can break spacing
+# to the wires. Every flavour needs its own, so that a gap gets the
+# implant of the cells beside it.
+set fillers {}
+foreach flavour $flavours {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[flavour_tag $flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose -report_file_name $report_dir/5_3_fill_check_placement.txt
+
+# ---------------------------------------------------------------- reports
+if {![design_is_routed]} {
+  error "the bank has unrouted nets"
+}
+check_macros
+check_supplies {VDD VSS}
+check_constraints $report_dir/5_route_check_setup.txt
+
+save_stage $build_dir/5_route.odb
