@@ -2,9 +2,9 @@
 Hexastyle-STLB design review
 ==============================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and it was reviewed again once the interface
-decisions were fixed. Rows R and S hold those findings. Rows M hold the
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through the plan later. Rows R and S hold
+those findings. Rows M hold the
 counterexamples of the Murphi cycle model (specification, section 14), and
 row C1 holds a later change of the architecture with the case that forced
 it. Every finding that its failing case showed is listed in the following
