@@ -86,3 +86,13 @@ given from global and detailed routing onwards.
      - n/a
      - 2,365
      - 15,851
+   * - r06
+     - stlb_bank
+     - GDS, complete sign-off
+     - 0.0 (SS worst +15.7)
+     - 0.0
+     - 5.3 (FF)
+     - 0
+     - 12 (router)
+     - 2,375
+     - 15,928
