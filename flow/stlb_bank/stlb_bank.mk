@@ -39,7 +39,7 @@ bank-clean:
 
 # ---------------------------------------------------------------- synthesis
 $(BANK_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$@,$(BANK_RTL) $(BANK_COMMON) flow/stlb_bank/synth.tcl,$(BANK_TOOLS))
+	$(call content_stamp,$@,$(BANK_RTL) $(BANK_COMMON) flow/lib/synth.tcl flow/stlb_bank/synth.tcl,$(BANK_TOOLS))
 
 $(BANK_BUILD)/1_synth.v: $(BANK_STAMPS)/synth.sha
 	$(call run_stage,1_synth,$(BANK_LOGS),$(BANK_ENV) $(YOSYS) -c flow/stlb_bank/synth.tcl)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/lib/platform.tcl
+source flow/lib/synth.tcl
 source flow/stlb_bank/setup.tcl
 
 set synth_dir  $build_dir/synth
@@ -11,17 +12,7 @@ set netlist    $build_dir/1_synth.v
 file mkdir $synth_dir $report_dir
 
 # ---------------------------------------------------------------- liberty
-# ABC reads no compressed Liberty, so the views are expanded into the build.
-set cell_libs {}
-foreach file [platform_cell_libs $corner $flavours] {
-  set name [file rootname [file tail $file]]
-  if {[file extension $file] ne ".gz"} {
-    set name [file tail $file]
-  }
-  set copy $synth_dir/$name
-  exec gzip -dcf $file > $copy
-  lappend cell_libs $copy
-}
+set cell_libs [expand_cell_libs $synth_dir $corner $flavours]
 set flop_lib [lindex $cell_libs 0]
 
 foreach file $cell_libs {
@@ -35,66 +26,16 @@ foreach file [platform_macro_libs $macro_cells] {
 yosys read_slang --threads $threads --top $design -G WAYS=$ways {*}$rtl_files
 yosys hierarchy -check -top $design
 
-# ---------------------------------------------------------------- generic
-yosys synth -top $design -flatten -run :fine
-yosys opt -fast -full
-yosys memory_map
-yosys opt -full
-yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
-yosys opt -fast
+# ---------------------------------------------------------------- mapping
+map_generic $design
 yosys clean -purge
-
-# ---------------------------------------------------------------- flops
-# Each flop cell takes the name of the register bit that it drives, so that
-# equivalence can pair registers across netlists.
-yosys splitnets
-yosys rename -wire t:*DFF*
-
-set dont_use_args {}
-foreach pattern $flop_dont_use {
-  lappend dont_use_args -dont_use $pattern
-}
-yosys dfflibmap -liberty $flop_lib {*}$dont_use_args
-yosys opt -fast
-
-# ---------------------------------------------------------------- logic
-# Delay-oriented mapping over all three flavours, with no retiming, so that
-# registers keep their places and names.
-set abc_script $synth_dir/abc.script
-set handle [open $abc_script w]
-puts $handle "&get -n
-&st
-&dch
-&nf
-&st
-&syn2
-&if -g -K 6
-&synch2
-&nf
-&put
-buffer -c
-topo
-stime -c
-upsize -c
-dnsize -c"
-close $handle
-
-set constr $synth_dir/abc.constr
-set handle [open $constr w]
-puts $handle "set_driving_cell BUFx2_ASAP7_75t_[flavour_tag [lindex $flavours 0]]"
-puts $handle "set_load $abc_load_ff"
-close $handle
+map_flops $flop_lib $flop_dont_use
+map_logic $synth_dir $cell_libs BUFx2_ASAP7_75t_[flavour_tag [lindex $flavours 0]] $abc_load_ff $logic_dont_use
 
 set liberty_args {}
 foreach file $cell_libs {
   lappend liberty_args -liberty $file
 }
-set abc_args $liberty_args
-foreach pattern $logic_dont_use {
-  lappend abc_args -dont_use $pattern
-}
-yosys abc -script $abc_script -constr $constr {*}$abc_args
-yosys opt_clean -purge
 
 # ---------------------------------------------------------------- netlist
 set tag [flavour_tag [lindex $flavours 0]]
