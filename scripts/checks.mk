@@ -20,12 +20,14 @@ BANK_PLANNED   := $(BANK_BUILD)/2_floorplan.odb
 TOP_PLACED     := $(TOP_BUILD)/3_place.odb
 
 FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/bank_*.tcl tests/cases/top_*.tcl)))
+FLAT_CASES      := $(wildcard tests/cases/flat_*.sh)
 
 .PHONY: checks bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush \
-        slvt-check checks-selftest floorplan-check-selftest x-check-selftest \
-        scan-flush-selftest slvt-check-selftest
+        slvt-check flat-timing checks-selftest floorplan-check-selftest x-check-selftest \
+        scan-flush-selftest slvt-check-selftest flat-timing-selftest
 
-checks: bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush slvt-check
+checks: bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush slvt-check \
+        flat-timing
 
 # ---------------------------------------------------------------- runs
 # $(call check_run,NAME,COMMAND) keeps the log and the wall time, and shows
@@ -67,10 +69,16 @@ slvt-check: $(BANK_PLACED) $(TOP_PLACED)
 	$(call check_run,slvt_check,SLVT_INPUTS="$(BANK_PLACED)*4 $(TOP_PLACED)" \
 	  $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
+# ---------------------------------------------------------------- flat timing
+# Both levels from their sign-off run folders, at SS and FF in both modes.
+flat-timing:
+	@bash scripts/flat_timing.sh
+
 # ---------------------------------------------------------------- bad inputs
 # Each bad input must make its check fail, with the miss that its header
 # expects, while the good input passes.
-checks-selftest: floorplan-check-selftest x-check-selftest scan-flush-selftest slvt-check-selftest
+checks-selftest: floorplan-check-selftest x-check-selftest scan-flush-selftest slvt-check-selftest \
+                 flat-timing-selftest
 
 floorplan-check-selftest: bank-floorplan-check top-floorplan-check \
                           $(addprefix $(CHECKS_CASES)/,$(addsuffix .caught,$(FLOORPLAN_CASES)))
@@ -131,3 +139,11 @@ slvt-check-selftest: slvt-check
 	@grep -q '^FAIL .*slvt_all_slvt.v' $(CHECKS_BUILD)/slvt_check_selftest.log \
 	  || { echo "slvt-check-selftest: slvt_all_slvt failed otherwise"; exit 1; }
 	@echo "slvt-check-selftest: slvt_all_slvt caught, $$(grep '^FAIL' $(CHECKS_BUILD)/slvt_check_selftest.log)"
+
+# A flat timing case fails on its own FAIL line, which names the budget or
+# input that it breaks, so it needs no passing run beside it.
+flat-timing-selftest:
+	@for file in $(FLAT_CASES); do \
+	  bash scripts/flat_timing.sh $$file || exit 1; \
+	done
+	@echo "flat-timing-selftest: all $(words $(FLAT_CASES)) bad inputs caught"
