@@ -54,9 +54,12 @@ set_output_delay {*}$outside -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
 
 # lookup response
-set_output_delay {*}$outside -max 700 [get_ports {rsp_*}]
+# Outputs must leave within 250 ps of the mean arrival, so they see the rest
+# of the cycle after the setup uncertainty (1,111 - 35 - 250 ps) as outside
+# delay. The top's side of these paths is held to 700 ps by its own SDC.
+set_output_delay {*}$outside -max 826 [get_ports {rsp_*}]
 set_output_delay {*}$outside -min 0   [get_ports {rsp_*}]
 
 # status
-set_output_delay {*}$outside -max 700 [get_ports large_held]
+set_output_delay {*}$outside -max 826 [get_ports large_held]
 set_output_delay {*}$outside -min 0   [get_ports large_held]

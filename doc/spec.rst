@@ -611,13 +611,16 @@ one third and two thirds of the height.
 The bank is 125.28 um wide and 120.96 um high, at 52.9% starting
 utilization (section 13.2, run r03). Its 16 macros stand in four columns of
 four, and the pin edges of each pair of columns face a logic channel of
-about 16 um (16.1 and 16.2 um on the macro placement grid). The west channel
+about 16 um (16.1 and 16.2 um on the macro placement grid). The macros of a
+column stand 2.16 um apart, one row-grid step, because an upper macro's
+lowest M4 pin would otherwise lie 48 nm from the lower macro's M4 obstruction
+where the wide-metal spacing rule needs 72 nm (run r06). The west channel
 serves ways 0 to 3 (tags in the MY column, data in the R0 column) and the
 east channel ways 4 to 7. With 6 or 7 ways the columns hold three or four
 macros. A strip of 24.3 um along the spine edge holds the port registers,
 the control and the flop arrays. Placement uses no fences, and in the placed
 bank the logic fills the strip and the two channels, while the bands of
-about 16 um above and below the macro columns stay nearly empty. Each macro
+about 13 um above and below the macro columns stay nearly empty. Each macro
 keeps a halo on its pin edge with room for about five hold buffers for each
 macro input, because the macro inputs need hold repair at FF.
 
@@ -641,11 +644,14 @@ bank port budgets (section 13.3) are measured from that common mean arrival.
 The bank uses M1 to M6. It has M1 and M2 rails on the cell rows, M5 and M6
 straps, and an M5 grid over each SRAM's M4 supply pins, and its supply pins
 are its M6 straps. The top routes signals up to M7, the only layer free above
-the banks, and keeps M8 and M9 for power. Its M7 straps are sparse, to leave
-M7 tracks for signals over the banks. Their pitch and positions over a
-bank are fixed in the top's power-grid script and are symmetric about the
-bank's north-south centre line, and an R0 and an MY bank meet the same
-straps.
+the banks, and keeps M8 and M9 for power. Over each bank its M7 straps
+alternate between VDD and VSS every 6.4 um (100 M7 tracks), 0.544 um wide,
+and take about 8.5% of the M7 tracks there. Their positions are set in the
+bank's flow settings, read by the top's power-grid script, and are symmetric
+about the bank's north-south centre line, so an R0 and an MY bank meet the
+same straps. With straps 12.8 um apart for each net, no point of the bank
+lies more than 6.4 um along M6 from a feed of either rail, the SRAM column at
+the bank's west edge included (run r07).
 
 The specification's static IR drop of 3% per rail is shared as 1.0% inside
 the bank and 2.0% at the top, both at 1.0 mW for each SRAM macro, because the
@@ -700,7 +706,8 @@ outline                            core and margins of 0.86 um and 1.08 um     1
 The macro columns need more width than the square root gives, so the core
 takes the width of the columns and is lower than it is wide. The core then
 holds the macros and cells at 52.9% starting utilization, and the 4 x 21.6 =
-86.4 um macro stacks leave bands of 16.2 um above and below them. The top is
+92.88 um macro stacks (four macros and three gaps of 2.16 um) leave bands of
+about 13 um above and below them. The top is
 2 x 125.28 + 36 = 286.6 um wide and 2 x 120.96 + 10.2 = 252.1 um high, plus
 the margins at its north and south edges that put the banks on the pin grid
 and the rails inside the die, which gives 253.0 um.

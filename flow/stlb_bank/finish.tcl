@@ -12,7 +12,7 @@ source flow/stlb_bank/setup.tcl
 
 set_thread_count 8
 set report_corners {SS FF TT}
-open_stage_corners $build_dir/5_route.odb $report_corners $flavours $macro_cells
+open_stage_corners $build_dir/5_eco.odb $report_corners $flavours $macro_cells
 
 # ---------------------------------------------------------------- final views
 # The database and DEF are written before extraction, which drops the

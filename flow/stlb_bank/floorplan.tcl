@@ -67,7 +67,7 @@ foreach column $macro_columns {
 }
 set stack          [llength [lindex $macro_columns 0 1]]
 set least_width    [expr {[microns $x] + $spine_strip}]
-set least_height   [expr {$stack * [microns $macro_height]}]
+set least_height   [expr {$stack * [microns $macro_height] + ($stack - 1) * $macro_stack_gap}]
 set core_width     [snap_up [expr {max($square_side, $least_width)}] $macro_grid_x]
 set core_height    [expr {($cell_area + $macro_area) / $utilization / [microns $core_width]}]
 set core_height    [snap_up [expr {max($core_height, $least_height)}] $macro_grid_y]
@@ -104,7 +104,8 @@ foreach inst [$block getInsts] {
   dict set macros $kind $way $inst
 }
 
-set stack_y  [expr {[$core yMin] + ([$core dy] - $stack * $macro_height) / 2}]
+set stack_pitch [expr {$macro_height + [dbu $macro_stack_gap]}]
+set stack_y  [expr {[$core yMin] + ([$core dy] - $stack * $stack_pitch + [dbu $macro_stack_gap]) / 2}]
 set stack_y  [expr {($stack_y / [dbu $macro_grid_y]) * [dbu $macro_grid_y]}]
 set reserves {}
 set placed   0
@@ -117,7 +118,7 @@ foreach column $macro_columns offset $column_x {
       error "no $kind macro for way $way"
     }
     set inst [dict get $macros $kind $way]
-    set y [expr {$stack_y + $row * $macro_height}]
+    set y [expr {$stack_y + $row * $stack_pitch}]
     place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
       -orientation $orient -exact
     $inst setPlacementStatus FIRM

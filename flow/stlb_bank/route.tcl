@@ -31,8 +31,10 @@ report_corner_timing $report_dir/5_1_grt_timing_before_repair.txt $repair_corner
 # ---------------------------------------------------------------- repair on global routes
 # Each repair is followed by legalization and an incremental global route
 # of the nets that it changed. Hold is repaired with scan_en free, so that
-# the shift paths are repaired too.
-repair_design -slew_margin 10 -cap_margin 10
+# the shift paths are repaired too. Detailed routes came out up to 4% slower
+# in slew than their global routes (333 ps against the 320 ps limit), so
+# slew is repaired with a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt

@@ -41,6 +41,10 @@ set core_margin_y        1.080
 set macro_grid_x         0.432
 set macro_grid_y         2.160
 set channel_width        16.0
+# Stacked SRAMs stand apart by one M4 and row grid step: abutted, the
+# upper SRAM's pin lies 48 nm from the lower one's M4 obstruction, where
+# the wide-metal rule needs 72 nm.
+set macro_stack_gap      2.160
 set spine_strip          24.0
 
 # Column of each macro kind, west to east, with its orientation. Pins face
@@ -100,18 +104,13 @@ set cut_pitch_m5_m6      {0.078 0.078}
 # Top-level M7 straps over the bank, as offsets from the bank's north-south
 # centre line. The set is symmetric, so R0 and MY instances meet the same
 # straps, and the bank's drop analysis is fed only where they cross its M6
-# straps. The pitch is 200 M7 tracks.
+# straps. Straps alternate every 6.4 um (100 M7 tracks), so that each net
+# has a strap within 6.4 um of every point, the SRAM columns at the
+# bank's west edge included.
 set top_m7_width         0.544
-set top_m7_straps {
-  VSS -51.2
-  VDD -38.4
-  VSS -25.6
-  VDD -12.8
-  VSS   0.0
-  VDD  12.8
-  VSS  25.6
-  VDD  38.4
-  VSS  51.2
+set top_m7_straps {}
+for {set step -9} {$step <= 9} {incr step} {
+  lappend top_m7_straps [expr {$step % 2 ? "VDD" : "VSS"}] [format %.1f [expr {$step * 6.4}]]
 }
 
 # ---------------------------------------------------------------- placement

@@ -85,10 +85,11 @@ flow/stlb_bank/power_sources.toml: $(BANK_STAMPS)/power_sources.sha
 # ---------------------------------------------------------------- clock tree
 BANK_BACKEND := flow/lib/corners.tcl flow/lib/clock_tree.tcl
 
-.PHONY: bank-cts bank-route bank-final
+.PHONY: bank-cts bank-route bank-eco bank-final
 
 bank-cts:   $(BANK_BUILD)/4_cts.odb
 bank-route: $(BANK_BUILD)/5_route.odb
+bank-eco:   $(BANK_BUILD)/5_eco.odb
 bank-final: $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.v
 
 $(BANK_STAMPS)/cts.sha: $(BANK_BUILD)/3_place.odb FORCE
@@ -106,9 +107,17 @@ $(BANK_STAMPS)/route.sha: $(BANK_BUILD)/4_cts.odb FORCE
 $(BANK_BUILD)/5_route.odb: $(BANK_STAMPS)/route.sha
 	$(call run_stage,5_route,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/route.tcl)
 
+# ---------------------------------------------------------------- slew repair on the routed bank
+$(BANK_STAMPS)/eco.sha: $(BANK_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
+	  flow/stlb_bank/extract.tcl flow/stlb_bank/eco.tcl,$(BANK_TOOLS))
+
+$(BANK_BUILD)/5_eco.odb: $(BANK_STAMPS)/eco.sha
+	$(call run_stage,5_eco,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/eco.tcl)
+
 # ---------------------------------------------------------------- final views
 # The stage ends with the layout picture, so it runs under a virtual display.
-$(BANK_STAMPS)/final.sha: $(BANK_BUILD)/5_route.odb FORCE
+$(BANK_STAMPS)/final.sha: $(BANK_BUILD)/5_eco.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
 	  flow/lib/stream.tcl flow/stlb_bank/finish.tcl,$(BANK_TOOLS) $(shell klayout -v))
 
