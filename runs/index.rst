@@ -96,3 +96,13 @@ given from global and detailed routing onwards.
      - 12 (router)
      - 2,375
      - 15,928
+   * - r07
+     - stlb_bank
+     - GDS, complete sign-off, PASS
+     - 0.0 (SS worst +44.5)
+     - 0.0
+     - 6.6 (FF)
+     - 0
+     - 0
+     - 2,367
+     - 15,856
