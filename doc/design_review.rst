@@ -172,7 +172,8 @@ it.
      - An address invalidation that reads one set in a bank turns into a
        sweep of all sets of that bank when the bank's ``large_held`` rises
        while the invalidation is open, and completion waits for it.
-     - ``make model``; the testbench has no directed case for it yet
+     - ``make model`` and ``+test=tlbi_race``, whose fill is written at the
+       acceptance edge in each bank, with leads of 3 and 5 cycles as well
    * - C1
      - The workload run at the planned pace of one set every 1.85 cycles
        completed 1.497 lookups a cycle, below the 1.5 target, because a

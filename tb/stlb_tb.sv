@@ -38,6 +38,7 @@ module stlb_tb;
   localparam int WINDOW         = 10000;
   localparam int WALK_CYCLES    = 20;
   localparam int MISS_PERCENT_X10 = 40;
+  localparam int FILTER_WINDOW  = 100;
 
   localparam int EXPECT_MODEL   = 0;
   localparam int EXPECT_HIT     = 1;
@@ -1495,6 +1496,21 @@ module stlb_tb;
   // ================================================================ tests
 
   // ---------------------------------------------------------------- full table
+  // Hits on ways v ^ 1, v ^ 2 and v ^ 4, in that order, point every node of a
+  // reset row at way v. The victims of neighbouring sets differ by 3, so that
+  // a row written with its neighbour's update names another way.
+  localparam logic [2:0] VICTIM_HITS [3] = '{3'd1, 3'd2, 3'd4};
+
+  function automatic logic [2:0] table_victim(int set, int bank);
+    return 3'((3 * set + 5 * bank + 1) % WAYS_EXPECTED);
+  endfunction
+
+  function automatic bit table_evicted(int position);
+    int slot;
+    slot = position % (SETS * BANKS);
+    return position / (SETS * BANKS) == int'(table_victim(slot / BANKS, slot % BANKS));
+  endfunction
+
   // Every way of every set of every bank holds its own key; near misses of a
   // sample of entries in every way differ in one key field.
   task automatic fill_everything();
@@ -1517,8 +1533,21 @@ module stlb_tb;
     end
     settle(4);
 
-    // every row is back at 0 after the fills in way order, so one more fill
-    // per set evicts way 0 in every set
+    // every row is back at 0 after the fills in way order; three hits give
+    // each set its own victim, a miss leaves it, and one more fill evicts it
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [2:0] victim;
+        victim = table_victim(set, bank);
+        foreach (VICTIM_HITS[hit]) begin
+          index = int'(victim ^ VICTIM_HITS[hit]) * SETS * BANKS + set * BANKS + bank;
+          expect_hit((set + bank) % 2, table_entries[index]);
+        end
+        expect_miss((set + bank) % 2, key_of(random_entry(bank, set)));
+      end
+      if (set % 32 == 31) settle(2);
+    end
+    settle(4);
     for (int set = 0; set < SETS; set++) begin
       for (int bank = 0; bank < BANKS; bank++) extra_entries.push_back(random_entry(bank, set));
     end
@@ -1527,14 +1556,15 @@ module stlb_tb;
 
     // every entry hits but the evicted ones
     foreach (table_entries[position]) begin
-      if (position < SETS * BANKS) expect_miss(position % 2, key_of(table_entries[position]));
+      if (table_evicted(position)) expect_miss(position % 2, key_of(table_entries[position]));
       else expect_hit(position % 2, table_entries[position]);
       if (position % 512 == 511) settle(2);
     end
     settle(4);
-    foreach (table_entries[position]) model.resolve(key_of(table_entries[position]), position >= SETS * BANKS, cycle);
+    foreach (table_entries[position]) model.resolve(key_of(table_entries[position]), !table_evicted(position), cycle);
     foreach (extra_entries[position]) begin
-      table_entries[position] = extra_entries[position];
+      index = int'(table_victim(position / BANKS, position % BANKS)) * SETS * BANKS + position;
+      table_entries[index] = extra_entries[position];
       expect_hit(position % 2, extra_entries[position]);
     end
     settle(4);
@@ -2174,6 +2204,7 @@ module stlb_tb;
     logic [ASID_BITS-1:0] asid;
     logic [VPN_BITS-1:0] first;
     logic [VPN_BITS-1:0] last;
+    logic [TAG_BITS-1:0] tag;
 
     regime = 2'd1;
     vmid   = 16'h0123;
@@ -2258,6 +2289,173 @@ module stlb_tb;
       invalidate_under_lookups(request, entries, 100, record);
     end
     check_after_invalidation(entries, request, "1 GB splinters");
+
+    // the lookup filter of every kind, size and global value in every bank
+    tag = fresh_tag();
+    populate_late_sets(entries, tag, regime, vmid, asid);
+    filter_trial(make_invalidation(TLBI_VMID, '0, '0, asid, vmid, regime), entries, "vmid filter");
+    filter_trial(make_invalidation(TLBI_ASID, '0, '0, asid, vmid, regime), entries, "asid filter");
+    filter_trial(make_invalidation(TLBI_RANGE, make_vpn(0, 120, tag), make_vpn(3, 127, tag), asid, vmid, regime), entries,
+                 "range filter");
+    filter_trial(make_invalidation(TLBI_ADDRESS, make_vpn(0, 120, tag), '0, asid, vmid, regime), entries, "address filter");
+
+    // the address compare in every way of every bank
+    address_one_set_ways(regime, vmid, asid);
+    address_every_way(regime, vmid, asid);
+  endtask
+
+  // ---------------------------------------------------------------- filter and sweep match
+  // Entries of every splintered size and both values of the global bit in the
+  // last sets of every bank: inside the criterion, outside it by address, in
+  // another VMID and of another ASID.
+  function automatic void populate_late_sets(ref translation_t entries[$], input logic [TAG_BITS-1:0] tag,
+                                             input logic [REGIME_BITS-1:0] regime, input logic [VMID_BITS-1:0] vmid,
+                                             input logic [ASID_BITS-1:0] asid);
+    logic [TAG_BITS-1:0]  outside[3];
+    logic [ASID_BITS-1:0] owner;
+    int                   set;
+
+    outside = '{tag + TAG_BITS'(1), tag + TAG_BITS'(2), tag ^ (TAG_BITS'(1) << 20)};
+    entries.delete();
+    for (int global_page = 0; global_page < 2; global_page++) begin
+      for (int size = 0; size < 3; size++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          set   = 120 + 3 * global_page + size;
+          owner = global_page ? asid ^ 16'h0033 : asid;
+          entries.push_back(make_entry(make_vpn(bank, set, tag), owner, vmid, regime, 1'(global_page), 3'(size)));
+          entries.push_back(make_entry(make_vpn(bank, set, outside[size]), owner, vmid, regime, 1'(global_page), 3'(size)));
+          entries.push_back(make_entry(make_vpn(bank, set, tag), owner, vmid ^ 16'h0010, regime, 1'(global_page), 3'(size)));
+          if (global_page == 0) entries.push_back(make_entry(make_vpn(bank, set, tag), asid ^ 16'h0005, vmid, regime, 1'b0, 3'(size)));
+        end
+      end
+    end
+  endfunction
+
+  // The lookups end long before the sweep reaches the last sets, so only the
+  // filter can turn the matching hits into misses.
+  task automatic filter_trial(invalidation_t request, translation_t entries[$], string label);
+    longint accepted;
+
+    clear_all();
+    fill_all(entries);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    accepted = tlbi_current.accepted;
+    foreach (entries[index]) begin
+      if (invalidation_hits(request, entries[index])) expect_miss(index % 2, key_of(entries[index]));
+      else expect_hit(index % 2, entries[index]);
+    end
+    while (lookup_queue[0].size() > 0 || lookup_queue[1].size() > 0) @(negedge clk);
+    note($sformatf("%s: last lookup accepted %0d cycles after acceptance", label, cycle - accepted));
+    if (!tlbi_open || cycle - accepted > FILTER_WINDOW) begin
+      fail($sformatf("%s: lookups accepted up to %0d cycles after acceptance, open %0d", label, cycle - accepted, tlbi_open));
+    end
+    while (tlbi_open) @(negedge clk);
+    settle(4);
+    check_after_invalidation(entries, request, label);
+  endtask
+
+  function automatic logic [TAG_BITS-1:0] tag_outside(logic [TAG_BITS-1:0] address_tag);
+    logic [TAG_BITS-1:0] tag;
+    tag = fresh_tag();
+    if (tag[TAG_BITS-1:9] == address_tag[TAG_BITS-1:9]) tag[20] = ~tag[20];
+    return tag;
+  endfunction
+
+  // One-set address requests, the address entry behind fillers in each way
+  task automatic address_one_set_ways(logic [REGIME_BITS-1:0] regime, logic [VMID_BITS-1:0] vmid,
+                                      logic [ASID_BITS-1:0] asid);
+    translation_t      fillers[$];
+    translation_t      entry;
+    invalidation_t     request;
+    invalidation_log_t record;
+
+    clear_all();
+    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fillers.delete();
+        for (int index = 0; index < way; index++) begin
+          fillers.push_back(make_entry(make_vpn(bank, 88 + way, fresh_tag()), (index % 2) ? asid ^ 16'h0044 : asid, vmid,
+                                       regime, 1'(index % 2), 3'd0));
+        end
+        entry = make_entry(make_vpn(bank, 88 + way, fresh_tag()), asid, vmid, regime, 1'(bank % 2), 3'd0);
+        fillers.push_back(entry);
+        fill_all(fillers);
+        request = make_invalidation(TLBI_ADDRESS, entry.vpn, '0, asid, vmid, regime);
+        invalidate(request, record);
+        if (record.done - record.accepted != DONE_ONE_SET) begin
+          fail($sformatf("one-set address request took %0d cycles", record.done - record.accepted));
+        end
+        settle(2);
+        void'(fillers.pop_back());
+        probe_miss(bank % 2, key_of(entry));
+        check_entries(fillers, 1'b1);
+      end
+    end
+  endtask
+
+  // Address request sweeping every bank, every size in every way
+  task automatic address_every_way(logic [REGIME_BITS-1:0] regime, logic [VMID_BITS-1:0] vmid,
+                                   logic [ASID_BITS-1:0] asid);
+    translation_t        entries[$];
+    invalidation_t       request;
+    invalidation_log_t   record;
+    logic [TAG_BITS-1:0] address_tag;
+    logic [VPN_BITS-1:0] address;
+    int                  size;
+    int                  global_page;
+
+    clear_all();
+    address_tag = fresh_tag();
+    address     = make_vpn(2, 64, address_tag);
+
+    // outside the address
+    for (int set = 100; set < 103; set++) begin
+      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          size        = (way + set) % 3;
+          global_page = (way + set + bank) % 2;
+          entries.push_back(make_entry(make_vpn(bank, set, tag_outside(address_tag)), global_page ? asid ^ 16'h0044 : asid,
+                                       vmid, regime, 1'(global_page), 3'(size)));
+        end
+      end
+    end
+
+    // 2 MB splinters of the address behind fillers
+    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int index = 0; index <= way; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          global_page = (way + bank) % 2;
+          if (index < way) begin
+            entries.push_back(make_entry(make_vpn(bank, 104 + way, tag_outside(address_tag)), asid, vmid, regime, 1'b0,
+                                         3'(index % 3)));
+          end
+          else begin
+            entries.push_back(make_entry(make_vpn(bank, 104 + way, address_tag), global_page ? asid ^ 16'h0044 : asid, vmid,
+                                         regime, 1'(global_page), SIZE_2M));
+          end
+        end
+      end
+    end
+
+    // 1 GB splinters of the address in every way of one set
+    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [TAG_BITS-1:0] tag;
+        tag      = address_tag;
+        tag[8:0] = 9'(address_tag[8:0] + 9'(1 + way));
+        entries.push_back(make_entry(make_vpn(bank, 112, tag), asid, vmid, regime, 1'((way + bank) % 2), SIZE_1G));
+      end
+    end
+    entries.push_back(make_entry(address, asid, vmid, regime, 1'b0, 3'd0));
+
+    fill_all(entries);
+    request = make_invalidation(TLBI_ADDRESS, address, '0, asid, vmid, regime);
+    invalidate(request, record);
+    note($sformatf("address request over every way: %0d cycles", record.done - record.accepted));
+    if (record.done - record.accepted < SWEEP_READS) fail("address request with large pages in every bank did not sweep");
+    settle(4);
+    check_after_invalidation(entries, request, "address in every way");
   endtask
 
   // ---------------------------------------------------------------- tlbi_race
@@ -2500,6 +2698,11 @@ module stlb_tb;
                    older_after_done - older_before));
     if (older_after_done == older_before) fail("no lookup accepted before an invalidation was answered after tlbi_done");
 
+    // a 2 MB splinter written at the acceptance edge of an address request
+    for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 4);
+    splinter_at_acceptance(1, 3);
+    splinter_at_acceptance(2, 5);
+
     // non-matching fills held back to back during a sweep
     clear_all();
     page.ppn = $urandom;
@@ -2520,6 +2723,66 @@ module stlb_tb;
     settle(4);
     check_entries(fill_stream_log, 1'b1);
     probe_miss(0, key_of(page));
+  endtask
+
+  // The splinter shares its 2 MB page with the entry in set 0 and sits in set
+  // 1 of the same bank. Accepted at a-lead with the bank idle, it is probed at
+  // a-lead+1 and written at the end of a-lead+4, so a lead of 4 writes it at
+  // the acceptance edge a, where large_held is still low.
+  task automatic splinter_at_acceptance(int bank, int lead);
+    translation_t        near_entry;
+    translation_t        splinter;
+    translation_t        other;
+    invalidation_t       address;
+    invalidation_log_t   record;
+    logic [VPN_BITS-1:0] base;
+    longint              offered;
+    bit                  ready_after[2];
+
+    clear_all();
+    base       = {fresh_tag(), 9'd0};
+    near_entry = make_entry(base + VPN_BITS'(bank), 16'h00A1, 16'h0031, 2'd1, 1'b0, 3'd0);
+    splinter   = make_entry(base + VPN_BITS'(4 + bank), 16'h00A1, 16'h0031, 2'd1, 1'b0, SIZE_2M);
+    other      = make_entry(make_vpn(bank, 2, fresh_tag()), 16'h00A1, 16'h0031, 2'd1, 1'b0, 3'd0);
+    address    = make_invalidation(TLBI_ADDRESS, near_entry.vpn, '0, 16'h00A1, 16'h0031, 2'd1);
+    fill(near_entry);
+    fill(other);
+    settle(4);
+
+    // fill at an idle port, request at its cycle
+    while (!fill_ready || !tlbi_ready) @(negedge clk);
+    offered = cycle;
+    fill(splinter);
+    for (int step = 0; step < 2; step++) begin
+      @(negedge clk);
+      ready_after[step] = fill_ready;
+    end
+    wait_until(offered + lead);
+    tlbi_queue.push_back(address);
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    stream_keys[0].push_back(key_of(splinter));
+    stream_keys[1].push_back(key_of(near_entry));
+    stream_keys[1].push_back(key_of(splinter));
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(2);
+    record = tlbi_log[$];
+
+    if (fill_last_accepted != offered || record.accepted != offered + lead) begin
+      fail($sformatf("splinter case: fill accepted at %0d and request at %0d, expected %0d and %0d", fill_last_accepted,
+                     record.accepted, offered, offered + lead));
+    end
+    if (ready_after[0] || !ready_after[1]) fail("splinter case: the fill was not probed in the cycle after its acceptance");
+    note($sformatf("2 MB splinter in bank %0d accepted %0d cycles before the address request: tlbi_done after %0d cycles",
+                   bank, lead, record.done - record.accepted));
+    if (record.done - record.accepted < SWEEP_READS) fail("splinter case: the bank holding the splinter was not swept");
+    probe_miss(0, key_of(splinter));
+    probe_miss(1, key_of(near_entry));
+    probe_hit(0, other);
   endtask
 
   // ---------------------------------------------------------------- parity
@@ -2694,6 +2957,9 @@ module stlb_tb;
     probe_miss(1, key_of(first));
     check_errors_register();
 
+    // one parity bit flipped in every way of every bank
+    parity_every_way();
+
     // the counter saturates and a write clears it
     batch.delete();
     for (int index = 0; index < 8; index++) begin
@@ -2725,6 +2991,56 @@ module stlb_tb;
     expect_error(0, key_of(batch[0]));
     settle(2);
     check_errors_register();
+  endtask
+
+  // Fillers in empty sets put the upset entry in each way in turn.
+  task automatic parity_every_way();
+    translation_t fillers[$];
+    translation_t entry;
+    translation_t stored;
+    logic [63:0]  flips[3];
+    int           set;
+
+    flips = '{64'd1 << TAG_PARITY_LOW, 64'd1 << TAG_PARITY_HIGH, 64'd1 << DATA_PARITY_BIT};
+    for (int check = 0; check < 3; check++) begin
+      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          for (int index = 0; index < way; index++) fillers.push_back(random_entry(bank, 80 + 8 * check + way));
+        end
+      end
+    end
+    fill_all(fillers);
+
+    for (int check = 0; check < 3; check++) begin
+      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          set   = 80 + 8 * check + way;
+          entry = random_entry(bank, set);
+          fill_with_upset(entry, check == 2, flips[check], 1'b1, stored);
+          if (key_of(stored) != key_of(entry)) fail("bench upset of a parity bit changed the key");
+          expect_error(bank % 2, key_of(entry));
+          settle(2);
+          probe_miss(1 - bank % 2, key_of(entry));
+
+          // forwarding over the bad word left in the way
+          entry = random_entry(bank, set);
+          fill_then_forward(entry);
+          fillers.push_back(entry);
+        end
+      end
+      check_errors_register();
+    end
+    check_entries(fillers, 1'b1);
+  endtask
+
+  // The lookup reaches the bank one slot after the probe.
+  task automatic fill_then_forward(translation_t entry);
+    settle(2);
+    while (!fill_ready) @(negedge clk);
+    fill(entry);
+    @(negedge clk);
+    expect_hit(bank_of(entry.vpn) % 2, entry);
+    settle(2);
   endtask
 
   task automatic other_in_set(translation_t entry, output translation_t other);
@@ -2821,6 +3137,194 @@ module stlb_tb;
     ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
     ring_access(1'b0, RING_REG_ID, 8'h00);
     probe_miss(0, key_of(entries[0]));
+
+    // pulses of one to three clk edges, idle and under traffic
+    for (int low_cycles = 1; low_cycles <= 3; low_cycles++) begin
+      short_core_reset(low_cycles, 1'b0);
+      short_core_reset(low_cycles, 1'b1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- short core resets
+  localparam int    TRACE_CYCLES     = 24;
+  localparam string READY_NAMES [4]  = '{"itlb_req_ready", "dtlb_req_ready", "walk_fill_ready", "tlbi_req_ready"};
+  localparam string VALID_NAMES [3]  = '{"itlb_rsp_valid", "dtlb_rsp_valid", "tlbi_done"};
+
+  bit trace_ready    [TRACE_CYCLES][4];
+  bit trace_response [TRACE_CYCLES][3];
+
+  // Sampled at the falling edge, so step k holds what the monitor sees in
+  // cycle fall + k.
+  function automatic void trace_ports(int step);
+    trace_ready[step][0]    = request_ready[0];
+    trace_ready[step][1]    = request_ready[1];
+    trace_ready[step][2]    = fill_ready;
+    trace_ready[step][3]    = tlbi_ready;
+    trace_response[step][0] = response_valid[0];
+    trace_response[step][1] = response_valid[1];
+    trace_response[step][2] = tlbi_done;
+  endfunction
+
+  // A core reset across low_cycles rising edges of clk, with every port idle
+  // or with lookups on both ports and fills in flight, then the traffic that
+  // follows it against the model.
+  task automatic short_core_reset(int low_cycles, bit busy);
+    translation_t old_entries[$];
+    translation_t new_entries[$];
+    string        label;
+    longint       fall;
+    longint       rise;
+    int           last_step;
+    int           start[4];
+    int           stop[4];
+    int           all_low_first;
+    int           all_low_last;
+    int           first;
+    int           counted;
+    bit           run_found;
+
+    if (busy) label = $sformatf("%0d-cycle core reset under traffic", low_cycles);
+    else label = $sformatf("%0d-cycle core reset while idle", low_cycles);
+    last_step = low_cycles + READY_RISE + 2;
+
+    // entries and registers before the reset
+    for (int bank = 0; bank < BANKS; bank++) old_entries.push_back(random_entry(bank, $urandom % SETS));
+    old_entries.push_back(make_entry(make_vpn(3, 17, fresh_tag()), 16'h0011, 16'h0022, 2'd1, 1'b0, SIZE_2M));
+    fill_all(old_entries);
+    check_entries(old_entries, 1'b1);
+    ring_access(1'b1, RING_REG_SCRATCH, 8'hA0 + 8'(low_cycles));
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+
+    // lookups and fills in flight
+    if (busy) begin
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      foreach (old_entries[index]) begin
+        stream_keys[0].push_back(key_of(old_entries[index]));
+        stream_keys[1].push_back(key_of(old_entries[index]));
+      end
+      fill_stream_log.delete();
+      fill_stream_template = random_entry(0, 0);
+      fill_stream_bank     = -1;
+      stream_mode[0]       = STREAM_KEYS;
+      stream_mode[1]       = STREAM_KEYS;
+      fill_stream_on       = 1'b1;
+      l2_percent           = 70;
+      wait_cycles(30 + 7 * low_cycles);
+    end
+
+    // pulse and port trace
+    @(negedge clk);
+    fall  = cycle;
+    first = first_ready_transfers;
+    if (!tlbi_ready || tlbi_open) fail($sformatf("%s: tlbi_req_ready low before the reset", label));
+    if (!busy && (!idle() || !request_ready[0] || !request_ready[1] || !fill_ready)) begin
+      fail($sformatf("%s: ports not idle before the reset", label));
+    end
+    if (busy && (lookup_flight[0].size() == 0 || lookup_flight[1].size() == 0 || cycle - fill_last_accepted > 8)) begin
+      fail($sformatf("%s: lookups in flight %0d and %0d, last fill accepted %0d cycles earlier", label,
+                     lookup_flight[0].size(), lookup_flight[1].size(), cycle - fill_last_accepted));
+    end
+    trace_ports(0);
+    #(0.2);
+    rst_n = 1'b0;
+    for (int step = 1; step <= low_cycles; step++) begin
+      @(negedge clk);
+      trace_ports(step);
+    end
+    #(0.3);
+    rst_n = 1'b1;
+    rise = fall + low_cycles;
+    for (int step = low_cycles + 1; step <= last_step; step++) begin
+      @(negedge clk);
+      trace_ports(step);
+    end
+    if (reset_fall != fall || reset_rise != rise || cycle != fall + last_step) begin
+      fail($sformatf("%s: bench saw rst_n fall at %0d and rise at %0d, driven at %0d and %0d", label, reset_fall,
+                     reset_rise, fall, rise));
+    end
+
+    // readies low through the window, high again within the limit
+    all_low_first = 0;
+    all_low_last  = last_step;
+    foreach (start[index]) begin
+      run_found = !trace_ready[READY_FALL][index];
+      start[index] = READY_FALL;
+      stop[index]  = READY_FALL;
+      while (run_found && start[index] > 0 && !trace_ready[start[index] - 1][index]) start[index]--;
+      while (run_found && stop[index] < last_step && !trace_ready[stop[index] + 1][index]) stop[index]++;
+      if (!run_found || stop[index] < low_cycles + READY_HOLD) begin
+        fail($sformatf("%s: %s high %0d to %0d cycles after rst_n fell", label, READY_NAMES[index], READY_FALL,
+                       low_cycles + READY_HOLD));
+      end
+      else if (stop[index] >= low_cycles + READY_RISE) begin
+        fail($sformatf("%s: %s still low %0d cycles after rst_n rose", label, READY_NAMES[index], READY_RISE));
+      end
+      if (!busy) begin
+        for (int step = 0; step <= last_step; step++) begin
+          if (trace_ready[step][index] != (step < start[index] || step > stop[index])) begin
+            fail($sformatf("%s: %s falls more than once, %0d cycles after rst_n fell", label, READY_NAMES[index], step));
+            break;
+          end
+        end
+      end
+      if (start[index] > all_low_first) all_low_first = start[index];
+      if (stop[index] < all_low_last) all_low_last = stop[index];
+    end
+    note($sformatf("%s: readies low from fall + %0d, %0d, %0d, %0d to rise + %0d, %0d, %0d, %0d", label, start[0], start[1],
+                   start[2], start[3], stop[0] - low_cycles, stop[1] - low_cycles, stop[2] - low_cycles,
+                   stop[3] - low_cycles));
+
+    // no response while the readies are held low
+    for (int step = 0; step <= last_step; step++) begin
+      foreach (VALID_NAMES[index]) begin
+        if (trace_response[step][index] && (!busy || (step >= all_low_first && step <= all_low_last))) begin
+          fail($sformatf("%s: %s high %0d cycles after rst_n fell", label, VALID_NAMES[index], step));
+        end
+      end
+    end
+
+    // traffic that meets the first ready cycle
+    if (busy) begin
+      wait_cycles(8);
+      if (first_ready_transfers - first != 3) begin
+        fail($sformatf("%s: %0d of three busy ports took a transfer in their first ready cycle", label,
+                       first_ready_transfers - first));
+      end
+      stream_mode[0] = STREAM_OFF;
+      stream_mode[1] = STREAM_OFF;
+      fill_stream_on = 1'b0;
+      l2_percent     = 30;
+    end
+    settle(8);
+
+    // registers after the reset
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+
+    // stream fills hit only when accepted after the fall of the readies
+    if (busy) begin
+      if (fill_stream_log.size() < 8) fail($sformatf("%s: only %0d stream fills", label, fill_stream_log.size()));
+      foreach (fill_stream_log[index]) lookup(index % 2, key_of(fill_stream_log[index]));
+      settle(8);
+    end
+
+    // old entries miss, new ones hit, one lookup at a time
+    // Each bank keeps to one port, since a lookup that follows one of the
+    // other port to its bank within ten cycles counts as contended.
+    counted = uncontended_count;
+    foreach (old_entries[index]) probe_miss(bank_of(old_entries[index].vpn) % 2, key_of(old_entries[index]));
+    foreach (old_entries[index]) begin
+      new_entries.push_back(random_entry(bank_of(old_entries[index].vpn), set_of(old_entries[index].vpn)));
+    end
+    fill_all(new_entries);
+    wait_cycles(20);
+    foreach (new_entries[index]) probe_hit(1 - bank_of(new_entries[index].vpn) % 2, new_entries[index]);
+    foreach (old_entries[index]) probe_miss(bank_of(old_entries[index].vpn) % 2, key_of(old_entries[index]));
+    if (uncontended_count - counted != 3 * old_entries.size()) begin
+      fail($sformatf("%s: %0d of %0d single lookups had their latency checked", label, uncontended_count - counted,
+                     3 * old_entries.size()));
+    end
   endtask
 
   // ---------------------------------------------------------------- ring
@@ -2836,6 +3340,10 @@ module stlb_tb;
     logic [7:0]   values[7];
     logic [7:0]   read_only[3];
     logic [7:0]   outside[8];
+    int           ring_errors;
+    int           ring_answers;
+    longint       reset_target;
+    int           reset_offset;
 
     values    = '{8'hA5, 8'h5A, 8'hFF, 8'h00, 8'h01, 8'h80, 8'h3C};
     read_only = '{RING_REG_ID, RING_REG_CONFIG, RING_REG_STATUS};
@@ -2981,6 +3489,33 @@ module stlb_tb;
     if (!got || packet.byte2 != 8'h6D || packet.byte0 != 8'h80) fail("request right after a reply not answered");
     ring_expect_silence(4);
 
+    // core resets around a ring handshake
+    // A reset that lands after the access gives the normal reply, so either
+    // reply is accepted, and the offsets must reach both.
+    ring_errors = 0;
+    ring_answers = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_target = ring_sent_count + 2;
+      reset_offset = offset;
+      fork
+        reset_after_bytes(reset_target, reset_offset);
+      join_none
+      ring_send(8'h00, RING_REG_ID, 8'h00, last_cycle, first_clk);
+      ring_wait_packet(RING_REPLY + 8, got, packet);
+      if (!got) fail($sformatf("no ring reply with a core reset %0d cycles into the request", offset));
+      else if (packet.byte0 == 8'hC0 && packet.byte1 == RING_REG_ID && packet.byte2 == 8'h00) ring_errors++;
+      else if (packet.byte0 == 8'h80 && packet.byte1 == RING_REG_ID && packet.byte2 == RING_ID_VALUE) ring_answers++;
+      else fail($sformatf("ring reply %02h %02h %02h with a core reset in the handshake", packet.byte0, packet.byte1,
+                          packet.byte2));
+      while (rst_n) @(negedge clk);
+      while (!rst_n) @(negedge clk);
+      wait_cycles(READY_RISE + 4);
+      ring_expect_silence(2);
+    end
+    note($sformatf("core resets in a ring handshake: %0d error replies, %0d finished accesses", ring_errors, ring_answers));
+    if (ring_errors == 0 || ring_answers == 0) fail("core resets in a ring handshake did not reach both outcomes");
+    ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+
     // accesses during a core reset get error replies
     fork
       core_reset_pulse(900);
@@ -3002,6 +3537,16 @@ module stlb_tb;
     ring_access(1'b0, RING_REG_CONTROL, 8'h00);
     ring_access(1'b0, RING_REG_STATUS, 8'h00);
     ring_access(1'b0, RING_REG_ID, 8'h00);
+  endtask
+
+  // A core reset a number of clk cycles after a count of ring bytes sent.
+  task automatic reset_after_bytes(longint target, int offset);
+    while (ring_sent_count < target) begin
+      @(posedge ring_clk);
+      #(0.01);
+    end
+    wait_cycles(offset);
+    core_reset_pulse(40);
   endtask
 
   // ---------------------------------------------------------------- ring_reset
@@ -3055,6 +3600,22 @@ module stlb_tb;
       end
       ring_reset_pulse(8);
       ring_expect_silence(2);
+      ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
+    end
+
+    // reset at the consuming edge and after it
+    for (int lead = 0; lead < 4; lead++) begin
+      @(negedge ring_clk);
+      ring_send_queue.push_back({1'b1, 8'h00});
+      ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+      ring_send_queue.push_back({1'b1, 8'h00});
+      wait_ring_cycles(lead);
+      #(0.7);
+      ring_rst_n = 1'b0;
+      wait_ring_cycles(2);
+      #(0.9);
+      ring_rst_n = 1'b1;
+      ring_expect_silence(RING_RESTART + 10);
       ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
     end
 

@@ -96,8 +96,10 @@ module stlb
   end
 
   // ---------------------------------------------------------------- resets
-  // Ready flops are held while either end of the core reset chain is active,
-  // so ready falls first and rises only after the banks leave reset.
+  // Ready flops are held while any stage of the core reset chain is active,
+  // so ready falls first and rises only after the banks leave reset. A
+  // pulse of one clk cycle walks down the chain one stage at a time, and
+  // the ends alone would let ready rise while it passes the middle stage.
   logic [2:0] core_rst_n;
   logic       ready_rst_n;
   logic       logic_rst_n;
@@ -120,7 +122,7 @@ module stlb
     .rst_n       (ring_node_rst_n)
   );
 
-  assign ready_rst_n = core_rst_n[0] && core_rst_n[2];
+  assign ready_rst_n = &core_rst_n;
   assign logic_rst_n = core_rst_n[1];
   assign bank_rst_n  = core_rst_n[2];
 
