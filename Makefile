@@ -26,5 +26,10 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 
+# Every level from its sources to GDS, then the sign-off runs and the own
+# checks. It takes hours, so it stays out of CI.
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/*

@@ -582,8 +582,8 @@ the four banks. Shift runs both clocks at 10 ns.
 11.1 Top
 --------
 
-The top is a rectangle of 286.6 x 253.0 um with a north-south spine for its
-logic (run r04). The banks sit at its corners as the following table shows.
+The top is a rectangle of 298.6 x 253.0 um with a north-south spine for its
+logic (run r08). The banks sit at its corners as the following table shows.
 The east banks are mirrored, so each bank pin keeps its height and both sides
 meet the spine in one pin order.
 
@@ -597,7 +597,7 @@ Instance        Corner        Bank        Orientation
 ==============  ============  ==========  ===========
 
 The north and south banks of a side are 10.2 um apart (12 um at most), with
-nothing placed in that channel. The spine is 36 um wide (section 13.4).
+nothing placed in that channel. The spine is 48 um wide (section 13.4).
 The lookup ports and the L2 fill bus output sit on the north edge of the
 spine, and the walker, invalidation, ring, scan, clock and reset ports and
 the L2 fill bus input on its south edge. The arbiter and the invalidation
@@ -708,7 +708,7 @@ takes the width of the columns and is lower than it is wide. The core then
 holds the macros and cells at 52.9% starting utilization, and the 4 x 21.6 =
 92.88 um macro stacks (four macros and three gaps of 2.16 um) leave bands of
 about 13 um above and below them. The top is
-2 x 125.28 + 36 = 286.6 um wide and 2 x 120.96 + 10.2 = 252.1 um high, plus
+2 x 125.28 + 48 = 298.6 um wide and 2 x 120.96 + 10.2 = 252.1 um high, plus
 the margins at its north and south edges that put the banks on the pin grid
 and the rails inside the die, which gives 253.0 um.
 
@@ -773,18 +773,21 @@ with 129 each and the L2 fill bus output with 289) and the south edge 558
 (walker 114, invalidation 112, L2 fill bus input 289, ring 18, clocks and
 resets 4, scan 21). At one pin every two tracks on M5 (0.048 um) and M7
 (0.064 um), an edge holds 18.2 pins for each micrometre, and 558 pins need
-at least 30.6 um. The 36 um spine holds 656 pins on each end edge, with 15% to
-spare.
+at least 30.6 um. A spine of 36 um would hold 656 pins on each end edge, but
+the L2 fill bus pins then stand at one every two tracks over 16 um, and the
+first detailed route of the top left 186 markers in those two fields, with
+the south 10 um of the spine 76% full. The spine is therefore 48 um wide.
+Its end edges give the L2 fill bus 24 um, and every port group then holds
+about 12 pins for each micrometre, two thirds of the track capacity.
 
 The busiest horizontal cut of the spine lies between the arbiter and a bank
 pin field. It carries about 880 wires: the L2 fill bus (289), the slot
 requests of two banks (2 x 113), the invalidation criterion (111), the
 lookup requests from the north end (154), the responses of the two far banks
-(2 x 45) and about 10 resets and scan wires. Across 36 um the vertical
-layers M3, M5 and M7 give 1,000, 750 and 562 tracks, and that cut takes about
-38% of them and two thirds of M5 and M7. The remaining tracks serve the
-top's cells, the power straps and detours around the L2 stages, and the
-final width is confirmed from global route congestion.
+(2 x 45) and about 10 resets and scan wires. Across 48 um the vertical
+layers M3, M5 and M7 give 1,333, 1,000 and 750 tracks, and that cut takes
+about 29% of them and half of M5 and M7. The remaining tracks serve the
+top's cells, the power straps and detours around the L2 stages.
 
 The top's ports have the budgets of the following table, from the
 specification's input and output delays.

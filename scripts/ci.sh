@@ -25,9 +25,9 @@ step() {
 
 # ---------------------------------------------------------------- function, both levels, in the background
 step bank_function signoff run signoff/stlb_bank.toml \
-  --only lock,design,bench,mutants --out "$out/signoff_bank_function" &
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_bank_function" &
 step top_function signoff run signoff/stlb.toml \
-  --only lock,design,bench,mutants --out "$out/signoff_top_function" &
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_top_function" &
 
 # ---------------------------------------------------------------- bank through placement
 step bank_place make bank-place
@@ -35,7 +35,9 @@ step bank_early signoff run signoff/stlb_bank.toml --early build/stlb_bank/3_pla
 step bank_floorplan_rules make bank-floorplan-check
 
 # ---------------------------------------------------------------- top on its synthesized netlist
-step top_synth make bank-views top-synth
+# The bank's views come from its placed database here, since CI stops the
+# bank at placement.
+step top_synth make bank-views top-synth TOP_BANK_DB=build/stlb_bank/3_place.odb
 step top_early signoff run signoff/stlb.toml --early build/stlb/1_synth.v
 
 wait

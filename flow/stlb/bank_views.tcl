@@ -6,6 +6,8 @@
 source flow/lib/platform.tcl
 source flow/lib/rc.tcl
 source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/lib/block_latency.tcl
 source flow/stlb/setup.tcl
 
 set_thread_count $threads
@@ -53,9 +55,16 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
 # ---------------------------------------------------------------- parasitics
+# A routed bank's views take the parasitics that its final stage extracted,
+# which its own timing reports use. Extracted again in this session, the
+# clock tree came out about 40 ps faster at SS.
 set_flow_rc M2-M6 M4-M6
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set bank_spef [file rootname $bank_db].spef
+  if {![file exists $bank_spef]} {
+    error "$bank_db is routed, but $bank_spef is missing"
+  }
+  read_spef $bank_spef
 } else {
   estimate_parasitics -placement
 }
@@ -65,6 +74,16 @@ set corner_tag [string tolower $view_corner]
 write_timing_model -library_name ${bank_cell}_$corner_tag -cell_name $bank_cell \
   [dict get $bank_libs $view_corner]
 puts "wrote [dict get $bank_libs $view_corner]"
+
+# ---------------------------------------------------------------- insertion
+# The top balances each bank by the mean arrival at the bank's registers,
+# from which the bank's port budgets count, so the mean goes beside the view.
+# A placed bank has no tree, and its clock is ideal.
+set insertion_file [file rootname [dict get $bank_libs $view_corner]].insertion
+set handle [open $insertion_file w]
+puts $handle [format "clk %.1f" [expr {$routed ? [register_mean_arrival clk default] : 0.0}]]
+close $handle
+puts "wrote $insertion_file: [exec cat $insertion_file]"
 
 if {$view_corner eq $corner} {
   write_abstract_lef -bloat_occupied_layers $bank_lef

@@ -47,7 +47,10 @@ set bank_instances {
   u_bank_sw {west south R0}
   u_bank_se {east south MY}
 }
-set spine_width            36.0
+# The spine was planned at 36 um. There the L2 fill bus pins stood at one
+# every two tracks over 16 um of each end, and detailed routing left 186
+# markers in those fields, with the spine's south 10 um 76% full.
+set spine_width            48.0
 set bank_gap               10.0
 set pin_track_grid         0.192
 set site_width             0.054
@@ -67,16 +70,16 @@ set pin_layers_vertical    {M5 M7}
 set pin_layers_horizontal  {M4 M6}
 set pin_margin             1.0
 set north_pins {
-  itlb        {0.0  9.0}  {itlb_*}
-  l2_fill_out {9.0  25.0} {l2_fill_out_*}
-  dtlb        {25.0 34.0} {dtlb_*}
+  itlb        {0.0  11.0} {itlb_*}
+  l2_fill_out {11.0 35.0} {l2_fill_out_*}
+  dtlb        {35.0 46.0} {dtlb_*}
 }
 set south_pins {
-  walk        {0.0  7.0}  {walk_fill_*}
-  core        {7.0  9.0}  {clk rst_n scan_en scan_in* scan_out*}
-  l2_fill_in  {9.0  25.0} {l2_fill_in_*}
-  ring        {25.0 27.0} {ring_*}
-  tlbi        {27.0 34.0} {tlbi_*}
+  walk        {0.0  9.5}  {walk_fill_*}
+  core        {9.5  11.5} {clk rst_n scan_en scan_in* scan_out*}
+  l2_fill_in  {11.5 35.5} {l2_fill_in_*}
+  ring        {35.5 37.5} {ring_*}
+  tlbi        {37.5 46.0} {tlbi_*}
 }
 
 # ---------------------------------------------------------------- fill bus stages
@@ -125,3 +128,43 @@ set scan_enable            scan_en
 set sync_first_stage       {*stage1*}
 set scan_column            4.0
 set worst_paths            10
+
+# ---------------------------------------------------------------- back end
+set backend_threads        8
+set repair_corners         {SS FF}
+set report_corners         {SS FF TT}
+
+# ---------------------------------------------------------------- clock tree
+set port_buffer            BUFx2_ASAP7_75t_R
+
+# Clocks route on M4 to M7 and are estimated on those layers.
+set clock_layers           M4-M7
+set clock_rc_layers        {M4 M5 M6 M7}
+set clock_tag              L
+set clock_buffer_sizes     {4 8 12}
+set clock_slew_limit       60
+set sink_radius            25.0
+
+# Bank feeds are chosen for a feed buffer of about 30 ps at SS, and the
+# stage stops if a bank ends farther than 30 ps from the top's registers.
+set feed_delay_estimate    30
+set bank_balance_limit     30
+
+# The walker's offered fill is compared with the open invalidation in the
+# cycle it is offered, and these registers take the result. Their paths
+# from the walker pins missed setup at SS by up to 71 ps after the tree,
+# while their outputs had 67 ps or more to spare, so their clock comes
+# through two more buffers, about 45 ps later.
+set late_registers         {tlbi_done$_SDFF_PN0_ walk_fill_ready$_SDFF_PN0_ fill_valid$_SDFF_PN0_}
+set late_buffer            BUFx4_ASAP7_75t_L
+set late_buffer_count      2
+
+set setup_margin           20
+set hold_margin            10
+set hold_buffer_percent    20
+
+# ---------------------------------------------------------------- routing
+set signal_layers          M2-M7
+set route_setup_floor      -25.0
+set route_hold_floor       -5.0
+set route_iterations       10

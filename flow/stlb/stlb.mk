@@ -1,6 +1,6 @@
 # ============================================================================
 # stlb.mk
-# Top level flow through placement, and the bank's views
+# Top level flow from synthesis to GDS, and the bank's views
 # ============================================================================
 
 include flow/lib/flow.mk
@@ -17,6 +17,9 @@ TOP_ENV     := BUILD_DIR=$(TOP_BUILD) VIEWS_DIR=$(TOP_VIEWS)
 TOP_YOSYS    := YOSYS_MAX_THREADS=4 $(YOSYS) -c
 TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
+# The tree, routing and final stages run on eight threads, as the bank's.
+TOP_OPENROAD_BACKEND := $(OPENROAD) -no_init -no_splash -threads 8 -exit
+
 # ---------------------------------------------------------------- inputs
 TOP_RTL      := rtl/stlb_pkg.sv rtl/lib/stlb_sram.sv rtl/lib/stlb_clock_gate.sv \
                 rtl/lib/stlb_sync.sv rtl/bank/stlb_bank.sv $(sort $(wildcard rtl/top/*.sv))
@@ -25,7 +28,9 @@ TOP_COMMON   := flow/lib/flow.mk flow/lib/platform.tcl flow/stlb/setup.tcl flow/
 TOP_ORLIB    := flow/lib/rc.tcl flow/lib/stage.tcl flow/lib/report.tcl
 TOP_TOOLS     = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null) FLOW_HOME=$(FLOW_HOME)
 
-TOP_BANK_DB  := build/stlb_bank/3_place.odb
+# The views come from the routed bank. CI, which stops the bank at
+# placement, passes the placed database instead.
+TOP_BANK_DB  ?= build/stlb_bank/6_final.odb
 TOP_BANK_LEF := $(TOP_VIEWS)/stlb_bank.lef
 TOP_BANK_SS  := $(TOP_VIEWS)/stlb_bank_ss.lib
 TOP_BANK_FF  := $(TOP_VIEWS)/stlb_bank_ff.lib
@@ -42,13 +47,15 @@ bank-views:        $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb \
+	  $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide $(TOP_BUILD)/5_route.odb \
+	  $(TOP_BUILD)/5_2_route_maze.log $(TOP_BUILD)/6_final.* \
 	  $(TOP_BUILD)/synth $(TOP_STAMPS) $(TOP_REPORTS) $(TOP_LOGS)
 
 # ---------------------------------------------------------------- synthesis
 # The bank's slow Liberty is used once bank-views has written it; until
 # then the bank's port list stands in, so CI synthesizes without the bank.
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_COMMON) flow/stlb/synth.tcl $(wildcard $(TOP_BANK_SS)),$(TOP_TOOLS))
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_COMMON) flow/lib/synth.tcl flow/stlb/synth.tcl $(wildcard $(TOP_BANK_SS)),$(TOP_TOOLS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(call run_stage,1_synth,$(TOP_LOGS),$(TOP_ENV) $(TOP_YOSYS) flow/stlb/synth.tcl)
@@ -83,17 +90,54 @@ flow/stlb/power_sources.toml: $(TOP_STAMPS)/power_sources.sha
 # Each corner's timing view is written in a session of its own. The slow
 # session also writes the abstract.
 $(TOP_STAMPS)/bank_views.sha: $(TOP_BANK_DB) FORCE
-	$(call content_stamp,$@,$< $(TOP_COMMON) $(TOP_ORLIB) flow/stlb/bank_views.tcl \
+	$(call content_stamp,$@,$< $(wildcard $(basename $(TOP_BANK_DB)).spef) $(TOP_COMMON) $(TOP_ORLIB) flow/lib/corners.tcl flow/lib/block_latency.tcl flow/stlb/bank_views.tcl \
 	  flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc,$(TOP_TOOLS))
 
-$(TOP_BANK_SS) $(TOP_BANK_LEF) &: $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_SS) $(TOP_BANK_LEF) $(TOP_VIEWS)/stlb_bank_ss.insertion &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_ss,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=SS BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
 
-$(TOP_BANK_FF): $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_FF) $(TOP_VIEWS)/stlb_bank_ff.insertion &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_ff,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=FF BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
 
-$(TOP_BANK_TT): $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_TT) $(TOP_VIEWS)/stlb_bank_tt.insertion &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_tt,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=TT BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
+
+# ---------------------------------------------------------------- clock tree
+TOP_BACKEND := flow/lib/corners.tcl flow/lib/clock_tree.tcl flow/lib/block_latency.tcl
+
+.PHONY: top-cts top-route top-final
+
+top-cts:   $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v
+
+$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) $(TOP_BANK_FF) \
+                     $(TOP_VIEWS)/stlb_bank_ss.insertion $(TOP_VIEWS)/stlb_bank_ff.insertion FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
+	  flow/stlb/clock.tcl,$(TOP_TOOLS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(call run_stage,4_cts,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/clock.tcl)
+
+# ---------------------------------------------------------------- routing
+$(TOP_STAMPS)/route.sha: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
+	  flow/stlb/route.tcl,$(TOP_TOOLS))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(call run_stage,5_route,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/route.tcl)
+
+# ---------------------------------------------------------------- final views
+# The GDS keeps the bank as an empty cell named after its abstract, which
+# sign-off fills with the bank's own layout. The picture is drawn without
+# a display.
+$(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
+	  flow/lib/stream.tcl flow/stlb/finish.tcl,$(TOP_TOOLS) $(shell klayout -v))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v &: $(TOP_STAMPS)/final.sha
+	$(call run_stage,6_final,$(TOP_LOGS),$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD_BACKEND) \
+	  flow/stlb/finish.tcl)

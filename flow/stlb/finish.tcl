@@ -1,0 +1,76 @@
+# ============================================================================
+# finish.tcl
+# Final database, DEF, netlist, GDS, extracted timing of stlb
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/corners.tcl
+source flow/lib/stream.tcl
+source flow/lib/block_latency.tcl
+source flow/stlb/setup.tcl
+
+set_thread_count $backend_threads
+open_stage_corners $build_dir/5_route.odb $report_corners $flavours $macro_cells
+foreach corner $report_corners {
+  read_liberty -corner $corner [dict get $bank_libs $corner]
+}
+
+# ---------------------------------------------------------------- final views
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+global_connect
+check_supplies {VDD VSS}
+save_stage $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# Fillers and taps have no Liberty view and stay out of the netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# ---------------------------------------------------------------- GDS
+# The bank's abstract is not a platform LEF, so the stream is given its
+# path in place of the platform's. The bank stays an empty cell, which
+# sign-off fills with the bank's own GDS.
+rename platform_macro_lefs platform_only_macro_lefs
+proc platform_macro_lefs {macros} {
+  return [lmap macro $macros {
+    expr {$macro eq $::bank_cell ? $::bank_lef : [platform_only_macro_lefs $macro]}
+  }]
+}
+stream_gds $build_dir/6_final.def $build_dir/6_final.gds $design $flavours \
+  [list $bank_cell] $report_dir/6_final_gds.log
+
+# ---------------------------------------------------------------- extraction
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $report_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# ---------------------------------------------------------------- timing
+set ::clock_tree_built 1
+read_sdc_checked $sdc_func
+check_constraints $report_dir/6_final_check_setup.txt
+report_corner_timing $report_dir/6_final_timing.txt $report_corners
+report_clock_insertion $report_dir/6_final_insertion.txt $report_corners [list $bank_cell]
+report_block_balance $report_dir/6_final_bank_balance.txt $report_corners clk $bank_cell clk $bank_libs
+
+# Sign-off holds the clock pins to 60 ps at TT.
+report_clock_slew $report_dir/6_final_clock_slew.txt $report_corners $clock_slew_limit
+report_cell_summary $report_dir/6_final_cells.txt final
+
+# ---------------------------------------------------------------- picture
+# The supply nets would hide the cells, so they are left out.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $report_dir/6_final.png

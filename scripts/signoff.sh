@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh
+# Both levels to GDS, sign-off runs and own checks
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+mkdir -p "$out"
+rm -f "$out"/*.status "$out"/*.log
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  "$@" >"$out/$name.log" 2>&1
+  echo $? >"$out/$name.status"
+  echo "--- $name exit $(cat "$out/$name.status"), $((SECONDS - start)) s"
+}
+
+# ---------------------------------------------------------------- bank
+step bank_build make bank-final bank-power-sources
+step bank_signoff signoff run signoff/stlb_bank.toml
+
+# ---------------------------------------------------------------- top
+# The top is built on the routed bank's views, and its sign-off reads the
+# bank's run for the levels check.
+step top_build make bank-views top-final top-power-sources
+step top_signoff signoff run signoff/stlb.toml
+
+# ---------------------------------------------------------------- own checks
+step checks make checks
+step flat_timing make flat-timing
+step checks_selftest make checks-selftest
+
+# ---------------------------------------------------------------- summary
+failed=0
+for status in "$out"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" != 0 ]; then
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
+done
+for name in bank_signoff top_signoff; do
+  grep -E '^SIGNOFF' "$out/$name.log" | sed "s|^|$name: |"
+done
+echo "signoff: $failed steps failed"
+[ "$failed" -eq 0 ]
