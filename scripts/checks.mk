@@ -18,6 +18,8 @@ CHECK_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 1 -exit
 BANK_PLACED    := $(BANK_BUILD)/3_place.odb
 BANK_PLANNED   := $(BANK_BUILD)/2_floorplan.odb
 TOP_PLACED     := $(TOP_BUILD)/3_place.odb
+BANK_FINAL     := $(BANK_BUILD)/6_final.odb
+TOP_FINAL      := $(TOP_BUILD)/6_final.odb
 
 FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/bank_*.tcl tests/cases/top_*.tcl)))
 FLAT_CASES      := $(wildcard tests/cases/flat_*.sh)
@@ -57,16 +59,18 @@ x-check:
 	$(call check_run,x_check,bash scripts/check_x.sh)
 
 # ---------------------------------------------------------------- scan shift
-bank-scan-flush: $(BANK_PLACED)
-	$(call check_run,bank_scan_flush,bash scripts/scan_flush.sh stlb_bank)
+# The chains are flushed through the routed netlists.
+bank-scan-flush: $(BANK_FINAL)
+	$(call check_run,bank_scan_flush,BANK_DB=$(BANK_FINAL) bash scripts/scan_flush.sh stlb_bank)
 
-top-scan-flush: $(BANK_PLACED) $(TOP_PLACED)
-	$(call check_run,top_scan_flush,bash scripts/scan_flush.sh stlb)
+top-scan-flush: $(BANK_FINAL) $(TOP_FINAL)
+	$(call check_run,top_scan_flush,BANK_DB=$(BANK_FINAL) TOP_DB=$(TOP_FINAL) bash scripts/scan_flush.sh stlb)
 
 # ---------------------------------------------------------------- threshold voltage
-# The combined figure counts the bank four times, as placed.
-slvt-check: $(BANK_PLACED) $(TOP_PLACED)
-	$(call check_run,slvt_check,SLVT_INPUTS="$(BANK_PLACED)*4 $(TOP_PLACED)" \
+# The combined figure counts the bank four times, as placed, from the
+# routed databases.
+slvt-check: $(BANK_FINAL) $(TOP_FINAL)
+	$(call check_run,slvt_check,SLVT_INPUTS="$(BANK_FINAL)*4 $(TOP_FINAL)" \
 	  $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
 # ---------------------------------------------------------------- flat timing
@@ -122,7 +126,8 @@ x-check-selftest: x-check
 	@echo "x-check-selftest: x_no_reset caught, $$(grep '^X-CHECK FAIL' $(CHECKS_BUILD)/x_check_selftest.log)"
 
 scan-flush-selftest: bank-scan-flush
-	@if bash scripts/scan_flush.sh stlb_bank tests/cases/scan_si_tied_low.sed > $(CHECKS_BUILD)/scan_flush_selftest.log 2>&1; then \
+	@if BANK_DB=$(BANK_FINAL) bash scripts/scan_flush.sh stlb_bank tests/cases/scan_si_tied_low.sed \
+	    > $(CHECKS_BUILD)/scan_flush_selftest.log 2>&1; then \
 	  echo "scan-flush-selftest: scan_si_tied_low NOT caught"; exit 1; fi
 	@grep -q '^SCAN FLUSH FAIL: 1 of 2 chains' $(CHECKS_BUILD)/scan_flush_selftest.log \
 	  || { echo "scan-flush-selftest: scan_si_tied_low failed otherwise, see $(CHECKS_BUILD)/scan_flush_selftest.log"; exit 1; }
@@ -130,7 +135,7 @@ scan-flush-selftest: bank-scan-flush
 
 slvt-check-selftest: slvt-check
 	@mkdir -p $(CHECKS_CASES)
-	@printf 'read_db %s\nwrite_verilog %s\n' $(BANK_PLACED) $(CHECKS_CASES)/slvt_all_slvt.v > $(CHECKS_CASES)/slvt_netlist.tcl
+	@printf 'read_db %s\nwrite_verilog %s\n' $(BANK_FINAL) $(CHECKS_CASES)/slvt_all_slvt.v > $(CHECKS_CASES)/slvt_netlist.tcl
 	@$(CHECK_OPENROAD) $(CHECKS_CASES)/slvt_netlist.tcl > $(CHECKS_CASES)/slvt_netlist.log 2>&1
 	@sed -i -f tests/cases/slvt_all_slvt.sed $(CHECKS_CASES)/slvt_all_slvt.v
 	@if SLVT_INPUTS=$(CHECKS_CASES)/slvt_all_slvt.v $(CHECK_OPENROAD) scripts/slvt_share.tcl \

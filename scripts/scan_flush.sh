@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
 # scan_flush.sh
-# Scan shift flush through every chain of a placed netlist
+# Scan shift flush through every chain of a level's netlist
 # ============================================================================
 
 # Usage: scripts/scan_flush.sh stlb_bank|stlb [NETLIST_EDIT.sed]
-# The netlist is written from the placed database. A sed script from
-# tests/cases can edit it first, to show that a broken chain fails.
+# The netlist is written from BANK_DB and TOP_DB, the routed databases
+# under make checks. A sed script from tests/cases can edit it first, to
+# show that a broken chain fails.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -41,7 +42,20 @@ done
 netlists=()
 for database in "${databases[@]}"; do
   netlist=$build/$(basename "$(dirname "$database")").v
-  printf 'read_db %s\nwrite_verilog %s\n' "$database" "$netlist" > "$build/write_netlist.tcl"
+  # Taps, fillers and decaps of a routed database have no model, and are
+  # left out of the netlist.
+  cat > "$build/write_netlist.tcl" <<EOF
+read_db $database
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [\$master getName]]} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$physical $netlist
+EOF
   openroad -no_init -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 \
     || { tail -5 "$build/write_netlist.log"; fail "write_verilog of $database"; }
   if [[ -n $edit ]]; then
