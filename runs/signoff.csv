@@ -1,4 +1,20 @@
 name,figure,value
+stlb,bench_lookup_latency_cycles,6
+stlb,bench_lookups_per_kcycle,1571
+stlb,bench_sweep_cycles,250
+stlb,cell_area_um2,1281.52
+stlb,core_area_um2,75386.6
+stlb,die_area_um2,75547.9
+stlb,excepted_endpoints,152
+stlb,exceptions,23
+stlb,hold_slack_ns,-0.001746
+stlb,max_delays_ns,1.111
+stlb,period_ns,1.111
+stlb,power_mw,247.681
+stlb,setup_slack_ns,-0.027254
+stlb,synth_cells,5249
+stlb,timed_endpoints,8628
+stlb,wire_length_um,234519
 stlb_bank,bench_lookup_latency_cycles,6
 stlb_bank,bench_lookups_per_kcycle,1571
 stlb_bank,bench_sweep_cycles,250

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/stlb.limits.toml"
+include  = ["signoff/stlb.limits.toml", "flow/stlb/power_sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -41,3 +41,4 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+

@@ -204,6 +204,8 @@ foreach iterm $bank_pins {
 global_connect
 
 # ---------------------------------------------------------------- late registers
+# insert_buffer wants parasitics of the netlist as it now stands.
+estimate_parasitics -placement
 foreach name $late_registers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {

@@ -165,6 +165,10 @@ set hold_buffer_percent    20
 
 # ---------------------------------------------------------------- routing
 set signal_layers          M2-M7
-set route_setup_floor      -25.0
+# The flow's sessions load SS and FF together, so the port budgets count
+# from one reference register chosen for both corners. At SS that cost the
+# walker's input paths about 30 ps against sign-off, which times each
+# corner alone, and the setup floor allows for it.
+set route_setup_floor      -60.0
 set route_hold_floor       -5.0
 set route_iterations       10
