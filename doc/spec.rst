@@ -1002,3 +1002,24 @@ specification where it belongs, as the following table shows.
      - section 4.1
    * - completion within a bound whatever unrelated fills the walker sends
      - section 5.6
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit be37908, whose last change holds the readies
+through a core reset of one cycle (interface section 5.1). From then on an
+RTL change needs a reason from a report, a review or a failing test. The
+following table records the sizes that the synthesis and floorplan of that
+commit give.
+
+=====================================  ======================================================
+Item                                   Value
+=====================================  ======================================================
+bank, synthesized cells                14,008 cells, 1,981.4 um2 (2,605 flops)
+bank, macros                           16 x ``fakeram7_128x64``, 5,778.4 um2
+bank, outline at 53% utilization       core 123.55 x 118.80 um (52.9%), die 125.28 x 120.96 um
+top, synthesized cells                 5,249 cells (1,492 flops, 8 clock gates), 4 banks
+top, outline                           298.62 x 252.99 um
+top, width                             2 x 125.28 um banks and a 48.03 um spine
+top, height                            2 x 120.96 um banks, a 10.18 um channel, 0.38 and 0.51 um margins
+=====================================  ======================================================

@@ -106,3 +106,13 @@ given from global and detailed routing onwards.
      - 0
      - 2,367
      - 15,856
+   * - r08
+     - stlb
+     - GDS, complete sign-off
+     - -27.3 (SS)
+     - n/a
+     - -1.7 (FF)
+     - 0
+     - 39 (router), 6 shorts
+     - 1,282
+     - 9,616

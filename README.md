@@ -9,13 +9,15 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Top level after placement, run r04](runs/img/r04_top_place.png)
+![Routed top on the four banks' abstracts, run r08](runs/img/r08_top_final.png)
 
-The design is **not signed off**. Both levels are placed at full size at
-1.111 ns with setup met at SS, and the bank's clock tree and global route
-meet setup and hold at SS and FF. Detailed routing, GDS, the complete
-sign-off runs and flat timing across both levels are the next work; the
-open items stand in `signoff/pending`.
+The design is **not signed off**. The bank `stlb_bank` gives SIGNOFF PASS on
+its routed database and GDS (run r07). The top `stlb` is routed to GDS on
+the bank's views and gives SIGNOFF FAIL with 22 checks passing (run r08):
+routing and DRC at the die-edge pins, setup by 27 ps and hold by 2 ps,
+slew, and static drop. Flat timing across both levels fails as well. Each
+open item stands in `signoff/pending` with its figure. The RTL is frozen at
+commit be37908 (specification, section 15).
 
 ## Targets and results
 
@@ -25,17 +27,20 @@ measured. Each figure names the run that made it; runs are described in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, both levels | 1.111 ns at SS, 5% OCV, 35 ps uncertainty | placed setup WNS 0.0 ps (bank worst +117.9 ps, top +3.1 ps), ideal clocks | r03b, r04 |
+| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +44.5 ps (SS), hold +6.6 ps (FF) | r07 |
+| Clock, top | same | setup -27.3 ps (SS), hold -1.7 ps (FF); flat: setup -42.4 ps, hold -1.7 ps | r08 |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | `+test=workload` |
 | Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,571 | `+test=workload` |
 | Full sweep under that load | at most 256 cycles | 250 | `+test=workload` |
-| Bank starting utilization | 53% | 52.9% | r03 |
-| Channel between the banks of a side | at most 12 um | 10.2 um | r04 |
-| SLVT share of cells | at most 35% | 9.8% of 64,707 placed cells (bank 9.9%, top 8.8%) | r03b, r04, `make slvt-check` |
-| Bank clock insertion delay | 150 to 300 ps at SS, 80 to 200 ps at FF | 206 ps and 113 ps mean, 63 ps and 41 ps spread | r05 |
-| Static IR drop | 1.0% bank, 2.0% top | not measured yet | |
-| Setup and hold, extracted, SS and FF | no negative slack | not measured yet; bank at global route: setup +12.6 ps (SS), hold +10.1 ps (FF) | r05 |
-| Size | about 92,000 cells, 64 macros | 64,707 cells placed, 64 macros | r01, r03b, r04 |
+| Bank starting utilization | 53% | 52.9% | r07 |
+| Channel between the banks of a side | at most 12 um | 10.18 um | r08 |
+| SLVT share of cells | at most 35% | 9.2% of 73,040 routed cells (bank 9.2%, top 9.3%) | r07, r08, `scripts/slvt_share.tcl` |
+| Bank clock insertion delay | 150 to 300 ps at SS, 80 to 200 ps at FF | 195 ps mean at SS, 109 ps at FF alone; in place 145 to 194 ps at SS, 85 to 114 ps at FF | r07, r08 |
+| Static IR drop, bank | at most 1.0% | 0.52% (VSS), 0.48% (VDD) | r07 |
+| Static IR drop, top | at most 2.0% | 4.86% (VDD), 3.73% (VSS) | r08 |
+| Coverage, both levels | 90% of lines and branches | top 100% and 99.5%, bank 100% and 100% | `make ci` |
+| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 20 | `make ci` |
+| Size | about 92,000 cells, 64 macros | 4 x 15,856 + 9,616 = 73,040 cells routed, 64 macros | r07, r08 |
 
 The bench figures come from `signoff run signoff/stlb.toml --only bench`.
 The SRAM paths rest on a typical-only timing view with a 10% derate, so
@@ -48,14 +53,23 @@ SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout, and, for `make model` only, the Debian package
 `rumur`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
+The project's own scripts cover what the command does not judge: flat
+timing across both levels (`scripts/flat_timing.tcl`), a scan flush through
+every chain of the routed netlists, a four-state simulation of the top, the
+SLVT share, and the floorplan rules of both levels. Each is shown to fail
+on the bad inputs of `tests/cases` by `make checks-selftest`.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench and mutants at both levels, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
-| `make bank-place`, `make top-place` | the flow of each level through detailed placement (`build/stlb_bank`, `build/stlb`) |
-| `make bank-views` | the bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own |
-| `make checks` | the floorplan rules, the four-state simulation, scan flushes and the SLVT share |
+| `make ci` | the landing checks: bench, coverage and mutants at both levels, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
+| `make bank-final` | the bank from synthesis to GDS (`build/stlb_bank`), with the slew ECO on the routed database (`make bank-eco`) |
+| `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
+| `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
+| `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
+| `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
 
 The test command is `make ci`.
@@ -69,8 +83,8 @@ The test command is `make ci`.
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the flow of each level |
-| `scripts/` | scan insertion and stitching, the own checks, CI |
+| `scripts/` | scan insertion and stitching, the own checks, CI, `make signoff` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `runs/` | the table of runs and their records |
+| `runs/` | the table of runs, their records and `signoff.csv` |
 | `tests/cases/` | bad inputs that the own checks must reject |
