@@ -42,3 +42,26 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
 
+# ---------------------------------------------------------------- clock domain crossings
+# The ring node on ring_clk and the ring registers on clk meet in a
+# four-phase handshake (specification, section 9.1).
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_req", "access_ack", "core_ready"]
+reason = "handshake request and acknowledge, and the core's ready, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_address", "access_write", "access_data"]
+reason = "held by the ring node from the rise of the request until the acknowledge returns; the ring registers load from them only while their synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["result_data", "result_error"]
+reason = "held by the ring registers from the rise of the acknowledge until the request falls; the ring node loads them only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, released through their reset synchronizers"

@@ -38,16 +38,21 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # ---------------------------------------------------------------- GDS
 # The bank's abstract is not a platform LEF, so the stream is given its
-# path in place of the platform's. The bank stays an empty cell, which
-# sign-off fills with the bank's own GDS.
+# path in place of the platform's.
 rename platform_macro_lefs platform_only_macro_lefs
 proc platform_macro_lefs {macros} {
   return [lmap macro $macros {
     expr {$macro eq $::bank_cell ? $::bank_lef : [platform_only_macro_lefs $macro]}
   }]
 }
-stream_gds $build_dir/6_final.def $build_dir/6_final.gds $design $flavours \
+stream_gds $build_dir/6_final.def $build_dir/6_final.top.gds $design $flavours \
   [list $bank_cell] $report_dir/6_final_gds.log
+
+# The bank's own layout fills its empty cell, so that the GDS is whole.
+set bank_gds [expr {[info exists ::env(BANK_GDS)] ? $::env(BANK_GDS) : "build/stlb_bank/6_final.gds"}]
+exec klayout -zz -rd top_gds=$build_dir/6_final.top.gds -rd bank_gds=$bank_gds \
+  -rd out_gds=$build_dir/6_final.gds -r flow/stlb/merge_bank_gds.py >& $report_dir/6_final_merge.log
+file delete $build_dir/6_final.top.gds
 
 # ---------------------------------------------------------------- extraction
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.

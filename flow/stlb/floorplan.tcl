@@ -102,6 +102,28 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# ---------------------------------------------------------------- power grid
+# The grid comes first, so that the pins can keep clear of the spine's M7
+# straps. Each strap drops a via stack to the rails at both end rows, and
+# pins on top of those stacks left 40 spacing markers at the die edges.
+source flow/stlb/pdn.tcl
+
+set excludes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set left  [expr {double([$box xMin]) / $dbu - $pin_strap_clearance}]
+      set right [expr {double([$box xMax]) / $dbu + $pin_strap_clearance}]
+      if {$right < $spine_x0 || $left > $spine_x1} continue
+      foreach edge {top bottom} {
+        lappend excludes -exclude $edge:[format %.3f $left]-[format %.3f $right]
+      }
+    }
+  }
+}
+puts "pins keep clear of [expr {[llength $excludes] / 4}] spine straps"
+
 set placed_ports {}
 foreach {edge groups} [list top $north_pins bottom $south_pins] {
   foreach {group span patterns} $groups {
@@ -124,7 +146,7 @@ if {[llength $unplaced]} {
   error "ports without a pin group: $unplaced"
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 1 -min_distance_in_tracks {*}$excludes
 
 # ---------------------------------------------------------------- fill bus stages
 # The registers of each stage are found by name. The second stage drives
@@ -159,9 +181,6 @@ foreach {stage height patterns} $fill_stages {
   }
   puts "fill stage $stage: [llength $members] cells fenced at y = [format %.1f $y_mid] um"
 }
-
-# ---------------------------------------------------------------- power grid
-source flow/stlb/pdn.tcl
 
 # ---------------------------------------------------------------- checks
 check_supplies {VDD VSS}

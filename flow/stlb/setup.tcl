@@ -69,6 +69,7 @@ set tap_distance           25
 set pin_layers_vertical    {M5 M7}
 set pin_layers_horizontal  {M4 M6}
 set pin_margin             1.0
+set pin_strap_clearance    0.200
 set north_pins {
   itlb        {0.0  11.0} {itlb_*}
   l2_fill_out {11.0 35.0} {l2_fill_out_*}

@@ -134,10 +134,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 # The GDS keeps the bank as an empty cell named after its abstract, which
 # sign-off fills with the bank's own layout. The picture is drawn without
 # a display.
-$(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) FORCE
+TOP_BANK_GDS := $(basename $(TOP_BANK_DB)).gds
+
+$(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) \
+                       $(TOP_BANK_GDS) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
-	  flow/lib/stream.tcl flow/stlb/finish.tcl,$(TOP_TOOLS) $(shell klayout -v))
+	  flow/lib/stream.tcl flow/stlb/finish.tcl flow/stlb/merge_bank_gds.py,$(TOP_TOOLS) $(shell klayout -v))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v &: $(TOP_STAMPS)/final.sha
-	$(call run_stage,6_final,$(TOP_LOGS),$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD_BACKEND) \
+	$(call run_stage,6_final,$(TOP_LOGS),$(TOP_ENV) BANK_GDS=$(TOP_BANK_GDS) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD_BACKEND) \
 	  flow/stlb/finish.tcl)
