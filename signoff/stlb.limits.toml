@@ -108,3 +108,10 @@ max = 256
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+# 298.62 x 252.99 um: two banks and a 48 um spine wide, two banks and a 10.2 um channel high
+
+[[goal]]
+figure = "die_area_um2"
+max = 75560

@@ -27,3 +27,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+# 125.28 x 120.96 um: macros and synthesized cells at 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 15160
