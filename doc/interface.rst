@@ -566,21 +566,26 @@ set, all responses are misses.
 3.3 Fills
 ---------
 
-The fill port holds one fill. An accepted fill that is not dropped writes one
-4 KB entry into bank VPN[1:0], set VPN[8:2]. It replaces the entry of the
-same key if one is present (the entry that a lookup with the fill's VPN,
-ASID, VMID and regime would hit), else it takes a free way, else it evicts
-one entry of that set. The evicted entry is chosen by pseudo-LRU, which the
-testbench must not predict, except that it is not the entry written or hit
-last in that set. A fill into a set with a free way evicts nothing.
+The fill port holds one fill. A fill accepted in cycle t is checked against
+the open invalidation in t+1 and offered to the banks from t+2.
+``walk_fill_ready`` is high again in t+2 after a dropped fill and in t+3 at
+the earliest otherwise, so the port accepts at most one fill every three
+cycles. An accepted fill that is not dropped writes one 4 KB entry into bank
+VPN[1:0], set VPN[8:2]. It replaces the entry of the same key if one is
+present (the entry that a lookup with the fill's VPN, ASID, VMID and regime
+would hit), else it takes a free way, else it evicts one entry of that set.
+The evicted entry is chosen by pseudo-LRU, which the testbench must not
+predict, except that it is not the entry written or hit last in that set. A
+fill into a set with a free way evicts nothing.
 
 A fill that is not dropped is seen by each lookup accepted in or after the
 first cycle in which ``walk_fill_ready`` is high after the fill's acceptance.
 A lookup accepted earlier may or may not see it.
 
-A fill that matches the open invalidation in a cycle in which it is offered
-is accepted and dropped at the port as soon as ``walk_fill_ready`` is high,
-and it is never written. A matching fill accepted in or before the
+A fill accepted in cycle t is dropped at the port, and never written, when
+an invalidation that it matches is open in cycle t+1. The compare is made
+from a register that holds the previous cycle's offer, so that no path from
+a walker pin passes through it. A matching fill accepted in or before the
 invalidation's acceptance cycle is either dropped or written and then
 removed before ``tlbi_done`` (section 6, case 10). The walker must discard a
 walk that is in progress when an invalidation is accepted, unless that
@@ -600,22 +605,26 @@ guarantees hold, with "matching" as in the specification, section 5.1:
    that was written before cycle a, or whose fill was accepted in or before
    cycle a.
 2. A lookup accepted after cycle a never hits such an entry.
-3. A matching fill offered after cycle a, while the invalidation is open, is
-   never written.
+3. A matching fill accepted after cycle a and before the ``tlbi_done``
+   cycle is never written. A matching fill that is offered in cycle a and
+   not accepted then is accepted before the ``tlbi_done`` cycle.
 4. A fill that does not match is written as if no invalidation were open and
    does not delay ``tlbi_done``. The one exception is a fill with a size
    other than 0 that is written while an address request is open. Its bank
    then sweeps all sets, and ``tlbi_done`` waits for that sweep.
 
-A matching fill that is offered holds ``tlbi_done`` for as long as it is
-offered, so a walker that offered matching fills in every cycle would hold it
-off. Without such fills, and with no fill in progress at acceptance,
-``tlbi_done`` comes 7 cycles after acceptance for kind 0 (and 5 to 7), and 8
-cycles after acceptance for an address request while no bank holds a splinter
-of a large page (``STATUS[4:1]`` all 0). VMID, ASID and range requests, and
-address requests while any bank holds a large-page splinter, sweep all sets.
-Under the workload of the specification, section 8, such a sweep completes
-within 256 cycles of acceptance, and about 251 in the design.
+A matching fill offered in cycle c keeps ``tlbi_done`` out of cycle c+2, so a
+walker that offered matching fills in every cycle would hold it off. A
+matching fill first offered in the cycle before ``tlbi_done`` or later may be
+accepted in or after the ``tlbi_done`` cycle, and it is then written. Such a
+fill comes from a walk that started after cycle a (section 3.3). Without such
+fills, and with no fill in progress at acceptance, ``tlbi_done`` comes 7
+cycles after acceptance for kind 0 (and 5 to 7), and 8 cycles after acceptance
+for an address request while no bank holds a splinter of a large page
+(``STATUS[4:1]`` all 0). VMID, ASID and range requests, and address requests
+while any bank holds a large-page splinter, sweep all sets. Under the workload
+of the specification, section 8, such a sweep completes within 256 cycles of
+acceptance, and about 251 in the design.
 
 3.5 L2 fill bus
 ---------------
@@ -909,11 +918,14 @@ are cycles at the ports.
        responding after ``tlbi_done`` sees it.
    * - 11
      - fill against an open invalidation, not accepted by cycle a
-     - A matching fill is accepted and dropped at the port, including a fill
-       that was offered earlier and was still waiting when the invalidation
-       opened. ``tlbi_done`` waits until it is dropped, and an offer raised
-       in the last cycle before ``tlbi_done`` would rise delays it. A fill
-       that does not match is written normally and does not delay
+     - A matching fill accepted after cycle a and before the ``tlbi_done``
+       cycle is dropped at the port in the cycle after its acceptance. A
+       matching fill that was offered earlier and was still waiting in cycle
+       a is always accepted in that window, because a matching offer in
+       cycle c keeps ``tlbi_done`` out of cycle c+2. A matching fill first
+       offered in the cycle before ``tlbi_done`` or later can be accepted in
+       or after the ``tlbi_done`` cycle and is then written. A fill that
+       does not match is written normally and does not delay
        ``tlbi_done``, except a splinter of a large page written during an
        address request (section 3.4).
    * - 12
@@ -934,9 +946,10 @@ are cycles at the ports.
      - invalidate-all against lookups in flight
      - A lookup that read its set before the clear may hit and responds
        before the ``tlbi_done`` cycle. A lookup accepted after cycle a misses,
-       unless it hits an entry of a fill offered after ``tlbi_done``, because
-       each fill offered while it is open matches and is dropped. The
-       ``large_held`` flags are cleared.
+       unless it hits an entry of a fill accepted in or after the
+       ``tlbi_done`` cycle, because every fill accepted before that cycle
+       matches and is dropped or cleared. The ``large_held`` flags are
+       cleared.
    * - 16
      - error in a set against other requests to that set
      - A lookup of the set already in flight may return the error as well,

@@ -130,14 +130,43 @@ the flag names. The bank's ``rsp_valid`` output is not used by the top.
 -------------
 
 The walker fill port has a one-entry buffer and a registered ready, which is
-high in a cycle exactly when the buffer is empty at its start. An offered
-fill (``walk_fill_valid`` high) is compared with the open invalidation in
-every cycle in which it is offered, by logic that works straight from the
-walker pins and the engine's criterion registers. A fill that matches is
-accepted and discarded as soon as the buffer can take it, and it takes
-neither the buffer nor a bank slot. The same compare holds ``tlbi_done``
-while the fill waits (section 5.6). Any other fill is held in the buffer
-until the arbiter grants its probe.
+high in a cycle exactly when the buffer is empty at its start. A fill
+accepted in cycle t (``walk_fill_valid`` and ``walk_fill_ready`` high) is
+loaded into the buffer at the end of t. Cycle t+1 is its check cycle, in
+which the fill is compared with the open invalidation and is not yet offered
+to the arbiter. From t+2 it is offered to the arbiter and held until its
+probe is granted. The following table gives the cycles of a fill whose probe
+is granted at once.
+
+=====  ============================================================================
+Cycle  Fill port
+=====  ============================================================================
+t      fill accepted, loaded into the buffer and the offer register
+t+1    check cycle, offer register compared with the open invalidation
+t+2    fill offered to the arbiter, probe at the bank pins
+t+3    ``walk_fill_ready`` high again
+=====  ============================================================================
+
+A fill therefore stays in the buffer for at least two cycles, and the port
+accepts at most one fill every three cycles. The probe of a fill accepted in
+t is at the bank pins in t+2 at the earliest, and its write takes effect at
+the edge that ends t+5.
+
+In every cycle the port registers ``walk_fill_valid`` into an offer
+register, and in every cycle in which ``walk_fill_valid`` is high it also
+loads the fields that the compare reads (VPN, ASID, VMID, regime, global bit
+and size). In each cycle the port compares the offer of the previous cycle,
+from that register, with ``tlbi_open`` and the engine's criterion
+registers. This result is the offer hit. The compare is registered so that
+no path from a walker pin passes through it. Taken straight from the pins,
+it added about 330 ps to the 555 ps input delay of the walker port, and the
+paths into ``tlbi_done``, ``walk_fill_ready`` and the buffer's flops missed
+setup by up to 27 ps at SS (run r08).
+
+In the check cycle t+1 the offer hit compares exactly the fill accepted in
+t. A hit drops the fill at the end of t+1, so it takes no bank slot, and
+``walk_fill_ready`` is high again in t+2. The offer hit also holds
+``tlbi_done`` while a matching fill waits at the port (section 5.6).
 
 4.2 Probe and write
 -------------------
@@ -201,15 +230,18 @@ Fills leave the fill port in the order in which they were accepted.
 -------------
 
 A fill is compared with the open invalidation (``tlbi_match`` on the fill's
-fields) in two places. The fill port compares it in every cycle in which it
-is offered and discards it at acceptance when it matches (section 4.1). The
-bank compares it against a registered copy of the criterion pins, loaded in
-every cycle, in its probe slot t and in slot t+1, and a match sets a drop bit
-that the fill keeps. A dropped fill is not written and sets no valid bit, no
-pseudo-LRU state and no ``large_held``. Because the criterion is static
-while an invalidation is open, a fill that does not match it in the first
-cycle in which both are present cannot match it later, and a fill waiting in
-the buffer needs no compare of its own.
+fields) in two places. The fill port compares it once, in its check cycle,
+from the offer register, and drops it there when it matches (section 4.1).
+A fill accepted in cycle c is therefore dropped at the port exactly when an
+invalidation that it matches is open in c+1. The bank compares it against a
+registered copy of the criterion pins, loaded in every cycle, in its probe
+slot t and in slot t+1, and a match sets a drop bit that the fill keeps.
+This covers a fill that is past its check cycle when the invalidation
+opens. A dropped fill is not written and sets no valid bit, no pseudo-LRU
+state and no ``large_held``. Because the criterion is static while an
+invalidation is open, a fill that does not match it in the first cycle in
+which both are present cannot match it later, and a fill waiting in the
+buffer needs no compare of its own.
 
 The two cycles of the bank's compare suffice because of an engine rule. The
 engine raises ``tlbi_open`` from a register in the cycle after acceptance,
@@ -343,10 +375,10 @@ the cycle after the first cycle in which all of the following hold:
 2. six cycles have passed since acceptance and since the last sweep read,
    which lets every lookup in flight present its response,
 3. each fill accepted before the invalidation opened, including a fill
-   accepted in cycle a, has been dropped or is written at the end of that
-   cycle at the latest,
-4. no fill that matches the invalidation is offered at the fill port in
-   that cycle.
+   accepted in cycle a and a fill in its check cycle in cycle a, has been
+   dropped or is written at the end of that cycle at the latest,
+4. no fill that matches the invalidation was offered at the fill port in
+   the cycle before.
 
 ``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
 pins. With no fill in progress, invalidate-all completes 7 cycles after
@@ -364,14 +396,23 @@ register added on the C5 flight under section 3. A response presented in
 the ``tlbi_done`` cycle or later counts as after ``tlbi_done``, so the
 testbench can check every response from that cycle on.
 
-Condition 4 is evaluated from the walker pins in the cycle that loads the
-``tlbi_done`` register, so an offer raised in that cycle delays
-``tlbi_done``. A matching offered fill is accepted and discarded when the
-buffer can take it, and it holds completion only while it is offered. Fills
-accepted while the invalidation is open that do not match it do not delay
-completion, except through the address upgrade of section 5.3, and a steady
-stream of unrelated fills cannot hold off ``tlbi_done``. A walker that
-offered a matching fill in every cycle would hold it off.
+Condition 4 is evaluated from the offer register (section 4.1) in the
+cycle that loads the ``tlbi_done`` register. A matching offer in cycle c
+therefore keeps ``tlbi_done`` out of cycle c+2, and an offer first raised in
+the cycle that loads the register does not delay it. A matching fill that is
+offered in cycle a and not accepted then stays offered until it is accepted
+(section 4.6). The offer hit is high from a+1 through that fill's check
+cycle, so the fill is accepted and dropped before ``tlbi_done``. A matching
+fill first offered after cycle a comes from a walk that started after
+acceptance. It is dropped when it is accepted before the ``tlbi_done``
+cycle, and written when it is accepted in that cycle or later, which is
+correct because its walk read the page table after the invalidation was
+accepted.
+
+Fills accepted while the invalidation is open that do not match it do not
+delay completion, except through the address upgrade of section 5.3, and a
+steady stream of unrelated fills cannot hold off ``tlbi_done``. A walker
+that offered a matching fill in every cycle would hold it off.
 
 6 Error handling
 ================
@@ -861,11 +902,18 @@ a+5, before any ``tlbi_done``. The RTL's invalidate-all clears its flops one
 edge later than the model's but merges the cleared row into a read in that
 cycle, so in both a lookup that reads its set in a+2 or later sees the
 cleared bits. The model closes an invalidation in cycle d-1, and the RTL keeps it
-open through d, which only drops more fills and filters more lookups. The
-fixed model drops an offered fill with a registered flag and also holds
-``tlbi_done`` for it, while the RTL compares the offered fill in the cycle
-of its acceptance and in the cycle that loads the ``tlbi_done`` register,
-with no register in between.
+open through d, which only drops more fills and filters more lookups.
+
+The fixed cycle model drops an offered fill with a registered flag and holds
+``tlbi_done`` for it from the cycle of the offer. The models were run on the
+rule in force before run r08, under which the fill port compared the offered
+fill straight from the walker pins. The RTL now compares it from the offer
+register in the cycle after the offer (sections 4.1 and 5.6), so a matching
+fill first offered in the cycle before ``tlbi_done`` or later can be
+written. The models' property that no matching fill offered while the
+invalidation is open is ever written is therefore stronger than this
+specification now guarantees. Such a fill comes from a walk that started
+after acceptance (section 4.6).
 
 14.3 Results
 ------------
@@ -986,8 +1034,8 @@ specification where it belongs, as the following table shows.
      - section 5.3
    * - a dropped fill is not forwarded
      - section 4.3
-   * - an offered fill is compared in every cycle, and completion uses the
-       walker pins in the cycle that loads the ``tlbi_done`` register
+   * - a matching offered fill holds ``tlbi_done``, and a fill that matches
+       at the fill port is dropped there
      - sections 4.1, 4.5 and 5.6
    * - ``large_held`` is watched after acceptance
      - section 5.3
