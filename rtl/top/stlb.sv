@@ -259,7 +259,9 @@ module stlb
   logic [ATTR_BITS-1:0]   fill_attr;
   logic [SIZE_BITS-1:0]   fill_size;
   logic                   fill_grant;
-  logic                   offer_match;
+  logic                   fill_held;
+  logic                   fill_drop;
+  logic                   offer_hit;
 
   stlb_fill_port u_fill_port (
     .clk             (clk),
@@ -296,7 +298,9 @@ module stlb
     .fill_attr       (fill_attr),
     .fill_size       (fill_size),
     .fill_grant      (fill_grant),
-    .offer_match     (offer_match)
+    .fill_held       (fill_held),
+    .fill_drop       (fill_drop),
+    .offer_hit       (offer_hit)
   );
 
   // ---------------------------------------------------------------- invalidation engine
@@ -332,10 +336,11 @@ module stlb
     .sweep_lag       (sweep_lag),
     .sweep_set       (sweep_set),
     .sweep_grant     (sweep_grant),
-    .fill_valid      (fill_valid),
+    .fill_held       (fill_held),
     .fill_accept     (fill_accept),
+    .fill_drop       (fill_drop),
     .fill_grant      (fill_grant),
-    .offer_match     (offer_match)
+    .offer_hit       (offer_hit)
   );
 
   // ---------------------------------------------------------------- arbiter

@@ -49,7 +49,9 @@ module stlb_fill_port
   input  logic                   fill_grant,
 
   // ---------------------------------------------------------------- to the engine
-  output logic                   offer_match
+  output logic                   fill_held,
+  output logic                   fill_drop,
+  output logic                   offer_hit
 );
 
   // ---------------------------------------------------------------- buffer entry
@@ -81,28 +83,74 @@ module stlb_fill_port
     incoming.set         = walk_vpn[SET_BITS+1:2];
   end
 
-  // ---------------------------------------------------------------- offered fill against the open invalidation
-  logic offer_hits_criterion;
-
-  assign offer_hits_criterion = tlbi_match(tlbi_kind, tlbi_vpn, tlbi_last_vpn, tlbi_asid, tlbi_vmid, tlbi_regime,
-                                           walk_vpn, walk_size, walk_global, walk_asid, walk_vmid, walk_regime);
-  assign offer_match          = walk_valid && tlbi_open && offer_hits_criterion;
-
-  // ---------------------------------------------------------------- buffer control
-  // A matching fill is accepted and discarded, so it takes neither the buffer nor a slot.
-  logic ready_q;
-  logic accept;
-  logic held;
-  logic held_next;
-
-  assign accept    = walk_valid && ready_q;
-  assign held_next = (held && !fill_grant) || (accept && !offer_match);
+  // ---------------------------------------------------------------- offer register
+  // The compare reads the previous cycle's offer from here, so the input
+  // delay of the walker pins never adds to the compare.
+  logic                   offer_valid;
+  logic                   offer_clk;
+  logic [VPN_BITS-1:0]    offer_vpn;
+  logic [ASID_BITS-1:0]   offer_asid;
+  logic [VMID_BITS-1:0]   offer_vmid;
+  logic [REGIME_BITS-1:0] offer_regime;
+  logic                   offer_global;
+  logic [SIZE_BITS-1:0]   offer_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      offer_valid <= 1'b0;
     end else begin
-      held <= held_next;
+      offer_valid <= walk_valid;
+    end
+  end
+
+  stlb_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (walk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_vpn    <= walk_vpn;
+    offer_asid   <= walk_asid;
+    offer_vmid   <= walk_vmid;
+    offer_regime <= walk_regime;
+    offer_global <= walk_global;
+    offer_size   <= walk_size;
+  end
+
+  // ---------------------------------------------------------------- offer against the open invalidation
+  logic offer_hits_criterion;
+
+  assign offer_hits_criterion = tlbi_match(tlbi_kind, tlbi_vpn, tlbi_last_vpn, tlbi_asid, tlbi_vmid, tlbi_regime,
+                                           offer_vpn, offer_size, offer_global, offer_asid, offer_vmid, offer_regime);
+  assign offer_hit            = offer_valid && tlbi_open && offer_hits_criterion;
+
+  // ---------------------------------------------------------------- buffer control
+  // In the cycle after its acceptance the fill is checked and not yet
+  // offered to the arbiter. The offer hit then compares exactly that fill.
+  // The offered state has its own flop, because fill_valid starts the
+  // arbiter's paths to the bank inputs.
+  logic ready_q;
+  logic accept;
+  logic checking;
+  logic offered;
+  logic drop;
+  logic offered_next;
+  logic held_next;
+
+  assign accept       = walk_valid && ready_q;
+  assign drop         = checking && offer_hit;
+  assign offered_next = (checking && !drop) || (offered && !fill_grant);
+  assign held_next    = offered_next || accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+      offered  <= 1'b0;
+    end else begin
+      checking <= accept;
+      offered  <= offered_next;
     end
   end
 
@@ -117,7 +165,6 @@ module stlb_fill_port
   assign walk_ready = ready_q;
 
   // ---------------------------------------------------------------- buffer data
-  // Loaded on every acceptance, dropped fills included, to keep the match off the gate enable.
   logic   entry_clk;
   entry_t entry;
 
@@ -132,8 +179,10 @@ module stlb_fill_port
     entry <= incoming;
   end
 
-  assign fill_valid  = held;
+  assign fill_valid  = offered;
   assign fill_accept = accept;
+  assign fill_held   = checking || offered;
+  assign fill_drop   = drop;
   assign fill_bank   = entry.bank;
   assign fill_set    = entry.set;
   assign fill_tag    = entry.tag;

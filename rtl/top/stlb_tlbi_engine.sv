@@ -41,10 +41,11 @@ module stlb_tlbi_engine
   input  logic [BANKS-1:0]               sweep_grant,
 
   // ---------------------------------------------------------------- fills
-  input  logic                           fill_valid,
+  input  logic                           fill_held,
   input  logic                           fill_accept,
+  input  logic                           fill_drop,
   input  logic                           fill_grant,
-  input  logic                           offer_match
+  input  logic                           offer_hit
 );
 
   // ---------------------------------------------------------------- acceptance
@@ -214,19 +215,24 @@ module stlb_tlbi_engine
   end
 
   // ---------------------------------------------------------------- fills older than the invalidation
-  // A fill held when the invalidation opens must be written or dropped first.
-  // Its write takes the slot two cycles after its probe. Nothing is open in
-  // the acceptance cycle, so a fill accepted then is kept and counts as older.
+  // A fill in the buffer when the invalidation opens must be written or
+  // dropped first, including one in its check cycle, which is held but not
+  // yet offered. Its write takes the slot two cycles after its probe. A fill
+  // accepted in the acceptance cycle also counts as older, and its check
+  // cycle may drop it.
   logic       old_held;
+  logic       old_next;
   logic [1:0] old_probe;
   logic       old_pending;
+
+  assign old_next = accept ? ((fill_held && !fill_grant && !fill_drop) || fill_accept) : (old_held && !fill_grant && !fill_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       old_held  <= 1'b0;
       old_probe <= '0;
     end else begin
-      old_held  <= accept ? ((fill_valid && !fill_grant) || fill_accept) : (old_held && !fill_grant);
+      old_held  <= old_next;
       old_probe <= {old_probe[0], old_held && fill_grant};
     end
   end
@@ -234,6 +240,6 @@ module stlb_tlbi_engine
   assign old_pending = old_held || (|old_probe);
 
   // ---------------------------------------------------------------- completion
-  assign done_next = open_q && !done_q && (drain == 3'd0) && !(|sweeping) && !(|upgrade) && !old_pending && !offer_match;
+  assign done_next = open_q && !done_q && (drain == 3'd0) && !(|sweeping) && !(|upgrade) && !old_pending && !offer_hit;
 
 endmodule
