@@ -203,24 +203,6 @@ foreach iterm $bank_pins {
 }
 global_connect
 
-# ---------------------------------------------------------------- late registers
-# insert_buffer wants parasitics of the netlist as it now stands.
-estimate_parasitics -placement
-foreach name $late_registers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "late register $name is not in the design"
-  }
-  set location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
-  for {set step 1} {$step <= $late_buffer_count} {incr step} {
-    set tag [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $late_buffer \
-      -location $location -buffer_name clkbuf_late_${tag}_$step -net_name clknet_late_${tag}_$step
-  }
-}
-detailed_placement
-global_connect
-
 # The timer finds the clock network when the SDC is read, so the SDC is
 # read again with the feeds joined. Otherwise check_setup reports the bank
 # clock pins unclocked.

@@ -83,3 +83,29 @@ define_pdn_grid -macro -name banks -instances [dict keys $bank_instances] \
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
+
+# ---------------------------------------------------------------- partial crossings
+# A bank's M6 straps are broken into segments, and where an M7 strap meets
+# a segment's end over less than the M6 minimum width, pdngen still drops a
+# via array whose M6 enclosure is that narrow (M6.W.5 asks 0.044 um). Arrays
+# narrower than 0.1 um are removed, since such a strap meets the bank's
+# other straps of its net at full width.
+set m6_min_width 0.100
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M6"} continue
+      if {[$box getDX] < $m6_min_width * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: removed $removed M6 to M7 via arrays narrower than $m6_min_width um"

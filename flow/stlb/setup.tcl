@@ -100,23 +100,29 @@ set spine_m7_width         0.288
 set spine_m7_pitch         5.400
 set spine_m7_margin        2.700
 set m8_width               1.600
-set m8_pitch               10.800
+set m8_pitch               5.400
 set m9_width               1.600
-set m9_pitch               10.800
+set m9_pitch               5.400
 set cut_pitch_m6_m7        {0.080 0.080}
 set cut_pitch_m7_m8        {0.080 0.080}
 set cut_pitch_m8_m9        {0.114 0.114}
 
-# The extraction rules give M8 and M9 a resistance that the platform's
-# estimate leaves out.
-set m8_resistance          8.4e-3
-set m9_resistance          8.9e-3
-
-# Feed points of signoff's drop analysis, one for each rail every 50 um.
-# The flow's own estimate counts 16 SRAMs at 1.0 mW in each bank.
+# Feeds of the top are the core's bumps, 16 um pads every 50 um for each
+# rail (section 12 of the specification derives the grid from them).
 set feed_pitch             50.0
+set feed_pad               16.0
 set feed_layer             M9
-set bank_sram_mw           16.0
+
+# The drop analysis of scripts/ir_steps.tcl takes sign-off's sheet and cut
+# resistances (ohm a square, ohm a cut) and the bank's full power from its
+# own sign-off run (r07).
+set ir_volts               0.7
+set bank_power_mw          60.72
+set ir_resistance {
+  M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2
+  M4 0.487  V4 11.8  M5 0.463  V5 11.8  M6 0.380  V6 8.2
+  M7 0.401  V7 8.2   M8 0.401  V8 6.3   M9 0.401
+}
 
 # ---------------------------------------------------------------- placement
 set place_density          0.55
@@ -150,15 +156,6 @@ set sink_radius            25.0
 # stage stops if a bank ends farther than 30 ps from the top's registers.
 set feed_delay_estimate    30
 set bank_balance_limit     30
-
-# The walker's offered fill is compared with the open invalidation in the
-# cycle it is offered, and these registers take the result. Their paths
-# from the walker pins missed setup at SS by up to 71 ps after the tree,
-# while their outputs had 67 ps or more to spare, so their clock comes
-# through two more buffers, about 45 ps later.
-set late_registers         {tlbi_done$_SDFF_PN0_ walk_fill_ready$_SDFF_PN0_ fill_valid$_SDFF_PN0_}
-set late_buffer            BUFx4_ASAP7_75t_L
-set late_buffer_count      2
 
 set setup_margin           20
 set hold_margin            10

@@ -104,13 +104,13 @@ set cut_pitch_m5_m6      {0.078 0.078}
 # Top-level M7 straps over the bank, as offsets from the bank's north-south
 # centre line. The set is symmetric, so R0 and MY instances meet the same
 # straps, and the bank's drop analysis is fed only where they cross its M6
-# straps. Straps alternate every 6.4 um (100 M7 tracks), so that each net
-# has a strap within 6.4 um of every point, the SRAM columns at the
+# straps. Straps alternate every 3.2 um (50 M7 tracks), so that each net
+# has a strap within 3.2 um of every point, the SRAM columns at the
 # bank's west edge included.
 set top_m7_width         0.544
 set top_m7_straps {}
-for {set step -9} {$step <= 9} {incr step} {
-  lappend top_m7_straps [expr {$step % 2 ? "VDD" : "VSS"}] [format %.1f [expr {$step * 6.4}]]
+for {set step -19} {$step <= 19} {incr step} {
+  lappend top_m7_straps [expr {$step % 2 ? "VDD" : "VSS"}] [format %.1f [expr {$step * 3.2}]]
 }
 
 # ---------------------------------------------------------------- placement
