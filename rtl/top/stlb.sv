@@ -247,7 +247,6 @@ module stlb
 
   // ---------------------------------------------------------------- walker fill port
   logic                   fill_valid;
-  logic                   fill_accept;
   logic [BANKS-1:0]       fill_bank;
   logic [SET_BITS-1:0]    fill_set;
   logic [TAG_BITS-1:0]    fill_tag;
@@ -286,7 +285,6 @@ module stlb
     .tlbi_vmid       (tlbi_vmid),
     .tlbi_regime     (tlbi_regime),
     .fill_valid      (fill_valid),
-    .fill_accept     (fill_accept),
     .fill_bank       (fill_bank),
     .fill_set        (fill_set),
     .fill_tag        (fill_tag),
@@ -337,7 +335,6 @@ module stlb
     .sweep_set       (sweep_set),
     .sweep_grant     (sweep_grant),
     .fill_held       (fill_held),
-    .fill_accept     (fill_accept),
     .fill_drop       (fill_drop),
     .fill_grant      (fill_grant),
     .offer_hit       (offer_hit)

@@ -35,7 +35,6 @@ module stlb_fill_port
 
   // ---------------------------------------------------------------- held fill to the arbiter
   output logic                   fill_valid,
-  output logic                   fill_accept,
   output logic [BANKS-1:0]       fill_bank,
   output logic [SET_BITS-1:0]    fill_set,
   output logic [TAG_BITS-1:0]    fill_tag,
@@ -120,11 +119,23 @@ module stlb_fill_port
   end
 
   // ---------------------------------------------------------------- offer against the open invalidation
+  // The window reaches one cycle past tlbi_done, so that a fill accepted in
+  // the tlbi_done cycle is still dropped. The criterion registers hold the
+  // closed request then, because a new one loads them one cycle later.
+  logic open_last;
   logic offer_hits_criterion;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_last <= 1'b0;
+    end else begin
+      open_last <= tlbi_open;
+    end
+  end
 
   assign offer_hits_criterion = tlbi_match(tlbi_kind, tlbi_vpn, tlbi_last_vpn, tlbi_asid, tlbi_vmid, tlbi_regime,
                                            offer_vpn, offer_size, offer_global, offer_asid, offer_vmid, offer_regime);
-  assign offer_hit            = offer_valid && tlbi_open && offer_hits_criterion;
+  assign offer_hit            = offer_valid && (tlbi_open || open_last) && offer_hits_criterion;
 
   // ---------------------------------------------------------------- buffer control
   // In the cycle after its acceptance the fill is checked and not yet
@@ -180,7 +191,6 @@ module stlb_fill_port
   end
 
   assign fill_valid  = offered;
-  assign fill_accept = accept;
   assign fill_held   = checking || offered;
   assign fill_drop   = drop;
   assign fill_bank   = entry.bank;

@@ -42,7 +42,6 @@ module stlb_tlbi_engine
 
   // ---------------------------------------------------------------- fills
   input  logic                           fill_held,
-  input  logic                           fill_accept,
   input  logic                           fill_drop,
   input  logic                           fill_grant,
   input  logic                           offer_hit
@@ -150,7 +149,10 @@ module stlb_tlbi_engine
 
     // A bank reading one set only starts a whole sweep when it finds a larger
     // page splinter held, because any of its sets can then hold the address.
-    assign upgrade[bank] = open_q && address_q && large_held[bank] && !whole;
+    // A flag that rises in the tlbi_done cycle is ignored. Its splinter was
+    // probed while the request was open and so does not match it, and a sweep
+    // started then would run on after completion.
+    assign upgrade[bank] = open_q && !done_q && address_q && large_held[bank] && !whole;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -218,14 +220,14 @@ module stlb_tlbi_engine
   // A fill in the buffer when the invalidation opens must be written or
   // dropped first, including one in its check cycle, which is held but not
   // yet offered. Its write takes the slot two cycles after its probe. A fill
-  // accepted in the acceptance cycle also counts as older, and its check
-  // cycle may drop it.
+  // accepted in the acceptance cycle is checked while the invalidation is
+  // open, so it is dropped at the port if it matches and is not waited for.
   logic       old_held;
   logic       old_next;
   logic [1:0] old_probe;
   logic       old_pending;
 
-  assign old_next = accept ? ((fill_held && !fill_grant && !fill_drop) || fill_accept) : (old_held && !fill_grant && !fill_drop);
+  assign old_next = (accept ? fill_held : old_held) && !fill_grant && !fill_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,7 +241,26 @@ module stlb_tlbi_engine
 
   assign old_pending = old_held || (|old_probe);
 
+  // ---------------------------------------------------------------- offer waiting at acceptance
+  // A fill offered in the acceptance cycle can come from a walk that read the
+  // table before it, and the walker holds it until it is accepted. The offer
+  // hit of the next cycle compares it, and unless its check cycle drops it
+  // there, completion waits until the port drops it. Offers made after the
+  // acceptance cycle come from later walks and never hold completion.
+  logic first_open;
+  logic stale_offer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_open  <= 1'b0;
+      stale_offer <= 1'b0;
+    end else begin
+      first_open  <= accept;
+      stale_offer <= ((first_open && offer_hit) || stale_offer) && !fill_drop;
+    end
+  end
+
   // ---------------------------------------------------------------- completion
-  assign done_next = open_q && !done_q && (drain == 3'd0) && !(|sweeping) && !(|upgrade) && !old_pending && !offer_hit;
+  assign done_next = open_q && !done_q && (drain == 3'd0) && !(|sweeping) && !(|upgrade) && !old_pending && !stale_offer;
 
 endmodule
