@@ -4,12 +4,13 @@ Hexastyle-STLB design review
 
 The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through the plan later. Rows R and S hold
-those findings. Rows M hold the
-counterexamples of the Murphi cycle model (specification, section 14), and
-row C1 holds a later change of the architecture with the case that forced
-it. Every finding that its failing case showed is listed in the following
-table with its severity, its fix and the testbench run or script that covers
-it.
+those findings. Rows M hold the counterexamples of the Murphi cycle model
+(specification, section 14). Rows C1 and C2 hold later changes of the
+architecture with the case that forced each, and rows C2.1 to C2.7 the
+findings of a design review of change C2, in which a is the acceptance cycle
+and d the ``tlbi_done`` cycle. Every finding that its failing case showed is
+listed in the following table with its severity, its fix and the testbench
+run or script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +115,10 @@ it.
        port with valid high and ready low, and that fill is written after
        ``tlbi_done``.
      - serious
-     - Fills are compared from the cycle they are offered. The walker
-       discards a walk in progress when an invalidation is accepted unless
-       its fill is already offered. Completion waits until an offered
-       matching fill has been dropped.
+     - Fills are compared with the open invalidation at the fill port. The
+       walker discards a walk in progress when an invalidation is accepted
+       unless its fill is already offered. Completion waits until a matching
+       fill offered in the acceptance cycle has been dropped (row C2.1).
      - ``+test=tlbi_race``, ``make model``
    * - S2
      - Invalidate-all clears in cycle 11 and completes, while a lookup that
@@ -149,8 +150,8 @@ it.
        keeps completion waiting for fills in flight, so ``tlbi_done`` can be
        held off without end.
      - serious
-     - Completion waits only for fills accepted before the invalidation
-       opened and for matching fills that have not yet been dropped.
+     - Completion waits only for fills in the buffer in the acceptance cycle
+       and for a matching fill offered in that cycle until it is dropped.
      - ``+test=sweep_fills``, ``make model``
    * - M1
      - A matching fill is offered in the last open cycle, while the buffer
@@ -158,10 +159,15 @@ it.
        ``tlbi_done`` comes, the fill is accepted with nothing open and it is
        written after ``tlbi_done``.
      - serious
-     - The done condition uses the walker pins combinationally in the cycle
-       that loads the ``tlbi_done`` register, and a matching offered fill is
-       accepted and discarded when the buffer can take it. The RTL does
-       this in ``stlb_fill_port`` and ``stlb_tlbi_engine``.
+     - Up to row C2 the done condition used the walker pins combinationally
+       in the cycle that loads the ``tlbi_done`` register. Since C2 a fill is
+       checked from the offer register in the cycle after its acceptance and
+       dropped there while the invalidation is open or was open in the cycle
+       before, and completion waits until a matching fill offered in the
+       acceptance cycle has been dropped (rows C2.1 and C2.3). A fill first
+       offered in the last open cycle and accepted after it comes from a walk
+       that started after acceptance and is written. The RTL does this in
+       ``stlb_fill_port`` and ``stlb_tlbi_engine``.
      - ``make model``, ``+test=tlbi_race``
    * - M2
      - The engine reads ``large_held`` in the acceptance cycle while a 2 MB
@@ -184,3 +190,94 @@ it.
        251 cycles, within the 256-cycle bound, and the workload completes
        1.533 lookups a cycle with sweeps of 250 cycles (run r02).
      - ``+test=workload``
+   * - C2
+     - In sign-off run r08 at SS the paths from the walker pins through the
+       combinational compare of the offered fill into ``tlbi_done``,
+       ``walk_fill_ready`` and the fill buffer missed setup by up to 27 ps
+       (555 ps input delay and about 330 ps of compare).
+     - serious
+     - The fill port registers each offer and compares the previous cycle's
+       offer with the open invalidation. A fill accepted in t is checked in
+       t+1, dropped there on a match and otherwise offered to the arbiter
+       from t+2. No walker pin reaches the compare.
+     - timing runs of ``signoff`` for ``stlb``, ``+test=tlbi_race``
+   * - C2.1
+     - An ASID sweep ends near a+251 while a matching fill from a walk
+       started after a waits behind a non-matching fill whose probe lookups
+       pass over four times. Completion waited for every matching offer, so
+       ``tlbi_done`` came in a+258 against the bound of 256.
+     - moderate
+     - A flag set in a+1 from the offer hit of the offer of cycle a, unless
+       that fill is dropped in a+1, and cleared when the port drops a fill.
+       Completion waits only while the flag is set, so later offers never
+       delay it, and the hold-off by a walker offering matching fills in
+       every cycle is gone.
+     - ``+test=tlbi_race`` for the flag, ``+test=workload`` for the
+       256-cycle bound with a matching fill offered in d-2 behind a
+       passed-over probe
+   * - C2.2
+     - The cycle model still describes the fill port that compared at the
+       walker pins. On the changed design its property fails, because a
+       matching fill first offered in d-1 with the buffer full is accepted
+       in d+1 and written, and nothing checks the check cycle, the offer
+       register or the completion flag.
+     - moderate
+     - The models are brought to the changed fill port, with the walker
+       rule as a constraint of the environment, and check that no fill from
+       a walk that read the table before a is written at or after d and that
+       no matching fill accepted in a to d is written.
+     - ``make model``
+   * - C2.3
+     - A matching fill accepted in d has its check cycle in d+1, when
+       ``tlbi_open`` is low, and is written although the invalidation was
+       open when it was accepted.
+     - minor
+     - The offer hit counts while ``tlbi_open`` is high or was high in the
+       cycle before (one flop). The criterion registers still hold the closed
+       request in d+1, so every matching fill accepted in a to d is dropped.
+       The completion flag is set only in a+1 and is never set by the wider
+       window.
+     - ``+test=tlbi_race``
+   * - C2.4
+     - The documents stated at most one fill every three cycles and two
+       cycles in the buffer, but matching fills accepted in t, t+2 and t+4
+       are each dropped after one cycle.
+     - minor
+     - The text states at most one fill every two cycles, one every three
+       while fills are written, and one cycle in the buffer for a dropped
+       fill. The RTL is unchanged.
+     - text of interface section 3.3
+   * - C2.5
+     - A non-matching size-0 fill accepted in a, during an address request
+       that reads one set, had its probe passed over four times, and
+       completion waited for its write, so ``tlbi_done`` came in a+10 instead
+       of a+8, against the guarantee that such a fill does not delay it.
+     - minor
+     - Completion no longer waits for a fill accepted in a, because its
+       check cycle a+1 finds the invalidation open. It still waits for a
+       fill in its check cycle in a and for the other fills in the buffer
+       then. Guarantee 4 names fills accepted in or after a.
+     - ``+test=tlbi_race``
+   * - C2.6
+     - A matching fill first offered in a+5 of an invalidate-all is dropped
+       in a+6 and held ``tlbi_done`` to a+8, although the stated a+7 was
+       conditioned only on fills offered from the cycle before
+       ``tlbi_done``.
+     - minor
+     - With the flag of C2.1 only the fill offered in a can delay
+       completion. The exact cycles (a+7, and a+8 for an address request
+       reading one set) are stated for no fill in progress at acceptance and
+       none offered in a.
+     - ``+test=tlbi_race``
+   * - C2.7
+     - A non-matching size-1 fill written at the edge that ends d-1 of an
+       address request raised ``large_held`` in d, so the engine started a
+       sweep that ran on after ``tlbi_done``, and the guarantee that a
+       splinter written while the request is open makes its bank sweep was
+       false.
+     - minor
+     - The engine ignores a ``large_held`` rise in d, because that splinter
+       was probed in d-4 while the request was open and cannot match. The
+       text states that a splinter written at or before the edge that ends
+       d-2 makes its bank sweep and that ``tlbi_done`` waits for it.
+     - text of interface section 3.4 and specification section 5.3

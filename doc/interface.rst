@@ -569,8 +569,8 @@ set, all responses are misses.
 The fill port holds one fill. A fill accepted in cycle t is checked against
 the open invalidation in t+1 and offered to the banks from t+2.
 ``walk_fill_ready`` is high again in t+2 after a dropped fill and in t+3 at
-the earliest otherwise, so the port accepts at most one fill every three
-cycles. An accepted fill that is not dropped writes one 4 KB entry into bank
+the earliest otherwise, so the port accepts at most one fill every two
+cycles, and one every three cycles while the fills are written. An accepted fill that is not dropped writes one 4 KB entry into bank
 VPN[1:0], set VPN[8:2]. It replaces the entry of the same key if one is
 present (the entry that a lookup with the fill's VPN, ASID, VMID and regime
 would hit), else it takes a free way, else it evicts one entry of that set.
@@ -583,7 +583,7 @@ first cycle in which ``walk_fill_ready`` is high after the fill's acceptance.
 A lookup accepted earlier may or may not see it.
 
 A fill accepted in cycle t is dropped at the port, and never written, when
-an invalidation that it matches is open in cycle t+1. The compare is made
+an invalidation that it matches is open in cycle t or t+1. The compare is made
 from a register that holds the previous cycle's offer, so that no path from
 a walker pin passes through it. A matching fill accepted in or before the
 invalidation's acceptance cycle is either dropped or written and then
@@ -605,23 +605,25 @@ guarantees hold, with "matching" as in the specification, section 5.1:
    that was written before cycle a, or whose fill was accepted in or before
    cycle a.
 2. A lookup accepted after cycle a never hits such an entry.
-3. A matching fill accepted after cycle a and before the ``tlbi_done``
-   cycle is never written. A matching fill that is offered in cycle a and
-   not accepted then is accepted before the ``tlbi_done`` cycle.
-4. A fill that does not match is written as if no invalidation were open and
-   does not delay ``tlbi_done``. The one exception is a fill with a size
-   other than 0 that is written while an address request is open. Its bank
-   then sweeps all sets, and ``tlbi_done`` waits for that sweep.
+3. A matching fill accepted in cycle a or later, up to and including the
+   ``tlbi_done`` cycle, is never written. A matching fill that is offered in
+   cycle a and not accepted then is accepted before the ``tlbi_done`` cycle.
+4. A fill accepted in or after cycle a that does not match is written as if
+   no invalidation were open and does not delay ``tlbi_done``. The one
+   exception is a fill with a size other than 0 that is written during an
+   address request at or before the edge that ends cycle d-2, where d is the
+   ``tlbi_done`` cycle. Its bank then sweeps all sets, and ``tlbi_done``
+   waits for that sweep.
 
-A matching fill offered in cycle c keeps ``tlbi_done`` out of cycle c+2, so a
-walker that offered matching fills in every cycle would hold it off. A
-matching fill first offered in the cycle before ``tlbi_done`` or later may be
-accepted in or after the ``tlbi_done`` cycle, and it is then written. Such a
-fill comes from a walk that started after cycle a (section 3.3). Without such
-fills, and with no fill in progress at acceptance, ``tlbi_done`` comes 7
-cycles after acceptance for kind 0 (and 5 to 7), and 8 cycles after acceptance
-for an address request while no bank holds a splinter of a large page
-(``STATUS[4:1]`` all 0). VMID, ASID and range requests, and address requests
+Of the fills that match, only one offered in cycle a and not accepted then
+delays ``tlbi_done``, until it has been dropped. A matching fill first
+offered after cycle a never delays it, and it is written when it is
+accepted after the ``tlbi_done`` cycle. Such a fill comes from a walk that
+started after cycle a (section 3.3). With no fill in progress at acceptance
+and none offered in cycle a, ``tlbi_done`` comes 7 cycles after acceptance
+for kind 0 (and 5 to 7), and 8 cycles after acceptance for an address
+request while no bank holds a splinter of a large page (``STATUS[4:1]`` all
+0) and none is written during the request. VMID, ASID and range requests, and address requests
 while any bank holds a large-page splinter, sweep all sets. Under the workload
 of the specification, section 8, such a sweep completes within 256 cycles of
 acceptance, and about 251 in the design.
@@ -918,16 +920,16 @@ are cycles at the ports.
        responding after ``tlbi_done`` sees it.
    * - 11
      - fill against an open invalidation, not accepted by cycle a
-     - A matching fill accepted after cycle a and before the ``tlbi_done``
-       cycle is dropped at the port in the cycle after its acceptance. A
-       matching fill that was offered earlier and was still waiting in cycle
-       a is always accepted in that window, because a matching offer in
-       cycle c keeps ``tlbi_done`` out of cycle c+2. A matching fill first
-       offered in the cycle before ``tlbi_done`` or later can be accepted in
-       or after the ``tlbi_done`` cycle and is then written. A fill that
+     - A matching fill accepted in cycle a or later, up to and including the
+       ``tlbi_done`` cycle, is dropped at the port in the cycle after its
+       acceptance. A matching fill that was offered earlier and was still
+       waiting in cycle a is always accepted in that window, because
+       ``tlbi_done`` waits until it is dropped. A matching fill first
+       offered after cycle a does not delay ``tlbi_done``, and when it is
+       accepted after the ``tlbi_done`` cycle it is written. A fill that
        does not match is written normally and does not delay
        ``tlbi_done``, except a splinter of a large page written during an
-       address request (section 3.4).
+       address request up to the edge that ends d-2 (section 3.4).
    * - 12
      - fill and sweep on one set
      - A way written between the sweep's read and its clear is not cleared by
@@ -946,9 +948,9 @@ are cycles at the ports.
      - invalidate-all against lookups in flight
      - A lookup that read its set before the clear may hit and responds
        before the ``tlbi_done`` cycle. A lookup accepted after cycle a misses,
-       unless it hits an entry of a fill accepted in or after the
-       ``tlbi_done`` cycle, because every fill accepted before that cycle
-       matches and is dropped or cleared. The ``large_held`` flags are
+       unless it hits an entry of a fill accepted after the ``tlbi_done``
+       cycle, because every fill accepted up to that cycle matches and is
+       dropped or cleared. The ``large_held`` flags are
        cleared.
    * - 16
      - error in a set against other requests to that set

@@ -147,17 +147,20 @@ t+2    fill offered to the arbiter, probe at the bank pins
 t+3    ``walk_fill_ready`` high again
 =====  ============================================================================
 
-A fill therefore stays in the buffer for at least two cycles, and the port
-accepts at most one fill every three cycles. The probe of a fill accepted in
-t is at the bank pins in t+2 at the earliest, and its write takes effect at
-the edge that ends t+5.
+A fill that is written stays in the buffer for at least two cycles, and a
+fill that is dropped stays for one, its check cycle. The port therefore
+accepts at most one fill every two cycles, and one every three cycles while
+the fills are written. The probe of a fill accepted in t is at the bank pins
+in t+2 at the earliest, and its write takes effect at the edge that ends
+t+5.
 
 In every cycle the port registers ``walk_fill_valid`` into an offer
 register, and in every cycle in which ``walk_fill_valid`` is high it also
 loads the fields that the compare reads (VPN, ASID, VMID, regime, global bit
 and size). In each cycle the port compares the offer of the previous cycle,
-from that register, with ``tlbi_open`` and the engine's criterion
-registers. This result is the offer hit. The compare is registered so that
+from that register, with the engine's criterion registers, and the result
+counts while ``tlbi_open`` is high in that cycle or was high in the cycle
+before. This result is the offer hit. The compare is registered so that
 no path from a walker pin passes through it. Taken straight from the pins,
 it added about 330 ps to the 555 ps input delay of the walker port, and the
 paths into ``tlbi_done``, ``walk_fill_ready`` and the buffer's flops missed
@@ -165,8 +168,12 @@ setup by up to 27 ps at SS (run r08).
 
 In the check cycle t+1 the offer hit compares exactly the fill accepted in
 t. A hit drops the fill at the end of t+1, so it takes no bank slot, and
-``walk_fill_ready`` is high again in t+2. The offer hit also holds
-``tlbi_done`` while a matching fill waits at the port (section 5.6).
+``walk_fill_ready`` is high again in t+2. The extra cycle of ``tlbi_open``
+covers a fill accepted in the ``tlbi_done`` cycle d. Its check cycle d+1
+still finds the criterion of the closed request, because the next request
+is accepted in d+1 at the earliest and loads the registers at the end of
+that cycle. The engine reads the offer hit of the cycle after acceptance to
+hold ``tlbi_done`` for a matching fill that waits at the port (section 5.6).
 
 4.2 Probe and write
 -------------------
@@ -233,15 +240,15 @@ A fill is compared with the open invalidation (``tlbi_match`` on the fill's
 fields) in two places. The fill port compares it once, in its check cycle,
 from the offer register, and drops it there when it matches (section 4.1).
 A fill accepted in cycle c is therefore dropped at the port exactly when an
-invalidation that it matches is open in c+1. The bank compares it against a
-registered copy of the criterion pins, loaded in every cycle, in its probe
-slot t and in slot t+1, and a match sets a drop bit that the fill keeps.
-This covers a fill that is past its check cycle when the invalidation
-opens. A dropped fill is not written and sets no valid bit, no pseudo-LRU
-state and no ``large_held``. Because the criterion is static while an
-invalidation is open, a fill that does not match it in the first cycle in
-which both are present cannot match it later, and a fill waiting in the
-buffer needs no compare of its own.
+invalidation that it matches is open in c or in c+1. The bank compares it
+against a registered copy of the criterion pins, loaded in every cycle, in
+its probe slot t and in slot t+1, and a match sets a drop bit that the fill
+keeps. This covers a fill that is past its check cycle when the
+invalidation opens. A dropped fill is not written and sets no valid bit, no
+pseudo-LRU state and no ``large_held``. Because the criterion is static
+while an invalidation is open, a fill that does not match it in the first
+cycle in which both are present cannot match it later, and a fill waiting
+in the buffer needs no compare of its own.
 
 The two cycles of the bank's compare suffice because of an engine rule. The
 engine raises ``tlbi_open`` from a register in the cycle after acceptance,
@@ -318,10 +325,14 @@ A splinter can be written at the acceptance edge or later, by a fill that
 was probed before the invalidation opened, and its bank's ``large_held``
 then rises while the request is open. The engine reads ``large_held`` in the
 acceptance cycle, so it also watches the flags while an address request is
-open. A bank whose flag rises then starts a sweep of all 128 sets, and
-``tlbi_done`` waits for it. Any splinter written while the request is open
-has this effect, whether it matches or not. An address request that already
-sweeps another bank can therefore take up to about two sweep lengths.
+open, up to the cycle d-1 that loads the ``tlbi_done`` register. A bank
+whose flag is high in one of those cycles starts a sweep of all 128 sets,
+and ``tlbi_done`` waits for it. Every splinter written at or before the edge
+that ends d-2 has this effect, whether it matches or not. An address request
+that already sweeps another bank can therefore take up to about two sweep
+lengths. A flag that rises in cycle d is ignored. Its splinter was written
+at the edge that ends d-1 and probed in d-4, while the request was open, so
+it does not match (section 4.5).
 
 5.4 Sweep
 ---------
@@ -374,18 +385,22 @@ the cycle after the first cycle in which all of the following hold:
    (section 5.3),
 2. six cycles have passed since acceptance and since the last sweep read,
    which lets every lookup in flight present its response,
-3. each fill accepted before the invalidation opened, including a fill
-   accepted in cycle a and a fill in its check cycle in cycle a, has been
-   dropped or is written at the end of that cycle at the latest,
-4. no fill that matches the invalidation was offered at the fill port in
-   the cycle before.
+3. each fill that was in the buffer in cycle a, including a fill in its
+   check cycle then, has been dropped or is written at the end of that
+   cycle at the latest,
+4. a matching fill that was offered in cycle a and not accepted then has
+   been dropped at the fill port.
 
 ``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
-pins. With no fill in progress, invalidate-all completes 7 cycles after
-acceptance, an address request that reads one set 8 cycles after, and a
-full sweep about 251 cycles after (section 8), within the specification's
-256. A fill counts as written at its write edge, so ``tlbi_done`` can come in
-the cycle after that edge.
+pins. With no fill in progress at acceptance and none offered in cycle a,
+invalidate-all completes 7 cycles after acceptance, an address request that
+reads one set 8 cycles after unless a splinter is written while it is open
+(section 5.3), and a full sweep about 251 cycles after (section 8), within
+the specification's 256. A fill counts as written at its write edge, so
+``tlbi_done`` can come in the cycle after that edge. A fill accepted in
+cycle a is not waited for, because its check cycle a+1 finds the
+invalidation open. It is dropped at the port if it matches, and otherwise
+it cannot hold a stale entry.
 
 A lookup is in flight for an invalidation when it was at the bank pins up to
 cycle a, or when it read its valid row before the last clear took effect.
@@ -396,23 +411,26 @@ register added on the C5 flight under section 3. A response presented in
 the ``tlbi_done`` cycle or later counts as after ``tlbi_done``, so the
 testbench can check every response from that cycle on.
 
-Condition 4 is evaluated from the offer register (section 4.1) in the
-cycle that loads the ``tlbi_done`` register. A matching offer in cycle c
-therefore keeps ``tlbi_done`` out of cycle c+2, and an offer first raised in
-the cycle that loads the register does not delay it. A matching fill that is
-offered in cycle a and not accepted then stays offered until it is accepted
-(section 4.6). The offer hit is high from a+1 through that fill's check
-cycle, so the fill is accepted and dropped before ``tlbi_done``. A matching
-fill first offered after cycle a comes from a walk that started after
-acceptance. It is dropped when it is accepted before the ``tlbi_done``
-cycle, and written when it is accepted in that cycle or later, which is
-correct because its walk read the page table after the invalidation was
-accepted.
+The engine keeps condition 4 as a flag. In cycle a+1 the offer hit compares
+the offer of cycle a. When it is high and the port does not drop a fill in
+a+1, the matching fill was not accepted in a, and the flag is set at the end
+of a+1. It is cleared at the end of the next cycle in which the port drops a
+fill. The walker holds that fill until it is accepted (section 4.6), and the
+port accepts nothing else in the meantime, so the next drop is that fill's,
+in its check cycle. The flag holds ``tlbi_done`` until then, so the check
+cycle falls while the invalidation is open and the fill is dropped. The
+flag is set only in a+1, and the wider window of the offer hit (section
+4.1) never sets it for a later request.
 
-Fills accepted while the invalidation is open that do not match it do not
-delay completion, except through the address upgrade of section 5.3, and a
-steady stream of unrelated fills cannot hold off ``tlbi_done``. A walker
-that offered a matching fill in every cycle would hold it off.
+A matching fill first offered after cycle a comes from a walk that started
+after acceptance, and it never delays completion. It is dropped when it is
+accepted in or before the ``tlbi_done`` cycle (section 4.5), and written
+when it is accepted later, which is correct because its walk read the page
+table after the invalidation was accepted. Fills offered after cycle a that
+do not match delay completion only through the address upgrade of section
+5.3. No stream of
+fills offered after cycle a can therefore hold off ``tlbi_done``, and the
+completion time is set by the sweep, the drain and the fills of cycle a.
 
 6 Error handling
 ================
