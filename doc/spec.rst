@@ -691,35 +691,100 @@ R0 and, mirrored, in MY.
 ---------------
 
 Each bank has a clock tree from its ``clk`` pin to its registers and
-macro clock pins, with an insertion delay of 150 to 300 ps at SS and 80 to
-200 ps at FF. The top's tree treats each bank clock pin as a sink that is
-balanced against that bank's internal insertion delay. The edge then reaches
-the bank's sinks at the same time as the top's registers. Times in the
-bank port budgets (section 13.3) are measured from that common mean arrival.
+macro clock pins, with a mean insertion delay of 150 to 300 ps at SS and 80
+to 200 ps at FF. The top's tree treats each bank clock pin as a sink that is
+balanced against that mean. The edge then reaches the bank's sinks, on
+average, at the same time as the top's registers. Times in the bank port
+budgets (section 13.3) are measured from that common mean arrival.
+
+The range applies to the mean because the mean is the only figure that the
+top uses. The ceiling keeps the bank's feed within the top's own tree, whose
+insertion is about 330 ps at SS. The floor keeps the bank's feed from the
+last stage of that tree, where it would load the top's leaf nets. Single
+sinks lie about the mean by the bank's own skew. A sink clocked later than
+the mean makes hold at the bank's inputs harder by that much, and one
+clocked earlier shortens the bank's internal input budget of 400 ps. Both
+are timed by the bank's own analysis on its real tree, and across the levels
+by flat timing. Flat timing also holds every sink within 70 ps of the mean,
+the skew allowance that the output total of section 13.3 leaves.
 
 12 Power grid
 =============
 
+12.1 Layers
+-----------
+
 The bank uses M1 to M6. It has M1 and M2 rails on the cell rows, M5 and M6
 straps, and an M5 grid over each SRAM's M4 supply pins, and its supply pins
 are its M6 straps. The top routes signals up to M7, the only layer free above
-the banks, and keeps M8 and M9 for power. Over each bank its M7 straps
-alternate between VDD and VSS every 6.4 um (100 M7 tracks), 0.544 um wide,
-and take about 8.5% of the M7 tracks there. Their positions are set in the
-bank's flow settings, read by the top's power-grid script, and are symmetric
-about the bank's north-south centre line, so an R0 and an MY bank meet the
-same straps. With straps 12.8 um apart for each net, no point of the bank
-lies more than 6.4 um along M6 from a feed of either rail, the SRAM column at
-the bank's west edge included (run r07).
+the banks, and keeps M8 and M9 for power. Over each bank the top's M7 straps,
+0.544 um wide, alternate between VDD and VSS every 3.2 um (50 M7 tracks) and
+take about 19% of the M7 tracks there. Their positions are set in the bank's
+flow settings, read by the top's power-grid script, and are symmetric about
+the bank's north-south centre line, so an R0 and an MY bank meet the same
+straps. M8 and M9 carry straps of 1.6 um, one of each rail every 5.4 um, so
+each layer is 59% covered. A bank's M6 straps are broken into segments, and
+an M7 strap that meets a segment's end over less than 0.1 um gets no via
+there.
+
+12.2 Share and feeds
+--------------------
 
 The specification's static IR drop of 3% per rail is shared as 1.0% inside
-the bank and 2.0% at the top, both at 1.0 mW for each SRAM macro, because the
-drops of the two levels add. The bank's analysis is fed only where the
-top's M7 straps cross its M6 straps. The drop along M6 from a crossing to a
-macro is then counted in the bank's share. The top is fed at points
-on M9 every 50 um for each rail, as from the core's grid. The top's analysis
-loads each bank with that bank's full power from the bank's analysis, which is
-16 mW of SRAMs plus its cells and its clock tree.
+the bank and 2.0% at the top, because the drops of the two levels add. The
+bank's analysis is fed only where the top's M7 straps cross its M6 straps,
+so the drop along M6 from a crossing to a macro is counted in the bank's
+share. The top is fed from the core's bumps, one 16 um pad every 50 um for
+each rail, with the VSS lattice offset from the VDD lattice by 25 um in x
+and y about the die centre. The sign-off configuration gives each pad as
+points one strap width apart along every M9 strap of its rail under the pad
+(``flow/stlb/feeds.tcl``). The top's analysis loads each bank with that
+bank's full power from the bank's own sign-off run, 60.7 mW in run r07
+(87 mA at 0.7 V), of which the SRAMs take 56.9 mW at their Liberty power
+and the 1.0 mW added for each macro. The top's own cells draw about 5 mW.
+
+12.3 Derivation
+---------------
+
+The grid was sized from the drop that each step takes between a bump and a
+bank's M6 pins. ``make top-ir-steps`` (``scripts/ir_steps.sh``) runs the
+analysis of sign-off's resistances with the layers of one step and those
+above taken as nil, so the drop of a step is the difference between two
+neighbouring runs. The top's analysis draws a bank's current at one point
+at the bank's centre. The bank's M6 straps near that point then carry the
+whole bank current, a step that comes on top of the bank's own analysis.
+
+The following table gives the drop of each step on VDD, in percent of the
+0.7 V supply, for the grid of run r08 and for the present grid on the same
+kind of placement. The r08 grid had M7 straps over the banks every 6.4 um,
+M8 and M9 straps every 10.8 um, and one 1.6 um feed point for each rail
+every 50 um.
+
+=================  ====================  ======================  ===========================
+Step               r08 grid (6_final)    present grid (placed)   Resistance of one rail
+=================  ====================  ======================  ===========================
+M9 straps          1.89                  0.24                    2.71, now 1.35 ohm a square
+V8 arrays          0.06                  0.04                    6.3 ohm a cut
+M8 straps          0.76                  0.22                    2.71, now 1.35 ohm a square
+V7 arrays          0.04                  0.02                    8.2 ohm a cut
+M7 over a bank     0.27                  0.11                    9.43, now 4.72 ohm a square
+V6 arrays          0.11                  0.08                    8.2 ohm a cut
+bank M6 pins       1.63                  0.78                    0.38 ohm a square
+rails and cells    0.11                  0.13
+total              4.86                  1.63
+=================  ====================  ======================  ===========================
+
+On the r08 grid, M9 took the largest share, at the feed points, where each
+point's current (about 12 mA) entered a single 1.6 um strap. A bump of
+16 um feeds two or three straps of its rail over their 16 um, and the
+straps at half the pitch halve the spreading resistance of M8 and M9. The
+bank's M6 step was the second largest. It falls with the spacing of the M7
+crossings, since each crossing feeds the M6 strap beside it, and halving
+the M7 pitch halved it. The straps of M8 and M9 stay at 1.6 um, the width
+that has passed the rule deck, and M7 at 0.544 um, its widest legal width.
+The present grid measures 1.63% on VDD and 1.06% on VSS on the placed
+database of the r09 evaluation run. The sign-off figures are in the run
+records.
 
 13 Budgets
 ==========
@@ -792,7 +857,7 @@ bank outputs, max departure      250 ps           bank output register to pin
 bank outputs, min departure      0 ps             launched by the bank's output register
 outside delay of bank outputs    700 ps           flight 180, port merge 200, response register setup 30, margin 290
 output total                     950 ps           250 + 700 within 1,020, leaving 70 ps for residual skew
-clock insertion at SS            150 to 300 ps    bank ``clk`` pin to registers and macro clock pins
+clock insertion at SS            150 to 300 ps    mean, bank ``clk`` pin to registers and macro clock pins (section 11.3)
 clock insertion at FF            80 to 200 ps     same, and the top's tree is balanced to it
 ===============================  ===============  ====================================================================
 

@@ -427,8 +427,15 @@ foreach name $bank_instances {
   set delays [lmap sink [dict get $sinks $name] {expr {[lindex $sink 2] - $entry}}]
   set low  [tcl::mathfunc::min {*}$delays]
   set high [tcl::mathfunc::max {*}$delays]
-  verdict "$name insertion" [expr {$low * 1e12 >= $insertion_low && $high * 1e12 <= $insertion_high}] \
-    "[ps $low] to [ps $high] ps, mean [ps [mean $delays]] ps over [llength $delays] sinks, limits $insertion_low to $insertion_high ps"
+  set middle [mean $delays]
+  verdict "$name insertion" [expr {$middle * 1e12 >= $insertion_low && $middle * 1e12 <= $insertion_high}] \
+    "mean [ps $middle] ps over [llength $delays] sinks (from [ps $low] to [ps $high] ps), limits $insertion_low to $insertion_high ps"
+
+  # Every sink within the skew allowance of the mean, from which the
+  # budgets count (specification, section 11.3)
+  set spread [expr {max($high - $middle, $middle - $low)}]
+  verdict "$name sink spread" [expr {$spread * 1e12 <= $skew_max}] \
+    "[ps [expr {$low - $middle}]] to +[ps [expr {$high - $middle}]] ps about the mean, limit $skew_max ps"
 
   # skew of the bank's registers against the top's
   set skew [expr {$bank_mean - $top_mean}]

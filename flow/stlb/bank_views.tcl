@@ -44,20 +44,12 @@ foreach net [$block getNets] {
 }
 set ::clock_tree_built $routed
 
-# ---------------------------------------------------------------- constraints
-# write_timing_model counts an input's driving cell into every arc of that
-# input, clock included, so the bank's SDC is read with set_driving_cell
-# switched off.
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $bank_sdc
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
-
 # ---------------------------------------------------------------- parasitics
 # A routed bank's views take the parasitics that its final stage extracted,
 # which its own timing reports use. Extracted again in this session, the
-# clock tree came out about 40 ps faster at SS.
+# clock tree came out about 40 ps faster at SS. They are read before the
+# constraints, since the port budgets count from the register at the mean
+# clock arrival, which the constraints find as they are read.
 set_flow_rc M2-M6 M4-M6
 if {$routed} {
   set bank_spef [file rootname $bank_db].spef
@@ -68,6 +60,16 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+
+# ---------------------------------------------------------------- constraints
+# write_timing_model counts an input's driving cell into every arc of that
+# input, clock included, so the bank's SDC is read with set_driving_cell
+# switched off.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $bank_sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
 
 # ---------------------------------------------------------------- views
 set corner_tag [string tolower $view_corner]

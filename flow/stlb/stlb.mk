@@ -144,3 +144,11 @@ $(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS)
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v &: $(TOP_STAMPS)/final.sha
 	$(call run_stage,6_final,$(TOP_LOGS),$(TOP_ENV) BANK_GDS=$(TOP_BANK_GDS) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD_BACKEND) \
 	  flow/stlb/finish.tcl)
+
+# ---------------------------------------------------------------- drop by step
+# A diagnosis of the grid, outside sign-off: the drop that each layer and
+# via step takes on the final database (section 12 of the specification).
+.PHONY: top-ir-steps
+
+top-ir-steps: $(TOP_BUILD)/6_final.odb
+	bash scripts/ir_steps.sh $(TOP_BUILD)/6_final.odb $(TOP_REPORTS)/ir_steps
