@@ -20,6 +20,7 @@ include flow/stlb_bank/stlb_bank.mk
 include flow/stlb/stlb.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ---------------------------------------------------------------- checks
 
