@@ -191,3 +191,47 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/MANIFEST scripts/handoff_readback.sh scripts
     scripts/handoff_readback_sta.tcl scripts/handoff_gds_check.py
 	@HANDOFF_DIR=$(HANDOFF) OPENROAD="$(OPENROAD)" bash scripts/handoff_readback.sh
 
+# ---------------------------------------------------------------- pin order
+# The tables are committed under doc/pins. The check holds the placed
+# banks of the top's final database to the bank table.
+PIN_TABLES   := doc/pins/stlb_bank.pins.csv doc/pins/stlb.pins.csv
+PIN_CASES    := $(wildcard tests/cases/pins_*.tcl)
+PIN_CHECK    := $(HANDOFF_OPENROAD) scripts/pin_order.tcl
+
+.PHONY: pin-tables pin-order-check pin-order-check-selftest
+
+checks: pin-order-check
+checks-selftest: pin-order-check-selftest
+
+pin-tables:
+	@test -n "$(HANDOFF_BANK_RUN)" -a -n "$(HANDOFF_TOP_RUN)" \
+	  || { echo "pin-tables: set HANDOFF_BANK_RUN and HANDOFF_TOP_RUN"; exit 1; }
+	PIN_ACTION=write PIN_LEVEL=stlb_bank PIN_DB=$(HANDOFF_BANK_DB) PIN_RUN=$(HANDOFF_BANK_RUN) \
+	  PIN_TABLE=doc/pins/stlb_bank.pins.csv $(PIN_CHECK) | grep '^wrote'
+	PIN_ACTION=write PIN_LEVEL=stlb PIN_DB=$(HANDOFF_TOP_DB) PIN_RUN=$(HANDOFF_TOP_RUN) \
+	  PIN_TABLE=doc/pins/stlb.pins.csv $(PIN_CHECK) | grep '^wrote'
+
+pin-order-check:
+	$(call check_run,pin_order_check,PIN_ACTION=check PIN_DB=$(HANDOFF_TOP_DB) \
+	  PIN_TABLE=doc/pins/stlb_bank.pins.csv $(PIN_CHECK))
+
+# Each case edits a copy of the top's final database, and the check must
+# then fail with the miss that the case's header expects.
+pin-order-check-selftest: pin-order-check
+	@mkdir -p $(CHECKS_CASES)
+	@for file in $(PIN_CASES); do \
+	  name=$$(basename $$file .tcl); \
+	  expect=$$(sed -n 's/^# expect: *//p' $$file); \
+	  printf 'read_db %s\nsource %s\nwrite_db %s\n' $(HANDOFF_TOP_DB) $$file $(CHECKS_CASES)/$$name.odb \
+	    > $(CHECKS_CASES)/$$name.apply.tcl; \
+	  $(HANDOFF_OPENROAD) $(CHECKS_CASES)/$$name.apply.tcl > $(CHECKS_CASES)/$$name.apply.log 2>&1 \
+	    || { echo "$$name: the bad input does not apply"; exit 1; }; \
+	  if PIN_ACTION=check PIN_DB=$(CHECKS_CASES)/$$name.odb PIN_TABLE=doc/pins/stlb_bank.pins.csv \
+	      $(PIN_CHECK) > $(CHECKS_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: NOT caught, log $(CHECKS_CASES)/$$name.log"; exit 1; fi; \
+	  grep -E "^FAIL: +$$expect" $(CHECKS_CASES)/$$name.log > /dev/null \
+	    || { echo "$$name: failed without '$$expect', log $(CHECKS_CASES)/$$name.log"; exit 1; }; \
+	  echo "$$name: caught, $$(grep -E "^FAIL: +$$expect" $(CHECKS_CASES)/$$name.log)"; \
+	  rm -f $(CHECKS_CASES)/$$name.odb; \
+	done
+	@echo "pin-order-check-selftest: all $(words $(PIN_CASES)) bad inputs caught, the good database passes"
