@@ -10,4 +10,5 @@ core, built in ASAP7 at 900 MHz.
 
    spec
    interface
+   integration
    design_review
