@@ -191,6 +191,44 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/MANIFEST scripts/handoff_readback.sh scripts
     scripts/handoff_readback_sta.tcl scripts/handoff_gds_check.py
 	@HANDOFF_DIR=$(HANDOFF) OPENROAD="$(OPENROAD)" bash scripts/handoff_readback.sh
 
+# ---------------------------------------------------------------- bad inputs
+# Each case edits a copy of the hand-off, whose files are hard links, and
+# then the read-back or the manifest must fail with the line that the
+# case's header expects.
+HANDOFF_CASES := $(wildcard tests/cases/handoff_*.sh)
+
+.PHONY: handoff-selftest
+
+checks-selftest: handoff-selftest
+
+handoff-selftest: $(HANDOFF)/readback.txt
+	@for file in $(HANDOFF_CASES); do \
+	  name=$$(basename $$file .sh); \
+	  check=$$(sed -n 's/^# check: *//p' $$file); \
+	  sessions=$$(sed -n 's/^# session: *//p' $$file); \
+	  expect=$$(sed -n 's/^# expect: *//p' $$file); \
+	  copy=$(CHECKS_CASES)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -al $(HANDOFF)/stlb_bank $(HANDOFF)/stlb $(HANDOFF)/MANIFEST $$copy/; \
+	  ( cd $$copy && bash $(CURDIR)/$$file ) || { echo "$$name: the bad input does not apply"; exit 1; }; \
+	  case $$check in \
+	    readback) HANDOFF_DIR=$$copy HANDOFF_SESSIONS="$$sessions" OPENROAD="$(OPENROAD)" \
+	                bash scripts/handoff_readback.sh > $$copy.log 2>&1 ;; \
+	    manifest) HANDOFF_DIR=$$copy HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
+	                HANDOFF_BANK_DB=$(HANDOFF_BANK_DB) HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) \
+	                HANDOFF_BANK_RUN=case HANDOFF_TOP_RUN=case HANDOFF_SRAM_NOTE=note \
+	                bash scripts/handoff_manifest.sh > $$copy.log 2>&1 ;; \
+	    *) echo "$$name: unknown check '$$check'"; exit 1 ;; \
+	  esac; \
+	  status=$$?; \
+	  line=$$(grep -E -m1 "$$expect" $$copy.log); \
+	  if [ $$status -eq 0 ] || [ -z "$$line" ]; then \
+	    echo "$$name: NOT caught (exit $$status, expected '$$expect'), log $$copy.log"; exit 1; fi; \
+	  echo "$$name: caught, $$line"; \
+	  rm -rf $$copy; \
+	done
+	@echo "handoff-selftest: all $(words $(HANDOFF_CASES)) bad inputs caught, the hand-off itself passes"
+
 # ---------------------------------------------------------------- pin order
 # The tables are committed under doc/pins. The check holds the placed
 # banks of the top's final database to the bank table.

@@ -4,8 +4,9 @@
 # Every hand-off view read back by the tool that uses it
 # ============================================================================
 
-# Usage: HANDOFF_DIR=build/handoff scripts/handoff_readback.sh
-# Sessions run one after another on one thread each. The summary goes to
+# Usage: HANDOFF_DIR=build/handoff [HANDOFF_SESSIONS=REGEX] scripts/handoff_readback.sh
+# Sessions run one after another on one thread each, all of them unless
+# HANDOFF_SESSIONS picks some by name. The summary goes to
 # HANDOFF_DIR/readback.txt, and any miss fails the run.
 
 set -uo pipefail
@@ -13,15 +14,21 @@ cd "$(dirname "$0")/.."
 
 dir=${HANDOFF_DIR:-build/handoff}
 openroad=${OPENROAD:-openroad}
+sessions=${HANDOFF_SESSIONS:-.}
 logs=$dir/readback
 summary=$dir/readback.txt
 mkdir -p "$logs"
 : > "$logs/lines.txt"
 
 failed=0
+selected() {
+  [[ $1 =~ $sessions ]]
+}
+
 session() {
   local name=$1
   shift
+  selected "$name" || return 0
   local start status
   start=$(date +%s)
   env HANDOFF_DIR="$dir" "$@" > "$logs/$name.log" 2>&1
@@ -67,6 +74,7 @@ session gds_stlb klayout -zz -rd gds="$dir/stlb/stlb.gds" -rd top=stlb -rd fille
 # ---------------------------------------------------------------- databases
 # The databases are the final stage's files, compared by content only.
 for level in stlb_bank stlb; do
+  selected "database_$level" || continue
   source_db=$(sed -n "s/^source *$level *run [^,]*, \([^,]*\),.*/\1/p" "$dir/MANIFEST" 2>/dev/null)
   if [[ -n $source_db ]] && cmp -s "$source_db" "$dir/$level/$level.odb"; then
     echo "READBACK ok   $level.odb                               equal to $source_db" >> "$logs/lines.txt"
@@ -77,9 +85,14 @@ for level in stlb_bank stlb; do
 done
 
 # ---------------------------------------------------------------- summary
+if ! grep -q '^READBACK' "$logs/lines.txt"; then
+  echo "READBACK FAIL no session matches '$sessions'" >> "$logs/lines.txt"
+  failed=1
+fi
+
 {
   echo "# Hexastyle-STLB hand-off read-back, written by scripts/handoff_readback.sh"
-  echo "# $(date -u +%FT%TZ), $(( $(date +%s) - start )) s"
+  echo "# $(date -u +%FT%TZ), $(( $(date +%s) - start )) s, sessions matching '$sessions'"
   echo
   cat "$logs/lines.txt"
   echo
