@@ -71,6 +71,8 @@ on the bad inputs of `tests/cases` by `make checks-selftest`.
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
 | `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
+| `make handoff HANDOFF_BANK_RUN=r07 HANDOFF_TOP_RUN=r08` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view |
+| `make pin-tables`, `make pin-order-check` | the pin tables in `doc/pins` from the final databases, and the placed banks' spine order against them |
 
 The test command is `make ci`.
 
@@ -83,8 +85,8 @@ The test command is `make ci`.
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the flow of each level |
-| `scripts/` | scan insertion and stitching, the own checks, CI, `make signoff` |
+| `scripts/` | scan insertion and stitching, the own checks, CI, `make signoff`, the hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes with the pin tables, design review |
 | `runs/` | the table of runs, their records and `signoff.csv` |
 | `tests/cases/` | bad inputs that the own checks must reject |
