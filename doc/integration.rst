@@ -319,10 +319,10 @@ list and timed, and both GDS files are opened in KLayout. The TT and FF
 corners in shift mode, the GDS against the LEF, and the flat netlist in
 timing are not read back.
 
-The read-back's slack is not the sign-off figure. The hand-off SDC fixes
-the reference pins of the port budgets that its own session found, while
-sign-off finds them afresh, and on r08 the read-back gave -5.6 ps of setup
-at SS where sign-off measured -27.3 ps.
+The hand-off SDC names the registers that the port budgets count from, as
+the level's own SDC found them on the extracted clock tree. The read-back
+then gives the sign-off figures of r08 (setup -27.3 ps at SS, hold -1.7 ps
+at FF) and of r07 (setup +44.5 ps at SS, hold within 1 ps of +6.6 ps).
 
 12 Rebuilding the views
 =======================

@@ -36,9 +36,13 @@ if {$level eq "stlb"} {
 if {[[ord::get_db_block] getName] ne $level} {
   error "$database holds [[ord::get_db_block] getName], not $level"
 }
+
+# The parasitics come first. The budgets' reference pins are the registers
+# nearest the mean clock arrival, and read ahead of the parasitics the SDC
+# picks them on estimated clock wires.
+read_spef [file rootname $database].spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef [file rootname $database].spef
 
 # ---------------------------------------------------------------- constraints
 file mkdir $out_dir
