@@ -194,12 +194,11 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/MANIFEST scripts/handoff_readback.sh scripts
 # ---------------------------------------------------------------- bad inputs
 # Each case edits a copy of the hand-off, whose files are hard links, and
 # then the read-back or the manifest must fail with the line that the
-# case's header expects.
+# case's header expects. It stays out of checks-selftest, because the
+# hand-off needs the run names on the command line.
 HANDOFF_CASES := $(wildcard tests/cases/handoff_*.sh)
 
 .PHONY: handoff-selftest
-
-checks-selftest: handoff-selftest
 
 handoff-selftest: $(HANDOFF)/readback.txt
 	@for file in $(HANDOFF_CASES); do \
