@@ -826,11 +826,21 @@ A ring reset alone (``ring_rst_n`` low) is seen at the ports as follows:
 1. ``ring_out_valid`` is low from at most 4 ``ring_clk`` cycles after
    ``ring_rst_n`` falls until the node leaves reset, and a packet in
    progress on ``ring_out`` may be cut short.
-2. A request in progress is dropped and gets no response. A write whose
-   handshake is in progress may or may not take effect.
+2. A request in progress is dropped and gets no response, unless its
+   response has already started on ``ring_out`` when the node enters reset
+   (at the third ``ring_clk`` edge after ``ring_rst_n`` falls, in the
+   design). A read that is dropped changes no register. A write whose
+   handshake is in progress may or may not take effect, and a later read
+   returns the old or the written value.
 3. A packet whose first byte arrives at least 6 ``ring_clk`` cycles after
-   ``ring_rst_n`` rises is handled normally. Bytes that arrive earlier may
-   be discarded.
+   ``ring_rst_n`` rises is handled normally. In the design the node is held
+   in reset through the second ``ring_clk`` edge after the rise. It discards
+   the bytes that arrive in the first two cycles after the rise and takes
+   the next byte as the first byte of a packet. A request whose first byte
+   arrives in the third cycle after the rise, or later, gets its normal
+   response. A request whose first byte arrives in the first cycle after the
+   rise gets no response, and its third byte heads a new packet with the
+   bytes that follow it without a gap.
 4. The core side is unaffected. Lookups, fills, invalidations, the L2 fill
    bus and the register values other than a write in progress go on as
    before.
