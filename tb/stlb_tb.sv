@@ -3561,6 +3561,107 @@ module stlb_tb;
     wait_ring_cycles(RING_RESTART);
   endtask
 
+  // A short ring reset lands in the handshake of a SCRATCH access while
+  // lookups and fills run. The node discards the bytes of the first two ring
+  // cycles after ring_rst_n rises and reads the next byte as the start of a
+  // packet, so a request sent in the first cycle loses two bytes and its last
+  // byte heads the packet that follows. A request sent in the third cycle is
+  // the first that the node serves.
+  task automatic ring_reset_in_handshake();
+    localparam int DISCARDED = 2;
+    bit           got;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    bit           error;
+    logic [7:0]   value;
+    int           trial;
+
+    fill_stream_log.delete();
+    fill_stream_template = random_entry(0, 0);
+    fill_stream_bank     = -1;
+    trial                = 0;
+    for (int start = 1; start <= DISCARDED + 1; start += DISCARDED) begin
+      for (int low = 1; low <= 3; low += 2) begin
+        for (int lead = 0; lead <= 4; lead++) begin
+          bit         write;
+          logic [7:0] previous;
+          logic [7:0] written;
+          write    = ((lead + low + start) % 2 == 1);
+          previous = model.scratch;
+          written  = previous ^ (8'h21 << (trial % 3));
+          trial++;
+
+          // request, then the reset a few ring cycles after its last byte
+          fill_stream_on = 1'b1;
+          ring_send({1'b0, write, 6'd0}, RING_REG_SCRATCH, write ? written : 8'h00, last_cycle, first_clk);
+          @(negedge ring_clk);
+          wait_ring_cycles(lead);
+          #(0.7);
+          ring_rst_n = 1'b0;
+          wait_ring_cycles(low);
+
+          // next request, its first byte in ring cycle 'start' after the rise
+          repeat (start - 1) ring_send_queue.push_back(9'h000);
+          ring_send_queue.push_back({1'b1, 8'h00});
+          ring_send_queue.push_back({1'b1, RING_REG_SCRATCH});
+          ring_send_queue.push_back({1'b1, 8'h00});
+          if (start <= DISCARDED) begin
+            ring_send_queue.push_back({1'b1, RING_REG_ID});
+            ring_send_queue.push_back({1'b1, 8'h77});
+          end
+          #(0.9);
+          ring_rst_n     = 1'b1;
+          fill_stream_on = 1'b0;
+
+          // exactly one reply, to the request that the node read
+          ring_wait_packet(RING_REPLY + 16, got, packet);
+          if (!got) begin
+            fail($sformatf("no reply to a request %0d ring cycles after a ring reset (lead %0d, low %0d)", start, lead,
+                           low));
+          end
+          else if (start <= DISCARDED) begin
+            if (packet.byte0 != 8'h80 || packet.byte1 != RING_REG_ID || packet.byte2 != RING_ID_VALUE) begin
+              fail($sformatf("request cut by the end of a ring reset: reply %02h %02h %02h, expected 80 %02h %02h",
+                             packet.byte0, packet.byte1, packet.byte2, RING_REG_ID, RING_ID_VALUE));
+            end
+          end
+          else begin
+            if (packet.byte0 != 8'h80 || packet.byte1 != RING_REG_SCRATCH ||
+                (packet.byte2 != previous && !(write && packet.byte2 == written))) begin
+              fail($sformatf("first request after a ring reset in a %s: reply %02h %02h %02h (SCRATCH was %02h)",
+                             write ? "write" : "read", packet.byte0, packet.byte1, packet.byte2, previous));
+            end
+            if (packet.first_cycle - ring_last_in_cycle > RING_REPLY) begin
+              fail($sformatf("reply after a ring reset started %0d ring cycles after the request",
+                             packet.first_cycle - ring_last_in_cycle));
+            end
+            model.scratch = packet.byte2;
+          end
+          ring_expect_silence(RING_REPLY);
+
+          // the dropped access left SCRATCH alone, or wrote it
+          ring_read_value(RING_REG_SCRATCH, error, value);
+          if (error || (value != previous && !(write && value == written))) begin
+            fail($sformatf("SCRATCH reads %02h after a %s cut by a ring reset (was %02h)", value,
+                           write ? "write" : "read", previous));
+          end
+          model.scratch = value;
+        end
+      end
+    end
+
+    // the fills made during the resets all went in; the lookup streams are
+    // still on, so the hits are checked when the caller settles
+    while (fill_queue.size() > 0 || model.fills_unseen()) @(negedge clk);
+    wait_cycles(8);
+    if (fill_stream_log.size() < 40) fail($sformatf("only %0d fills ran during the ring resets", fill_stream_log.size()));
+    foreach (fill_stream_log[index]) begin
+      expect_hit(index % 2, fill_stream_log[index]);
+      wait_cycles(1);
+    end
+  endtask
+
   task automatic test_ring_reset();
     translation_t entries[$];
     bit           error;
@@ -3666,6 +3767,9 @@ module stlb_tb;
     ring_access(1'b1, RING_REG_SCRATCH, 8'hC7);
     ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
     ring_access(1'b0, RING_REG_ID, 8'h00);
+
+    // reset inside a handshake, next request at once
+    ring_reset_in_handshake();
 
     stream_mode[0]    = STREAM_OFF;
     stream_mode[1]    = STREAM_OFF;
