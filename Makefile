@@ -21,6 +21,7 @@ include flow/stlb/stlb.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include formal/formal.mk
 
 # ---------------------------------------------------------------- checks
 

@@ -29,6 +29,9 @@ step bank_function signoff run signoff/stlb_bank.toml \
 step top_function signoff run signoff/stlb.toml \
   --only lock,design,bench,coverage,mutants --out "$out/signoff_top_function" &
 
+# ---------------------------------------------------------------- ring proofs and their bad inputs
+step proofs make proofs proofs-selftest
+
 # ---------------------------------------------------------------- bank through placement
 step bank_place make bank-place
 step bank_early signoff run signoff/stlb_bank.toml --early build/stlb_bank/3_place.odb

@@ -65,3 +65,12 @@ reason = "held by the ring registers from the rise of the acknowledge until the 
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets, released through their reset synchronizers"
+
+# ---------------------------------------------------------------- coverage exclusions
+# The implicit else below is START with a stale acknowledge still high. A
+# model check shows it unreachable at the functional clock periods.
+
+[[coverage.exclude]]
+module = "stlb_ring_node"
+text   = ["end else if (!ack_sync) begin"]
+reason = "unreachable at clk 1.111 ns and ring_clk 4.0 ns, proved by formal/ring_stale_ack.sby (make proofs): the acknowledge of an access cut by a ring reset falls through the node's synchronizer before the next request's three bytes bring the node to START"

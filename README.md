@@ -49,7 +49,7 @@ their slack is an estimate.
 ## Tools
 
 The project needs the `signoff` command (the sign-off of every level; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
+SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, SymbiYosys (`sby`), Verilator,
 Icarus Verilog, KLayout, and, for `make model` only, the Debian package
 `rumur`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
@@ -57,7 +57,9 @@ The project's own scripts cover what the command does not judge: flat
 timing across both levels (`scripts/flat_timing.tcl`), a scan flush through
 every chain of the routed netlists, a four-state simulation of the top, the
 SLVT share, and the floorplan rules of both levels. Each is shown to fail
-on the bad inputs of `tests/cases` by `make checks-selftest`.
+on the bad inputs of `tests/cases` by `make checks-selftest`. Model checks of
+the register ring in `formal/` back its one coverage exclusion, and
+`make proofs-selftest` shows them failing with free clocks.
 
 ## Use
 
@@ -68,6 +70,7 @@ on the bad inputs of `tests/cases` by `make checks-selftest`.
 | `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
 | `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
+| `make proofs`, `make proofs-selftest` | the model checks of the register ring at the functional clocks (`formal/`), and their failure with free clocks |
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
 | `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
@@ -89,4 +92,5 @@ The test command is `make ci`.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes with the pin tables, design review |
 | `runs/` | the table of runs, their records and `signoff.csv` |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `formal/` | SymbiYosys proofs of the register ring and the equivalence arguments of surviving mutants |
+| `tests/cases/` | bad inputs that the own checks and proofs must reject |
