@@ -43,6 +43,9 @@ step bank_function signoff run signoff/stlb_bank.toml -j "$bank_cores" \
 step top_function signoff run signoff/stlb.toml -j "$top_cores" \
   --only lock,design,bench,coverage,mutants --out "$out/signoff_top_function" &
 
+# ---------------------------------------------------------------- ring proofs and their bad inputs
+step proofs make proofs proofs-selftest
+
 # ---------------------------------------------------------------- bank through placement
 step bank_place make bank-place
 
