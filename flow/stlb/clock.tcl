@@ -151,13 +151,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The latest tap that is earlier than the target by the feed margin, since
+# a bank fed early can be trimmed with buffers and one fed late cannot. The
+# margin covers the tap's own slowing once the feed's wire loads it.
 proc nearest_feed {feed_points target} {
   set best ""
   foreach {net arrival} $feed_points {
-    if {$best eq "" || abs($arrival - $target) < $best_error} {
-      set best       $net
-      set best_error [expr {abs($arrival - $target)}]
+    if {$arrival > $target - $::feed_margin} continue
+    if {$best eq "" || $arrival > $best_arrival} {
+      set best         $net
+      set best_arrival $arrival
     }
+  }
+  if {$best eq ""} {
+    set best [lindex $feed_points 0]
   }
   return $best
 }
@@ -200,6 +207,35 @@ foreach iterm $bank_pins {
   set source [[[$block findInst $name] findITerm A] getNet]
   puts [format "%s fed from %s, %.1f ps through the feed at %s" [[$iterm getInst] getName] \
     [$source getName] [dict get $feeds $name] $balance_corner]
+}
+
+# ---------------------------------------------------------------- feed trim
+# The tree's taps stand some 30 to 60 ps apart, so a bank fed from the
+# latest tap ahead of its target is early by up to that gap. Buffers ahead
+# of its feed buffer add delay until it is within the trim tolerance.
+set trim_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach iterm $bank_pins {
+  set bank [[$iterm getInst] getName]
+  set name clkbuf_bank_$bank
+  for {set step 1} {$step <= $trim_limit} {incr step} {
+    set mean  [register_mean_arrival clk $balance_corner]
+    set early [expr {$mean - $bank_inside - [clock_arrival [get_pins $bank/clk] $balance_corner]}]
+    if {$early <= $trim_tolerance} break
+    set input [[$block findInst $name] findITerm A]
+    set trim  [odb::dbInst_create $block $trim_master ${name}_trim$step]
+    set net   [odb::dbNet_create $block ${name}_trim${step}_clk]
+    $net setSigType CLOCK
+    [$trim findITerm A] connect [$input getNet]
+    [$trim findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $trim setLocation {*}[pin_centre $iterm]
+    $trim setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "%s edge %.1f ps from the registers' mean after %d trim buffers" $bank \
+    [expr {-$early}] [expr {$step - 1}]]
 }
 global_connect
 

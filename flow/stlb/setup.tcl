@@ -152,10 +152,15 @@ set clock_buffer_sizes     {4 8 12}
 set clock_slew_limit       60
 set sink_radius            25.0
 
-# Bank feeds are chosen for a feed buffer of about 30 ps at SS, and the
-# stage stops if a bank ends farther than 30 ps from the top's registers.
+# Bank feeds are chosen for a feed buffer of about 30 ps at SS, from a tap
+# at least 30 ps ahead of the target, and up to twelve trim buffers then
+# bring each bank within 8 ps of the top's registers. The stage stops if a
+# bank still ends farther than 30 ps.
 set feed_delay_estimate    30
+set feed_margin            30
 set bank_balance_limit     30
+set trim_tolerance         8
+set trim_limit             12
 
 set setup_margin           20
 set hold_margin            10
