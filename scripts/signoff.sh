@@ -23,16 +23,22 @@ step() {
 
 # ---------------------------------------------------------------- bank
 step bank_build make bank-final bank-power-sources
-step bank_signoff signoff run signoff/stlb_bank.toml
 
 # ---------------------------------------------------------------- top
-# The top is built on the routed bank's views, and its sign-off reads the
-# bank's run for the levels check.
+# The top is built on the routed bank's views while the bank's sign-off
+# runs. The top's sign-off reads the bank's run for the levels check, so it
+# waits for it.
+step bank_signoff signoff run signoff/stlb_bank.toml -j 6 &
 step top_build make bank-views top-final top-power-sources
-step top_signoff signoff run signoff/stlb.toml
+wait
+step top_signoff signoff run signoff/stlb.toml -j 10 &
 
 # ---------------------------------------------------------------- own checks
+# The scan flushes, four-state check, SLVT share and floorplan rules read
+# the databases, and run beside the top's sign-off. Flat timing and its bad
+# inputs read both sign-off run folders, so they come last.
 step checks make checks
+wait
 step flat_timing make flat-timing
 step checks_selftest make checks-selftest
 
