@@ -125,7 +125,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 # ---------------------------------------------------------------- routing
 $(TOP_STAMPS)/route.sha: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
-	  flow/stlb/route.tcl,$(TOP_TOOLS))
+	  flow/lib/route.tcl flow/stlb/route.tcl,$(TOP_TOOLS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	$(call run_stage,5_route,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/route.tcl)
@@ -139,7 +139,7 @@ TOP_BANK_GDS := $(basename $(TOP_BANK_DB)).gds
 $(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) \
                        $(TOP_BANK_GDS) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
-	  flow/lib/stream.tcl flow/stlb/finish.tcl flow/stlb/merge_bank_gds.py,$(TOP_TOOLS) $(shell klayout -v))
+	  flow/lib/stream.tcl flow/lib/route.tcl flow/stlb/finish.tcl flow/stlb/merge_bank_gds.py,$(TOP_TOOLS) $(shell klayout -v))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v &: $(TOP_STAMPS)/final.sha
 	$(call run_stage,6_final,$(TOP_LOGS),$(TOP_ENV) BANK_GDS=$(TOP_BANK_GDS) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD_BACKEND) \

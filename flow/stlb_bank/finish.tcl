@@ -8,6 +8,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
 source flow/lib/stream.tcl
+source flow/lib/route.tcl
 source flow/stlb_bank/setup.tcl
 
 set_thread_count 8
@@ -22,29 +23,15 @@ check_supplies {VDD VSS}
 save_stage $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
-# Fillers and taps have no Liberty view and stay out of the netlist.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_logic_netlist $build_dir/6_final.v
 
 # ---------------------------------------------------------------- GDS
 stream_gds $build_dir/6_final.def $build_dir/6_final.gds $design $flavours \
   $macro_cells $report_dir/6_final_gds.log
 
 # ---------------------------------------------------------------- extraction
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner $report_corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+write_extracted_spef $build_dir/6_final.spef
+read_corner_spef $build_dir/6_final.spef $report_corners
 
 # ---------------------------------------------------------------- timing
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ source flow/lib/rc.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
+source flow/lib/route.tcl
 source flow/stlb_bank/setup.tcl
 
 set_thread_count 8
@@ -68,46 +69,16 @@ foreach corner $repair_corners {
 }
 
 # ---------------------------------------------------------------- detailed route
-# Violations that are left after ten passes sit on fixed shapes, which
-# later passes cannot move, and each pass costs minutes. The stage then
-# ends with them in the report.
-detailed_route \
-  -output_drc           $report_dir/5_2_route_drc.rpt \
-  -output_maze          $build_dir/5_2_route_maze.log \
-  -drc_report_iter_step 5 \
-  -droute_end_iter      10 \
-  -verbose              1
-
-set drc_file $report_dir/5_2_route_drc.rpt
-set handle   [open $drc_file]
-set markers  [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "detailed route: $markers violations left, see $drc_file"
+route_details $report_dir/5_2_route_drc.rpt 10 $build_dir/5_2_route_maze.log
 
 # ---------------------------------------------------------------- antennas
-# The platform's technology LEF has no antenna rules, so the check must
-# come out clean, and any finding stops the stage.
-set antenna_nets [check_antennas -report_file $report_dir/5_2_route_antennas.txt]
-if {$antenna_nets} {
-  error "$antenna_nets nets break antenna rules, see $report_dir/5_2_route_antennas.txt"
-}
+check_antennas_clean $report_dir/5_2_route_antennas.txt
 
 # Cells are counted before the fillers join them.
 report_cell_summary $report_dir/5_route_cells.txt route
 
 # ---------------------------------------------------------------- fill
-# Plain fillers only: decap cells put in after routing can break spacing
-# to the wires. Every flavour needs its own, so that a gap gets the
-# implant of the cells beside it.
-set fillers {}
-foreach flavour $flavours {
-  foreach name {FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_[flavour_tag $flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose -report_file_name $report_dir/5_3_fill_check_placement.txt
+place_fillers $flavours $report_dir/5_3_fill_check_placement.txt
 
 # ---------------------------------------------------------------- reports
 if {![design_is_routed]} {

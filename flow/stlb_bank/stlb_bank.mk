@@ -102,7 +102,7 @@ $(BANK_BUILD)/4_cts.odb: $(BANK_STAMPS)/cts.sha
 # ---------------------------------------------------------------- routing
 $(BANK_STAMPS)/route.sha: $(BANK_BUILD)/4_cts.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
-	  flow/stlb_bank/route.tcl,$(BANK_TOOLS))
+	  flow/lib/route.tcl flow/stlb_bank/route.tcl,$(BANK_TOOLS))
 
 $(BANK_BUILD)/5_route.odb: $(BANK_STAMPS)/route.sha
 	$(call run_stage,5_route,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/route.tcl)
@@ -110,7 +110,7 @@ $(BANK_BUILD)/5_route.odb: $(BANK_STAMPS)/route.sha
 # ---------------------------------------------------------------- slew repair on the routed bank
 $(BANK_STAMPS)/eco.sha: $(BANK_BUILD)/5_route.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
-	  flow/stlb_bank/extract.tcl flow/stlb_bank/eco.tcl,$(BANK_TOOLS))
+	  flow/lib/route.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/stlb_bank/eco.tcl,$(BANK_TOOLS))
 
 $(BANK_BUILD)/5_eco.odb: $(BANK_STAMPS)/eco.sha
 	$(call run_stage,5_eco,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/eco.tcl)
@@ -119,7 +119,7 @@ $(BANK_BUILD)/5_eco.odb: $(BANK_STAMPS)/eco.sha
 # The stage ends with the layout picture, so it runs under a virtual display.
 $(BANK_STAMPS)/final.sha: $(BANK_BUILD)/5_eco.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
-	  flow/lib/stream.tcl flow/stlb_bank/finish.tcl,$(BANK_TOOLS) $(shell klayout -v))
+	  flow/lib/stream.tcl flow/lib/route.tcl flow/stlb_bank/finish.tcl,$(BANK_TOOLS) $(shell klayout -v))
 
 $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.v &: $(BANK_STAMPS)/final.sha
 	$(call run_stage,6_final,$(BANK_LOGS),$(BANK_ENV) $(XVFB_RUN) $(OPENROAD) -no_init -no_splash -exit \
