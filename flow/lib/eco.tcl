@@ -21,11 +21,12 @@ proc eco_unchanged {snapshot inst} {
 
 # ---------------------------------------------------------------- legalization
 # Unchanged cells are locked while the new buffers are legalized, so that
-# only those buffers and resized cells move.
+# only those buffers and resized cells move. A resized cell left locked
+# would keep its overlap with its neighbours.
 proc eco_legalize {snapshot} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $snapshot [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[eco_unchanged $snapshot $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
