@@ -13,7 +13,7 @@ source flow/lib/route.tcl
 source flow/stlb/setup.tcl
 
 set_thread_count $backend_threads
-open_stage_corners $build_dir/5_route.odb $report_corners $flavours $macro_cells
+open_stage_corners $build_dir/5_eco.odb $report_corners $flavours $macro_cells
 foreach corner $report_corners {
   read_liberty -corner $corner [dict get $bank_libs $corner]
 }

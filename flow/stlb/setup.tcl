@@ -173,3 +173,13 @@ set signal_layers          M2-M7
 set route_setup_floor      -60.0
 set route_hold_floor       -5.0
 set route_iterations       10
+
+# ---------------------------------------------------------------- ECO
+# A back-end run on a shared machine may take fewer threads than the
+# committed stages (BACKEND_THREADS, passed by make).
+if {[info exists ::env(BACKEND_THREADS)]} {
+  set backend_threads      $::env(BACKEND_THREADS)
+}
+set eco_slew_margin        10
+set eco_cap_margin         10
+set eco_hold_margin        5

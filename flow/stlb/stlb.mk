@@ -17,8 +17,11 @@ TOP_ENV     := BUILD_DIR=$(TOP_BUILD) VIEWS_DIR=$(TOP_VIEWS)
 TOP_YOSYS    := YOSYS_MAX_THREADS=4 $(YOSYS) -c
 TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
-# The tree, routing and final stages run on eight threads, as the bank's.
-TOP_OPENROAD_BACKEND := $(OPENROAD) -no_init -no_splash -threads 8 -exit
+# The tree, routing, ECO and final stages run on eight threads, as the
+# bank's. A run on a shared machine may pass fewer (TOP_BACKEND_THREADS).
+TOP_BACKEND_THREADS  ?= 8
+TOP_OPENROAD_BACKEND := BACKEND_THREADS=$(TOP_BACKEND_THREADS) $(OPENROAD) -no_init -no_splash \
+                        -threads $(TOP_BACKEND_THREADS) -exit
 
 # ---------------------------------------------------------------- inputs
 TOP_RTL      := rtl/stlb_pkg.sv rtl/lib/stlb_sram.sv rtl/lib/stlb_clock_gate.sv \
@@ -48,7 +51,7 @@ bank-views:        $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT)
 top-clean:
 	rm -rf $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb \
 	  $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide $(TOP_BUILD)/5_route.odb \
-	  $(TOP_BUILD)/5_2_route_maze.log $(TOP_BUILD)/6_final.* \
+	  $(TOP_BUILD)/5_2_route_maze.log $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco_*.spef $(TOP_BUILD)/6_final.* \
 	  $(TOP_BUILD)/synth $(TOP_STAMPS) $(TOP_REPORTS) $(TOP_LOGS)
 
 # ---------------------------------------------------------------- synthesis
@@ -108,10 +111,11 @@ $(TOP_BANK_TT) $(TOP_VIEWS)/stlb_bank_tt.insertion &: $(TOP_STAMPS)/bank_views.s
 # ---------------------------------------------------------------- clock tree
 TOP_BACKEND := flow/lib/corners.tcl flow/lib/clock_tree.tcl flow/lib/block_latency.tcl
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts:   $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco:   $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v
 
 $(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) $(TOP_BANK_FF) \
@@ -130,13 +134,21 @@ $(TOP_STAMPS)/route.sha: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FO
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	$(call run_stage,5_route,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/route.tcl)
 
+# ---------------------------------------------------------------- repair on the routed top
+$(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
+	  flow/lib/route.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/stlb/eco.tcl flow/stlb/corner_timing.tcl,$(TOP_TOOLS))
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_STAMPS)/eco.sha
+	$(call run_stage,5_eco,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/eco.tcl)
+
 # ---------------------------------------------------------------- final views
 # The GDS keeps the bank as an empty cell named after its abstract, which
 # sign-off fills with the bank's own layout. The picture is drawn without
 # a display.
 TOP_BANK_GDS := $(basename $(TOP_BANK_DB)).gds
 
-$(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) \
+$(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_eco.odb $(TOP_BANK_LEF) $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BANK_TT) \
                        $(TOP_BANK_GDS) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
 	  flow/lib/stream.tcl flow/lib/route.tcl flow/stlb/finish.tcl flow/stlb/merge_bank_gds.py,$(TOP_TOOLS) $(shell klayout -v))

@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl
+# Slew and hold repair on extracted parasitics of the routed top
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/rc.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/corners.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
+source flow/stlb/setup.tcl
+
+set_thread_count $backend_threads
+open_stage_corners $build_dir/5_route.odb $repair_corners $flavours $macro_cells
+foreach corner $repair_corners {
+  read_liberty -corner $corner [dict get $bank_libs $corner]
+}
+
+# ---------------------------------------------------------------- extracted parasitics
+# The SDC is read once the parasitics are in, so that its port budgets
+# count from the extracted mean clock arrival, as sign-off's do. Its output
+# loads are timed only after the SPEF is read again.
+extract_apart $build_dir/5_route.odb $build_dir/5_eco_before.spef flow/stlb/setup.tcl $backend_threads \
+  $build_dir/logs/5_eco_extract.log
+read_corner_spef $build_dir/5_eco_before.spef $repair_corners
+set ::clock_tree_built 1
+read_sdc_checked $sdc_func
+read_corner_spef $build_dir/5_eco_before.spef $repair_corners
+set_flow_rc $signal_layers $clock_layers
+set_wire_rc -clock -layers $clock_rc_layers
+set_platform_dont_use
+
+# ---------------------------------------------------------------- shift mode
+proc report_shift_hold {db spef file} {
+  exec env TIMING_DB=$db TIMING_SPEF=$spef TIMING_SDC=$::sdc_shift TIMING_CORNER=FF TIMING_REPORT=$file \
+    openroad -no_init -no_splash -threads $::backend_threads -exit flow/stlb/corner_timing.tcl \
+    > $::build_dir/logs/[file rootname [file tail $file]].log 2>@1
+  puts "shift mode at FF: [exec head -4 $file]"
+}
+
+# ---------------------------------------------------------------- before
+report_electrical $report_dir/5_eco_before.txt
+report_corner_timing $report_dir/5_eco_timing_before.txt $repair_corners
+report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_dir/5_eco_shift_before.txt
+
+# ---------------------------------------------------------------- repair
+# Hold is repaired in functional mode with scan_en free, which times every
+# shift path with the same hold budgets at the ports (-min 0) as the shift
+# SDC. Under the shift SDC itself, OpenSTA passes no edge through a clock
+# gate whose SE is held at 1, and the gated registers would go untimed.
+# The setup margin keeps hold buffers off the ports' setup budgets.
+set snapshot [eco_snapshot]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports $scan_enable]
+eco_legalize $snapshot
+eco_release_nets $snapshot
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+# ---------------------------------------------------------------- detailed route
+eco_route_details $report_dir/5_eco_drc.rpt $route_iterations
+check_antennas_clean $report_dir/5_eco_antennas.txt
+report_cell_summary $report_dir/5_eco_cells.txt eco
+
+# ---------------------------------------------------------------- fill
+place_fillers $flavours $report_dir/5_eco_check_placement.txt
+
+# ---------------------------------------------------------------- after
+if {![design_is_routed]} {
+  error "the top has unrouted nets after the ECO"
+}
+check_macros 0
+check_supplies {VDD VSS}
+save_stage $build_dir/5_eco.odb
+
+write_extracted_spef $build_dir/5_eco_after.spef
+read_corner_spef $build_dir/5_eco_after.spef $repair_corners
+report_electrical $report_dir/5_eco_after.txt
+report_corner_timing $report_dir/5_eco_timing.txt $repair_corners
+report_shift_hold $build_dir/5_eco.odb $build_dir/5_eco_after.spef $report_dir/5_eco_shift_after.txt
