@@ -66,7 +66,7 @@ on the bad inputs of `tests/cases` by `make checks-selftest`.
 | `make ci` | the landing checks: bench, coverage and mutants at both levels, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
 | `make bank-final` | the bank from synthesis to GDS (`build/stlb_bank`), with the slew ECO on the routed database (`make bank-eco`) |
 | `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
-| `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`) |
+| `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`), with slew and hold repair on the routed database (`make top-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
 | `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
