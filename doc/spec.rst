@@ -661,8 +661,10 @@ The lookup ports and the L2 fill bus output sit on the north edge of the
 spine, and the walker, invalidation, ring, scan, clock and reset ports and
 the L2 fill bus input on its south edge. The arbiter and the invalidation
 engine sit at the middle of the spine between the bank pin fields. The L2 fill
-bus runs the spine from south to north, with its two register stages at about
-one third and two thirds of the height.
+bus runs the spine from south to north. The timing-driven placer puts both
+of its register stages in the south quarter of the spine (run r09), and the
+flight from the second stage to the north edge is timed against the bus's
+output budget.
 
 11.2 Bank
 ---------

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Outline, banks, pins, fences and power grid of stlb
+# Outline, banks, pins and power grid of stlb
 # ============================================================================
 
 source flow/lib/platform.tcl
@@ -147,40 +147,6 @@ if {[llength $unplaced]} {
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 1 -min_distance_in_tracks {*}$excludes
-
-# ---------------------------------------------------------------- fill bus stages
-# The registers of each stage are found by name. The second stage drives
-# the output ports, so its data flops carry the port's name.
-set fill_width [llength [ports_matching {l2_fill_in_*}]]
-set spine_mid  [expr {($spine_x0 + $spine_x1) / 2.0}]
-foreach {stage height patterns} $fill_stages {
-  set members {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
-  set gates [llength [lsearch -all -glob [lmap inst $members {[$inst getMaster] getName}] ICG*]]
-  if {[llength $members] - $gates != $fill_width || $gates != 1} {
-    error "fill stage $stage has [llength $members] registers and gates, expected $fill_width flops and one gate"
-  }
-  set y_mid  [expr {$height * $die_height}]
-  set region [odb::dbRegion_create $block fill_$stage]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region \
-    [dbu [expr {$spine_mid - $fill_fence_width / 2.0}]] [dbu [expr {$y_mid - $fill_fence_height / 2.0}]] \
-    [dbu [expr {$spine_mid + $fill_fence_width / 2.0}]] [dbu [expr {$y_mid + $fill_fence_height / 2.0}]]
-  foreach inst $members {
-    $region addInst $inst
-  }
-  puts "fill stage $stage: [llength $members] cells fenced at y = [format %.1f $y_mid] um"
-}
 
 # ---------------------------------------------------------------- checks
 check_supplies {VDD VSS}

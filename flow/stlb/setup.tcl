@@ -83,17 +83,6 @@ set south_pins {
   tlbi        {37.5 46.0} {tlbi_*}
 }
 
-# ---------------------------------------------------------------- fill bus stages
-# Each stage of the L2 fill pipe is held in a fence at a third and at two
-# thirds of the height, centred on the spine. Flops are named after the
-# register bit they drive, so the second stage carries the port's name.
-set fill_stages {
-  stage1 0.333 {u_l2_fill_pipe.stage1_* u_l2_fill_pipe.u_stage1_gate.*}
-  stage2 0.667 {u_l2_fill_pipe.stage2_* u_l2_fill_pipe.u_stage2_gate.* l2_fill_out_*}
-}
-set fill_fence_width       18.0
-set fill_fence_height      16.0
-
 # ---------------------------------------------------------------- power grid
 set rail_width             0.018
 set spine_m7_width         0.288
