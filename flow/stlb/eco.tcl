@@ -47,15 +47,18 @@ report_corner_timing $report_dir/5_eco_timing_before.txt $repair_corners
 report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_dir/5_eco_shift_before.txt
 
 # ---------------------------------------------------------------- repair
-# Hold is repaired in functional mode with scan_en free, which times every
-# shift path with the same hold budgets at the ports (-min 0) as the shift
-# SDC. Under the shift SDC itself, OpenSTA passes no edge through a clock
-# gate whose SE is held at 1, and the gated registers would go untimed.
-# The setup margin keeps hold buffers off the ports' setup budgets.
+# Setup is repaired on the extracted parasitics, since the route stage's
+# repair worked on global-route estimates. Hold is repaired in functional
+# mode with scan_en free, which times every shift path with the same hold
+# budgets at the ports (-min 0) as the shift SDC. Under the shift SDC
+# itself, OpenSTA passes no edge through a clock gate whose SE is held at
+# 1, and the gated registers would go untimed. The setup margin keeps hold
+# buffers off the ports' setup budgets.
 set snapshot [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent

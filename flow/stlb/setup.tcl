@@ -171,6 +171,10 @@ set route_iterations       10
 if {[info exists ::env(BACKEND_THREADS)]} {
   set backend_threads      $::env(BACKEND_THREADS)
 }
-set eco_slew_margin        10
+# Drive repair estimates its own wires, which read lower than the
+# extracted ones: at a 10% margin three nets to bank inputs stayed up to
+# 6.5 ps over the 320 ps limit.
+set eco_slew_margin        30
 set eco_cap_margin         10
+set eco_setup_margin       10
 set eco_hold_margin        5
