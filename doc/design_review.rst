@@ -8,7 +8,8 @@ those findings. Rows M hold the counterexamples of the Murphi cycle model
 (specification, section 14). Rows C1 and C2 hold later changes of the
 architecture with the case that forced each, and rows C2.1 to C2.7 the
 findings of a design review of change C2, in which a is the acceptance cycle
-and d the ``tlbi_done`` cycle. Every finding that its failing case showed is
+and d the ``tlbi_done`` cycle. Rows G hold the findings of a review of the
+power grid of specification section 12, as changed after run r08. Every finding that its failing case showed is
 listed in the following table with its severity, its fix and the testbench
 run or script that covers it.
 
@@ -281,3 +282,63 @@ run or script that covers it.
        text states that a splinter written at or before the edge that ends
        d-2 makes its bank sweep and that ``tlbi_done`` waits for it.
      - text of interface section 3.4 and specification section 5.3
+   * - G1
+     - The top's analysis draws each bank's current at one point at its
+       centre, so the bank's M6 straps near that point carry the whole
+       bank current. That step (0.78% on VDD) counts a drop that the bank's
+       own analysis already counts with its real loads, and the top's own
+       steps come to about 0.72%.
+     - moderate
+     - None in the design. The sign-off analysis, which judges the top,
+       draws the load that way, so the grid is sized to meet it with that
+       step included. Section 12.3 states the step and its cause.
+     - ``make top-ir-steps``, IR run of ``signoff`` for ``stlb``
+   * - G2
+     - The bumps are the block's own assumption of the core's grid. With
+       one lattice position the rails differ by a third, and a coarser
+       bump pitch (150 um) would break the top's 2.0% share.
+     - moderate
+     - The plan fixes 50 um for each rail. Section 12.2 now states the
+       lattice exactly (30 bumps of each rail on this outline) and that
+       the core's grid must provide bumps at that pitch and size, and the
+       integration notes repeat it as a requirement on the core.
+     - ``flow/stlb/feeds.tcl``, IR run of ``signoff`` for ``stlb``
+   * - G3
+     - The bank is loaded at 60.7 mW, with its SRAMs at their Liberty power
+       plus 1.0 mW each, where the requirement reads 1.0 mW for each SRAM
+       (19.8 mW a bank).
+     - minor
+     - None. Sign-off adds the 1.0 mW of its limits to the Liberty power,
+       which errs on the safe side, and the grid meets the larger load.
+     - IR runs of ``signoff`` for both levels
+   * - G4
+     - Each M7 strap over a bank costs about 22% of the M7 tracks there,
+       counting the wide-metal spacing, not the 19% first stated.
+     - minor
+     - Section 12.1 corrected. About 1,500 M7 tracks stay free over a bank
+       against the spine's busiest cut of 880 wires.
+     - ``signoff`` routing check of ``stlb``
+   * - G5
+     - The straps are symmetric about a bank's centre line only if both
+       columns lie on the M7 grid, and the east column at 173.28 um would
+       not.
+     - minor
+     - The floorplan puts the east column on the M7 grid (173.312 um), and
+       section 12.1 now says so.
+     - floorplan rules of ``make checks``
+   * - G6
+     - A strap that meets an M6 segment's end over less than 0.1 um gets no
+       via, and the bank's analysis must not feed that crossing either.
+     - moderate
+     - The bank's feed points are written only where a strap's centre line
+       lies on a segment of its net, so a crossing of less than half a strap
+       width, which includes every removed via, is not fed.
+     - ``flow/stlb_bank/power_sources.tcl``, IR run of ``signoff`` for
+       ``stlb_bank``
+   * - G7
+     - The step table of section 12.3 mixes two worst points and gives the
+       M6 row's resistance as a bare sheet figure.
+     - minor
+     - The table now says that each run's figures are at its own worst
+       point, and gives the M6 row as a sheet figure of the bank's straps.
+     - text of specification section 12.3

@@ -720,11 +720,13 @@ The bank uses M1 to M6. It has M1 and M2 rails on the cell rows, M5 and M6
 straps, and an M5 grid over each SRAM's M4 supply pins, and its supply pins
 are its M6 straps. The top routes signals up to M7, the only layer free above
 the banks, and keeps M8 and M9 for power. Over each bank the top's M7 straps,
-0.544 um wide, alternate between VDD and VSS every 3.2 um (50 M7 tracks) and
-take about 19% of the M7 tracks there. Their positions are set in the bank's
-flow settings, read by the top's power-grid script, and are symmetric about
-the bank's north-south centre line, so an R0 and an MY bank meet the same
-straps. M8 and M9 carry straps of 1.6 um, one of each rail every 5.4 um, so
+0.544 um wide, alternate between VDD and VSS every 3.2 um (50 M7 tracks) and,
+with their wide-metal spacing, take about 22% of the M7 tracks there. Their
+positions are set in the bank's flow settings, read by the top's power-grid
+script, and are symmetric about the bank's north-south centre line, so an
+R0 and an MY bank meet the same straps. Both bank columns start on the M7
+grid (the east column at 173.312 um), so the straps of both columns snap to
+tracks in the same way. M8 and M9 carry straps of 1.6 um, one of each rail every 5.4 um, so
 each layer is 59% covered. A bank's M6 straps are broken into segments, and
 an M7 strap that meets a segment's end over less than 0.1 um gets no via
 there.
@@ -738,7 +740,9 @@ bank's analysis is fed only where the top's M7 straps cross its M6 straps,
 so the drop along M6 from a crossing to a macro is counted in the bank's
 share. The top is fed from the core's bumps, one 16 um pad every 50 um for
 each rail, with the VSS lattice offset from the VDD lattice by 25 um in x
-and y about the die centre. The sign-off configuration gives each pad as
+and y. The VDD lattice is centred on the die in y and offset by 25 um in x,
+which gives 30 bumps of each rail on this outline. The core's grid must
+provide bumps of that pitch and size over the block. The sign-off configuration gives each pad as
 points one strap width apart along every M9 strap of its rail under the pad
 (``flow/stlb/feeds.tcl``). The top's analysis loads each bank with that
 bank's full power from the bank's own sign-off run, 60.7 mW in run r07
@@ -758,7 +762,8 @@ whole bank current, a step that comes on top of the bank's own analysis.
 
 The following table gives the drop of each step on VDD, in percent of the
 0.7 V supply, for the grid of run r08 and for the present grid on the same
-kind of placement. The r08 grid had M7 straps over the banks every 6.4 um,
+kind of placement. Each run's figures are taken at its own worst point, and
+the bank row gives the sheet resistance of the bank's M6 straps. The r08 grid had M7 straps over the banks every 6.4 um,
 M8 and M9 straps every 10.8 um, and one 1.6 um feed point for each rail
 every 50 um.
 
