@@ -177,4 +177,9 @@ if {[info exists ::env(BACKEND_THREADS)]} {
 set eco_slew_margin        30
 set eco_cap_margin         10
 set eco_setup_margin       10
-set eco_hold_margin        5
+
+# Hold is repaired in functional mode, whose port budgets count from a
+# reference register chosen for that mode, and the shift mode chooses its
+# own. In the r09 evaluation an L2 fill input repaired to a 5 ps margin
+# missed hold in shift mode at FF by 0.2 ps.
+set eco_hold_margin        12
