@@ -10,10 +10,11 @@ package stlb_model;
   import stlb_pkg::*;
 
   // ---------------------------------------------------------------- constants
-  localparam longint NEVER        = 64'sh3fff_ffff_ffff_ffff;
-  localparam int     PRUNE_MARGIN = 2000;
-  localparam int     HISTORY      = 8;
-  localparam int     ERROR_DRAIN  = 200;
+  localparam longint NEVER           = 64'sh3fff_ffff_ffff_ffff;
+  localparam int     PRUNE_MARGIN    = 2000;
+  localparam int     HISTORY         = 8;
+  localparam int     ERROR_DRAIN     = 200;
+  localparam int     LARGE_IN_FLIGHT = 16;
 
   // ---------------------------------------------------------------- transactions
   typedef struct packed {
@@ -54,8 +55,7 @@ package stlb_model;
 
   typedef enum int {
     FILL_WRITTEN,
-    FILL_DROPPED,
-    FILL_UNCERTAIN
+    FILL_DROPPED
   } fill_outcome_t;
 
   // ---------------------------------------------------------------- addressing
@@ -292,7 +292,6 @@ package stlb_model;
     // counts
     int                 fills_written;
     int                 fills_dropped;
-    int                 fills_uncertain;
 
     function new(int ways);
       this.ways = ways;
@@ -334,40 +333,35 @@ package stlb_model;
 
     // ---------------------------------------------------------- fill
     // offered is what the walker sent; stored is what the macros hold, which
-    // differs only when an upset was injected.
-    function fill_outcome_t fill(translation_t offered, translation_t stored, bit corrupt,
-                                 longint offered_cycle, longint accepted_cycle);
+    // differs only when an upset was injected. Called in the fill's check
+    // cycle, the cycle after its acceptance, so that an invalidation accepted
+    // in the same cycle as the fill is already recorded.
+    function fill_outcome_t fill(translation_t offered, translation_t stored, bit corrupt, longint accepted_cycle);
       model_entry         entry;
       model_entry         matching[$];
-      bit                 uncertain;
       int                 slot;
       int                 occupancy;
       invalidation_record records[$];
 
-      uncertain = 1'b0;
-      records   = closed;
+      // The port drops a matching fill when the invalidation is open in its
+      // check cycle, that is from acceptance cycle a through the cycle
+      // before tlbi_done. Fills accepted earlier are older fills, which the
+      // invalidation removes or the bank drops.
+      records = closed;
       if (open_record != null) records.push_back(open_record);
       foreach (records[index]) begin
-        invalidation_record record;
-        longint             low;
-        longint             high;
-        record = records[index];
-        if (!invalidation_hits(record.request, offered)) continue;
-        low  = (offered_cycle > record.accepted + 1) ? offered_cycle : record.accepted + 1;
-        high = (accepted_cycle < record.done - 1) ? accepted_cycle : record.done - 1;
-        if (low <= high) begin
+        if (!invalidation_hits(records[index].request, offered)) continue;
+        if (accepted_cycle >= records[index].accepted && accepted_cycle < records[index].done) begin
           fills_dropped++;
           return FILL_DROPPED;
         end
-        if (offered_cycle <= record.done && accepted_cycle >= record.done) uncertain = 1'b1;
       end
 
       slot  = slot_of(offered.vpn);
       prune(slot, accepted_cycle);
       entry = new(offered, stored, accepted_cycle, NEVER);
-      entry.uncertain = uncertain;
-      entry.corrupt   = corrupt;
-      last_entry      = entry;
+      entry.corrupt = corrupt;
+      last_entry    = entry;
       unseen.push_back(entry);
 
       // way reuse on a matching key
@@ -378,7 +372,7 @@ package stlb_model;
         if (old.killed_done < accepted_cycle) continue;
         if (key_hits(key_of(offered), old.stored)) matching.push_back(old);
       end
-      if (matching.size() > 1 || uncertain) begin
+      if (matching.size() > 1) begin
         foreach (matching[index]) matching[index].uncertain = 1'b1;
       end
       else if (matching.size() == 1) begin
@@ -400,11 +394,6 @@ package stlb_model;
       if (offered.size != 3'd0) begin
         large_held[bank_of(offered.vpn)] = 1'b1;
         large_changed = accepted_cycle;
-        if (uncertain) large_unsure = 1'b1;
-      end
-      if (uncertain) begin
-        fills_uncertain++;
-        return FILL_UNCERTAIN;
       end
       fills_written++;
       return FILL_WRITTEN;
@@ -440,6 +429,9 @@ package stlb_model;
           if (!invalidation_hits(request, entry.stored)) continue;
           if (entry.killed_at > cycle) entry.killed_at = cycle;
           record.matched.push_back(entry);
+          // A splinter still in flight may be dropped by the bank's compare,
+          // and then its bank's large_held stays low.
+          if (entry.stored.size != 3'd0 && entry.accepted + LARGE_IN_FLIGHT > cycle) large_unsure = 1'b1;
         end
       end
       if (is_invalidate_all(request.kind)) begin

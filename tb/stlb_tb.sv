@@ -237,12 +237,21 @@ module stlb_tb;
   } fill_request_t;
 
   typedef struct {
+    fill_request_t request;
+    longint        accepted;
+    fill_outcome_t outcome;
+  } fill_check_t;
+
+  typedef struct {
     invalidation_t request;
     longint        accepted;
     longint        done;
     int            expect_length;
     int            expect_exact;
     longint        matching_offer;
+    longint        older_fill;
+    translation_t  older_offered;
+    longint        older_rise;
   } invalidation_log_t;
 
   typedef struct {
@@ -291,10 +300,13 @@ module stlb_tb;
 
   fill_request_t      fill_queue[$];
   bit                 fill_presenting = 1'b0;
-  longint             fill_offered_cycle = 0;
   longint             fill_accepted_count = 0;
   longint             fill_last_accepted = -1000;
   longint             fill_ready_low_run = 0;
+  longint             fill_rise = -1;
+  translation_t       fill_last_offered;
+  fill_check_t        fill_checks[$];
+  longint             fill_accept_log[$];
   bit                 fill_stream_on = 1'b0;
   int                 fill_stream_bank = -1;
   translation_t       fill_stream_template;
@@ -311,6 +323,8 @@ module stlb_tb;
   longint             tlbi_accepted_count = 0;
   longint             tlbi_done_count = 0;
   int                 exact_checked = 0;
+  bit                 match_offer_before = 1'b0;
+  bit                 match_offer_two_before = 1'b0;
 
   bit                 history_fill  [HISTORY];
   bit                 history_tlbi  [HISTORY];
@@ -477,6 +491,7 @@ module stlb_tb;
     bit  fill_flag;
     bit  tlbi_flag;
     bit  error_flag;
+    bit  match_now;
 
     slot       = int'(cycle % HISTORY);
     fill_flag  = 1'b0;
@@ -522,10 +537,15 @@ module stlb_tb;
       end
     end
 
+    // check cycle and offer cycle of accepted fills
+    check_fills();
+
     // matching fills offered while an invalidation is open
+    match_now = 1'b0;
     if (tlbi_open && fill_valid && fill_queue.size() > 0 && cycle > tlbi_current.accepted &&
         invalidation_hits(tlbi_current.request, fill_queue[0].offered)) begin
       tlbi_current.matching_offer = cycle;
+      match_now = 1'b1;
     end
 
     // completion
@@ -545,6 +565,11 @@ module stlb_tb;
     end
 
     // fill acceptance
+    if (fill_ready && fill_rise < 0 && cycle > fill_last_accepted) fill_rise = cycle;
+    if (tlbi_open && tlbi_current.older_fill >= 0 && tlbi_current.older_rise == NEVER && fill_rise >= 0 &&
+        fill_last_accepted == tlbi_current.older_fill) begin
+      tlbi_current.older_rise = fill_rise;
+    end
     if (fill_valid && fill_ready) begin
       if (fill_queue.size() == 0) fail("fill accepted with no fill offered");
       else begin
@@ -626,6 +651,8 @@ module stlb_tb;
       end
       tlbi_open = 1'b0;
       walks.delete();
+      fill_checks.delete();
+      fill_rise = cycle;
       model.reset();
       foreach (pages[index]) begin
         pages[index].state = PAGE_ABSENT;
@@ -634,6 +661,9 @@ module stlb_tb;
     end
 
     check_l2();
+
+    match_offer_two_before = match_offer_before;
+    match_offer_before     = match_now;
 
     history_fill[slot]  = fill_flag;
     history_tlbi[slot]  = tlbi_flag;
@@ -770,17 +800,56 @@ module stlb_tb;
 
   // ---------------------------------------------------------------- fills
   function automatic void accept_fill(fill_request_t request);
-    fill_outcome_t outcome;
+    fill_check_t check;
     if (fill_vpn != request.offered.vpn || fill_asid != request.offered.asid || fill_ppn != request.offered.ppn) begin
       fail("bench driver presented a different fill");
     end
-    outcome             = model.fill(request.offered, request.stored, request.corrupt, fill_offered_cycle, cycle);
+    check.request  = request;
+    check.accepted = cycle;
+    check.outcome  = FILL_WRITTEN;
+    fill_checks.push_back(check);
+    fill_accepted_count++;
+    fill_last_accepted = cycle;
+    fill_last_offered  = request.offered;
+    fill_rise          = -1;
+    fill_accept_log.push_back(cycle);
+    if (fill_accept_log.size() > 64) void'(fill_accept_log.pop_front());
+  endfunction
+
+  // A fill is compared with the open invalidation in its check cycle, the
+  // cycle after its acceptance, and is offered to the arbiter from the cycle
+  // after that. walk_fill_ready is low in the check cycle, and in the next
+  // cycle it is high exactly when the fill was dropped.
+  function automatic void check_fills();
+    fill_check_t kept[$];
+    foreach (fill_checks[index]) begin
+      fill_check_t check;
+      check = fill_checks[index];
+      if (cycle == check.accepted + 1) begin
+        if (fill_ready && !reset_window(cycle)) fail("walk_fill_ready high in the check cycle of a fill");
+        check.outcome = settle_fill(check.request, check.accepted);
+        kept.push_back(check);
+      end
+      else if (cycle == check.accepted + 2) begin
+        if (!reset_window(cycle) && check.outcome == FILL_DROPPED && !fill_ready) begin
+          fail("walk_fill_ready low in the cycle after the check cycle of a dropped fill");
+        end
+        if (!reset_window(cycle) && check.outcome == FILL_WRITTEN && fill_ready) begin
+          fail("walk_fill_ready high in the cycle after a fill's check cycle, so it had no cycle to be offered");
+        end
+      end
+      else if (cycle <= check.accepted) kept.push_back(check);
+    end
+    fill_checks = kept;
+  endfunction
+
+  function automatic fill_outcome_t settle_fill(fill_request_t request, longint accepted);
+    fill_outcome_t outcome;
+    outcome = model.fill(request.offered, request.stored, request.corrupt, accepted);
     if (tlbi_open && tlbi_current.request.kind == TLBI_ADDRESS && request.offered.size != 3'd0 && outcome != FILL_DROPPED) begin
       tlbi_current.expect_length = 0;
       tlbi_current.expect_exact  = 0;
     end
-    fill_accepted_count++;
-    fill_last_accepted  = cycle;
     if (request.page >= 0) begin
       if (outcome == FILL_WRITTEN) begin
         pages[request.page].state = PAGE_PRESENT;
@@ -791,6 +860,7 @@ module stlb_tb;
         pages[request.page].entry = null;
       end
     end
+    return outcome;
   endfunction
 
   // ---------------------------------------------------------------- invalidations
@@ -803,6 +873,9 @@ module stlb_tb;
     tlbi_current.expect_length   = 0;
     tlbi_current.expect_exact    = 0;
     tlbi_current.matching_offer  = -1000;
+    tlbi_current.older_fill      = (fill_last_accepted >= 0) ? fill_last_accepted : -1;
+    tlbi_current.older_offered   = fill_last_offered;
+    tlbi_current.older_rise      = (fill_rise >= 0) ? fill_rise : NEVER;
     if (is_invalidate_all(request.kind)) tlbi_current.expect_length = 1;
     else if (request.kind == TLBI_ADDRESS) begin
       if (!model.any_large() && !model.large_unsure && cycle - model.large_changed > 16) tlbi_current.expect_length = 1;
@@ -856,7 +929,17 @@ module stlb_tb;
       fail($sformatf("invalidation kind %0d with no fill in progress took %0d cycles, expected %0d",
                      tlbi_current.request.kind, length, tlbi_current.expect_exact));
     end
-    if (tlbi_current.matching_offer == cycle - 1) fail("tlbi_done right after a cycle with a matching fill offered");
+    if (match_offer_two_before) fail("tlbi_done two cycles after a cycle with a matching fill offered");
+    if (tlbi_current.older_fill >= 0 && !invalidation_hits(tlbi_current.request, tlbi_current.older_offered)) begin
+      if (tlbi_current.older_rise == NEVER) begin
+        fail($sformatf("tlbi_done while the fill accepted %0d cycles before the invalidation was still held",
+                       tlbi_current.accepted - tlbi_current.older_fill));
+      end
+      else if (cycle < tlbi_current.older_rise + 3) begin
+        fail($sformatf("tlbi_done %0d cycles after walk_fill_ready rose behind a fill accepted %0d cycles before the invalidation, before its write",
+                       cycle - tlbi_current.older_rise, tlbi_current.accepted - tlbi_current.older_fill));
+      end
+    end
     if (tlbi_current.expect_length == 2 && length < SWEEP_READS) begin
       fail($sformatf("invalidation kind %0d finished its sweep of 128 sets in %0d cycles", tlbi_current.request.kind, length));
     end
@@ -988,10 +1071,7 @@ module stlb_tb;
       fill_stream_log.push_back(entry);
     end
     if (fill_queue.size() > 0) begin
-      if (!fill_presenting) begin
-        fill_presenting    = 1'b1;
-        fill_offered_cycle = cycle;
-      end
+      fill_presenting = 1'b1;
       fill_valid  = 1'b1;
       fill_vpn    = fill_queue[0].offered.vpn;
       fill_asid   = fill_queue[0].offered.asid;
@@ -1870,14 +1950,15 @@ module stlb_tb;
           if (offset == 1 && variant == 0) note($sformatf("walk_fill_ready high again %0d cycles after a quiet fill", ready_again));
           settle(2);
 
-          // The fill waited in the buffer for its probe until the cycle
-          // before ready rose, so a lookup accepted in that cycle reaches
-          // the bank one slot after the probe (forwarding) or after the
-          // write slot, and sees the fill either way.
-          if (ready_again == 2) begin
+          // With ready back three cycles after acceptance the fill was
+          // probed in the cycle after its check cycle, so a lookup accepted
+          // in the probe cycle reaches the bank one slot after the probe
+          // (forwarding) or after the write slot, and sees the fill either
+          // way.
+          if (ready_again == 3) begin
             foreach (result_by_tag[tag]) begin
-              if (accepted_by_tag[tag] == fill_last_accepted + 1 && result_by_tag[tag] != hit_result(entry)) begin
-                fail($sformatf("lookup accepted the cycle after a fill (probe slot + 1) got %s, expected %s",
+              if (accepted_by_tag[tag] == fill_last_accepted + 2 && result_by_tag[tag] != hit_result(entry)) begin
+                fail($sformatf("lookup accepted in the probe cycle of a fill (probe slot + 1) got %s, expected %s",
                                result_text(result_by_tag[tag]), result_text(hit_result(entry))));
               end
             end
@@ -2474,6 +2555,7 @@ module stlb_tb;
     longint              older_before;
     longint              accept_cycle;
     longint              count;
+    int                  binding;
 
     // sweep length with quiet ports
     page = make_entry(make_vpn(1, 77, fresh_tag()), 16'h0042, 16'h0007, 2'd2, 1'b0, 3'd0);
@@ -2525,7 +2607,11 @@ module stlb_tb;
       if (fill_cycle >= 0 && record.done - fill_cycle >= 1 && record.done - fill_cycle <= 10) begin
         covered[record.done - fill_cycle] = 1'b1;
       end
-      if (fill_cycle < 0 || record.done - fill_cycle != offset) estimate = record.done - record.accepted;
+      // A fill aimed two cycles before tlbi_done holds it one cycle, which
+      // says nothing about the estimate.
+      if (fill_cycle < 0 || (record.done - fill_cycle != offset && !(offset == 2 && record.done - fill_cycle == 3))) begin
+        estimate = record.done - record.accepted;
+      end
       note($sformatf("matching fill for offset %0d: accepted %0d, tlbi_done %0d", offset,
                      fill_cycle - record.accepted, record.done - record.accepted));
       probe_miss(0, key_of(page));
@@ -2533,13 +2619,15 @@ module stlb_tb;
       probe_hit(0, other);
     end
 
-    // A matching fill offered in the cycle before tlbi_done would rise
-    // delays it, so no fill is accepted there; the monitor checks that rule
-    // on every attempt at offset 1.
-    for (int offset = 2; offset <= 10; offset++) begin
-      if (!covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
+    // The register of the fill port shows an offer to the completion logic
+    // one cycle late. A matching fill first offered and accepted in the
+    // cycle before tlbi_done therefore does not delay it and is dropped in
+    // the tlbi_done cycle, while one accepted two cycles before delays it by
+    // a cycle. The monitor checks that rule on every attempt at offset 2.
+    for (int offset = 1; offset <= 10; offset++) begin
+      if (offset != 2 && !covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
     end
-    if (covered[1]) fail("a matching fill was accepted in the cycle before tlbi_done");
+    if (covered[2]) fail("a matching fill was accepted two cycles before tlbi_done");
 
     // matching fills accepted just before an invalidation, with lookups of
     // the page in every cycle around the acceptance
@@ -2698,10 +2786,28 @@ module stlb_tb;
                    older_after_done - older_before));
     if (older_after_done == older_before) fail("no lookup accepted before an invalidation was answered after tlbi_done");
 
+    // fills at the check cycle of the fill port
+    binding = 0;
+    for (int lead = 0; lead <= 1; lead++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        older_fill_at_acceptance(lead, variant, binding);
+      end
+    end
+    note($sformatf("older fills whose write held tlbi_done past a one-set request: %0d", binding));
+    if (binding == 0) fail("no older fill held tlbi_done past a one-set address request");
+    binding = 0;
+    for (int attempt = 0; attempt < 6; attempt++) matching_behind_blocker(attempt, 1'b0, binding);
+    note($sformatf("matching fills behind a fill accepted while open that held tlbi_done: %0d", binding));
+    if (binding == 0) fail("no matching fill held behind the buffer held tlbi_done past a one-set address request");
+    binding = 0;
+    for (int attempt = 0; attempt < 4; attempt++) matching_behind_blocker(attempt, 1'b1, binding);
+    note($sformatf("stale fills held behind an older fill past a one-set request: %0d", binding));
+    check_cycle_ready();
+
     // a 2 MB splinter written at the acceptance edge of an address request
-    for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 4);
-    splinter_at_acceptance(1, 3);
-    splinter_at_acceptance(2, 5);
+    for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 5);
+    splinter_at_acceptance(1, 4);
+    splinter_at_acceptance(2, 6);
 
     // non-matching fills held back to back during a sweep
     clear_all();
@@ -2725,10 +2831,198 @@ module stlb_tb;
     probe_miss(0, key_of(page));
   endtask
 
+  // A fill accepted in the acceptance cycle a (lead 0), or in a-1 so that a
+  // is its check cycle (lead 1), is older than the invalidation, and
+  // tlbi_done waits until it is written or dropped. Only a matching fill of
+  // lead 0 is dropped at the port, because the invalidation is open in its
+  // check cycle. With lookups of its bank on both ports (variants 2 and 3)
+  // its probe waits, and its write comes after the 8 cycles of a one-set
+  // request. Variant 4 is invalidate-all.
+  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding);
+    translation_t      target;
+    translation_t      older;
+    invalidation_t     request;
+    invalidation_log_t record;
+    longint            offered;
+    bit                ready_after[2];
+    bit                matching;
+    bit                busy;
+    int                bank;
+
+    clear_all();
+    bank     = 2;
+    matching = (variant % 2 == 1) || variant == 4;
+    busy     = (variant == 2 || variant == 3);
+    target   = make_entry(make_vpn(bank, 40, fresh_tag()), 16'h0051, 16'h0061, 2'd1, 1'b0, 3'd0);
+    older    = random_entry(bank, 52);
+    if (matching) begin
+      older     = target;
+      older.ppn = ~target.ppn;
+    end
+    if (variant == 4) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+    else request = make_invalidation(TLBI_ADDRESS, target.vpn, target.vpn, target.asid, target.vmid, target.regime);
+    fill(target);
+    settle(4);
+
+    // fill at an idle port, request lead cycles later
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    stream_keys[0].push_back(key_of(random_entry(bank, 60)));
+    stream_keys[1].push_back(key_of(random_entry(bank, 61)));
+    if (busy) begin
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_cycles(4);
+    end
+    while (!fill_ready || !tlbi_ready) @(negedge clk);
+    offered = cycle;
+    fill(older);
+    wait_until(offered + lead);
+    tlbi_queue.push_back(request);
+    wait_until(offered + 1);
+    ready_after[0] = fill_ready;
+    @(negedge clk);
+    ready_after[1] = fill_ready;
+    while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(2);
+    record = tlbi_log[$];
+
+    if (fill_last_accepted != offered || record.accepted != offered + lead) begin
+      fail($sformatf("older fill case: fill accepted at %0d and request at %0d, expected %0d and %0d", fill_last_accepted,
+                     record.accepted, offered, offered + lead));
+    end
+    if (ready_after[0]) fail("older fill case: walk_fill_ready high in the check cycle");
+    if (matching && lead == 0 && !ready_after[1]) fail("matching fill accepted in cycle a was not dropped in its check cycle");
+    if (!(matching && lead == 0) && ready_after[1]) fail("older fill case: fill dropped at the port without a matching open invalidation in its check cycle");
+    if (!matching && record.older_rise != NEVER && record.older_rise + 3 > record.accepted + DONE_ONE_SET) binding++;
+    note($sformatf("fill accepted %0d cycles before %s (%s%s): ready again at a+%0d, tlbi_done at a+%0d", lead,
+                   variant == 4 ? "invalidate-all" : "a one-set request", matching ? "matching" : "not matching",
+                   busy ? ", bank busy" : "", record.older_rise - record.accepted, record.done - record.accepted));
+    probe_miss(0, key_of(target));
+    if (matching) probe_miss(1, key_of(older));
+    else probe_hit(1, older);
+  endtask
+
+  // A matching fill waits behind a fill that holds the buffer, while both
+  // ports send lookups to that fill's bank. The blocker does not match and is
+  // accepted while the one-set request is open, or, for a stale fill, it is
+  // accepted before the request and the matching fill is offered from
+  // acceptance. The matching fill is dropped in its check cycle, and
+  // tlbi_done comes no earlier than two cycles after that.
+  task automatic matching_behind_blocker(int attempt, bit stale, inout int binding);
+    translation_t      page;
+    translation_t      again;
+    translation_t      blocker;
+    invalidation_t     request;
+    invalidation_log_t record;
+    longint            count;
+    longint            accepted;
+    int                bank;
+
+    clear_all();
+    page    = make_entry(make_vpn(1, 30 + attempt, fresh_tag()), 16'h0071, 16'h0081, 2'd3, 1'b0, 3'd0);
+    bank    = 3;
+    blocker = random_entry(bank, 70 + attempt);
+    request = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+    fill(page);
+    settle(4);
+    again     = page;
+    again.ppn = ~page.ppn;
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    stream_keys[0].push_back(key_of(random_entry(bank, 5)));
+    stream_keys[1].push_back(key_of(random_entry(bank, 6)));
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    wait_cycles(4);
+
+    count = fill_accepted_count;
+    if (stale) begin
+      while (!fill_ready || !tlbi_ready) @(negedge clk);
+      fill(blocker);
+      fill(again);
+      wait_cycles(1 + attempt % 2);
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+    end
+    else begin
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+      wait_cycles(attempt % 3);
+      fill(blocker);
+      fill(again);
+    end
+    while (fill_accepted_count < count + 2) @(negedge clk);
+    accepted = fill_last_accepted;
+    while (tlbi_open) @(negedge clk);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(2);
+    record = tlbi_log[$];
+
+    if (accepted < record.accepted) begin
+      note("matching fill behind a blocker: accepted before the request, case not reached");
+    end
+    else begin
+      if (record.done < accepted + 3) begin
+        fail($sformatf("tlbi_done %0d cycles after the acceptance of a matching fill, before two cycles past its drop",
+                       record.done - accepted));
+      end
+      if (accepted + 3 > record.accepted + DONE_ONE_SET) binding++;
+      note($sformatf("%s fill behind a blocker: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
+                     accepted - record.accepted, record.done - record.accepted));
+    end
+    probe_miss(0, key_of(page));
+    probe_hit(1, blocker);
+  endtask
+
+  // walk_fill_ready around a fill at a quiet port. A fill dropped while a
+  // sweep is open holds the buffer for its check cycle only, and a written
+  // one also for the cycle of its probe.
+  task automatic check_cycle_ready();
+    translation_t  page;
+    translation_t  other;
+    invalidation_t request;
+    bit            pattern[2][3];
+
+    clear_all();
+    page       = make_entry(make_vpn(0, 11, fresh_tag()), 16'h0091, 16'h00A1, 2'd0, 1'b0, 3'd0);
+    other      = page;
+    other.vpn  = make_vpn(0, 12, fresh_tag());
+    other.asid = page.asid ^ 16'h0400;
+    request    = make_invalidation(TLBI_ASID, '0, '0, page.asid, page.vmid, page.regime);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    wait_cycles(20);
+    for (int index = 0; index < 2; index++) begin
+      if (index == 1) begin
+        while (tlbi_open) @(negedge clk);
+        settle(2);
+      end
+      while (!fill_ready) @(negedge clk);
+      fill(index == 0 ? page : other);
+      for (int step = 0; step < 3; step++) begin
+        @(negedge clk);
+        pattern[index][step] = fill_ready;
+      end
+      if (index == 0 && !tlbi_open) fail("check cycle ready case: the sweep closed before the fill");
+    end
+    settle(2);
+    note($sformatf("walk_fill_ready after a dropped fill %0d%0d%0d, after a written fill %0d%0d%0d", pattern[0][0],
+                   pattern[0][1], pattern[0][2], pattern[1][0], pattern[1][1], pattern[1][2]));
+    if (pattern[0][0] || !pattern[0][1] || !pattern[0][2]) fail("a dropped fill did not hold the buffer for exactly its check cycle");
+    if (pattern[1][0] || pattern[1][1] || !pattern[1][2]) fail("a written fill at a quiet port did not take three cycles");
+    probe_miss(0, key_of(page));
+    probe_hit(1, other);
+  endtask
+
   // The splinter shares its 2 MB page with the entry in set 0 and sits in set
-  // 1 of the same bank. Accepted at a-lead with the bank idle, it is probed at
-  // a-lead+1 and written at the end of a-lead+4, so a lead of 4 writes it at
-  // the acceptance edge a, where large_held is still low.
+  // 1 of the same bank. Accepted at a-lead with the bank idle, it is checked
+  // at a-lead+1, probed at a-lead+2 and written at the end of a-lead+5, so a
+  // lead of 5 writes it at the acceptance edge a, where large_held is still
+  // low.
   task automatic splinter_at_acceptance(int bank, int lead);
     translation_t        near_entry;
     translation_t        splinter;
@@ -2737,7 +3031,7 @@ module stlb_tb;
     invalidation_log_t   record;
     logic [VPN_BITS-1:0] base;
     longint              offered;
-    bit                  ready_after[2];
+    bit                  ready_after[3];
 
     clear_all();
     base       = {fresh_tag(), 9'd0};
@@ -2753,7 +3047,7 @@ module stlb_tb;
     while (!fill_ready || !tlbi_ready) @(negedge clk);
     offered = cycle;
     fill(splinter);
-    for (int step = 0; step < 2; step++) begin
+    for (int step = 0; step < 3; step++) begin
       @(negedge clk);
       ready_after[step] = fill_ready;
     end
@@ -2776,7 +3070,9 @@ module stlb_tb;
       fail($sformatf("splinter case: fill accepted at %0d and request at %0d, expected %0d and %0d", fill_last_accepted,
                      record.accepted, offered, offered + lead));
     end
-    if (ready_after[0] || !ready_after[1]) fail("splinter case: the fill was not probed in the cycle after its acceptance");
+    if (ready_after[0] || ready_after[1] || !ready_after[2]) begin
+      fail("splinter case: the fill was not probed in the cycle after its check cycle");
+    end
     note($sformatf("2 MB splinter in bank %0d accepted %0d cycles before the address request: tlbi_done after %0d cycles",
                    bank, lead, record.done - record.accepted));
     if (record.done - record.accepted < SWEEP_READS) fail("splinter case: the bank holding the splinter was not swept");
@@ -3033,12 +3329,13 @@ module stlb_tb;
     check_entries(fillers, 1'b1);
   endtask
 
-  // The lookup reaches the bank one slot after the probe.
+  // The fill is probed two cycles after its acceptance, and the lookup
+  // reaches the bank one slot after the probe.
   task automatic fill_then_forward(translation_t entry);
     settle(2);
     while (!fill_ready) @(negedge clk);
     fill(entry);
-    @(negedge clk);
+    wait_cycles(2);
     expect_hit(bank_of(entry.vpn) % 2, entry);
     settle(2);
   endtask
@@ -3764,7 +4061,56 @@ module stlb_tb;
         for (int index = 0; index < fill_stream_log.size(); index += 5) probe_hit(index % 2, fill_stream_log[index]);
       end
     end
+
+    // back-to-back fills at quiet ports, to every bank in turn and to one bank
+    clear_all();
+    entries.delete();
+    for (int index = 0; index < 12; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_burst(entries, 3, "to the banks in turn");
+    settle(2);
+    check_entries(entries, 1'b1);
+    entries.delete();
+    for (int index = 0; index < 8; index++) entries.push_back(random_entry(1, $urandom % SETS));
+    fill_burst(entries, 3, "to one bank");
+    settle(2);
+    check_entries(entries, 1'b1);
+
+    // matching fills back to back while a sweep is open, each dropped in its
+    // check cycle
+    request = make_invalidation(TLBI_ASID, '0, '0, asid, vmid, 2'd1);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    entries.delete();
+    for (int index = 0; index < 12; index++) begin
+      entries.push_back(make_entry(make_vpn(index % BANKS, $urandom % SETS, fresh_tag()), asid, vmid, 2'd1, 1'b0, 3'd0));
+    end
+    fill_burst(entries, 2, "matching an open sweep");
+    if (!tlbi_open) fail("the sweep closed during the burst of matching fills");
+    while (tlbi_open) @(negedge clk);
+    settle(2);
+    check_entries(entries, 1'b0);
+
     for (int pace = 0; pace < 4; pace++) sweep_way_reuse(pace, pace);
+  endtask
+
+  // Fills offered back to back are accepted exactly gap cycles apart.
+  task automatic fill_burst(translation_t entries[$], int gap, string label);
+    longint first;
+    int     wrong;
+    first = fill_accepted_count;
+    fill_accept_log.delete();
+    foreach (entries[index]) fill(entries[index]);
+    while (fill_accepted_count < first + entries.size()) @(negedge clk);
+    wrong = 0;
+    for (int index = 1; index < fill_accept_log.size(); index++) begin
+      if (fill_accept_log[index] - fill_accept_log[index - 1] != gap) wrong++;
+    end
+    note($sformatf("%0d fills back to back %s: accepted over %0d cycles", entries.size(), label,
+                   fill_accept_log[$] - fill_accept_log[0]));
+    if (wrong > 0) begin
+      fail($sformatf("fills back to back %s: %0d of %0d gaps between acceptances differ from %0d cycles", label, wrong,
+                     entries.size() - 1, gap));
+    end
   endtask
 
   // Non-global fills of another ASID reuse the ways of global entries that
