@@ -3,13 +3,14 @@
 # Murphi model checks of lookup, fill and invalidation order
 # ============================================================================
 
-MODEL_SOURCE  := model/murphi
-MODEL_BUILD   := build/model
-MODEL_MODELS  := stlb_messages stlb_pipeline
-MODEL_THREADS := 2
-MODEL_LIMIT   := 300
-MODEL_RUMUR   := rumur --deadlock-detection stuttering
-MODEL_CC      := cc -O2 -mcx16
+MODEL_SOURCE      := model/murphi
+MODEL_BUILD       := build/model
+MODEL_MODELS      := stlb_messages stlb_pipeline
+MODEL_THREADS     := 2
+MODEL_LIMIT       := 300
+MODEL_FAULT_LIMIT := 900
+MODEL_RUMUR       := rumur --deadlock-detection stuttering
+MODEL_CC          := cc -O2 -mcx16
 
 MODEL_FAULTS_stlb_messages := FIX_R1 FIX_R2 FIX_S1 FIX_S2 FIX_S5
 MODEL_FAULTS_stlb_pipeline := FIX_R1 FIX_R2 FIX_S1 FIX_S2 FIX_S5 FIX_M1 FIX_M2
@@ -51,7 +52,9 @@ model: $(MODEL_MODELS:%=$(MODEL_BUILD)/%.verifier)
 
 # ---------------------------------------------------------------------------- faulty variants
 # Each switch is turned off in a copy of its model, which must then fail.
-# One thread keeps the breadth-first trace the shortest one.
+# One thread keeps the breadth-first trace the shortest one. The completion
+# bound of the cycle model is reached late in the search, so these runs get
+# a longer limit than the fixed models.
 model-faults: | model-tool
 	@mkdir -p $(MODEL_BUILD)/faults
 	@status=0; \
@@ -68,7 +71,7 @@ model-faults: | model-tool
 	    fi; \
 	    $(MODEL_RUMUR) --threads 1 --quiet --output $$base.c $$base.m && \
 	    $(MODEL_CC) -o $$base.verifier $$base.c -lpthread || { status=1; continue; }; \
-	    timeout $(MODEL_LIMIT) $$base.verifier > $$base.log 2>&1; \
+	    timeout $(MODEL_FAULT_LIMIT) $$base.verifier > $$base.log 2>&1; \
 	    code=$$?; \
 	    found=$$(grep -A 2 'error trace for the error' $$base.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
 	    steps=$$(( $$(grep -c ' fired\.$$' $$base.log) - 1 )); \

@@ -73,6 +73,7 @@ var
   offer       : fill_t;
   buffer_full : boolean;
   buffer      : fill_t;
+  checking    : boolean;
   probe_full  : boolean;
   probe       : fill_t;
 
@@ -137,9 +138,13 @@ begin
          (probe_full & (probe.before | (count_during & probe.during)));
 end;
 
+-- The completion logic sees an offer through the port's offer register. An
+-- offer raised in the cycle that loads tlbi_done is ordered after tlbi_done
+-- here, as every event of that cycle is, so an offer that is present has
+-- been registered. A fill in its check cycle is the register's offer too.
 function offer_pending() : boolean;
 begin
-  return FIX_S1 & offer_valid & fill_match(offer);
+  return FIX_S1 & ((offer_valid & fill_match(offer)) | (buffer_full & checking & fill_match(buffer)));
 end;
 
 function work_left() : boolean;
@@ -152,6 +157,13 @@ end;
 function done_due() : boolean;
 begin
   return engine = E_OPEN & !work_left() & (FIX_S5 | !fills_pending(true));
+end;
+
+-- The check of an accepted fill depends only on the engine, so it is taken
+-- before every other step but the engine's acceptance and tlbi_done.
+function settled() : boolean;
+begin
+  return !done_due() & !checking;
 end;
 
 -- ---------------------------------------------------------------- helpers
@@ -198,6 +210,7 @@ begin
   undefine offer;
   buffer_full := false;
   undefine buffer;
+  checking    := false;
   probe_full  := false;
   undefine probe;
 
@@ -213,7 +226,7 @@ end;
 -- ---------------------------------------------------------------- lookups
 ruleset r : req_t; p : bank_t do
   rule "requester sends lookup"
-    !done_due() & requester[r] = R_IDLE
+    settled() & requester[r] = R_IDLE
   ==>
   begin
     requester[r]     := R_WAITING;
@@ -227,7 +240,7 @@ endruleset;
 
 ruleset r : req_t do
   rule "bank reads lookup set"
-    !done_due() & lookup[r].stage = L_QUEUED
+    settled() & lookup[r].stage = L_QUEUED
   ==>
   var b : bank_t;
   begin
@@ -243,7 +256,7 @@ ruleset r : req_t do
   end;
 
   rule "bank filters lookup and sends response"
-    !done_due() & lookup[r].stage = L_READ
+    settled() & lookup[r].stage = L_READ
   ==>
   var active : boolean;
   begin
@@ -264,7 +277,7 @@ ruleset r : req_t do
   end;
 
   rule "requester receives response"
-    !done_due() & lookup[r].stage = L_RESPONSE
+    settled() & lookup[r].stage = L_RESPONSE
   ==>
   begin
     if requester[r] != R_WAITING then
@@ -287,7 +300,7 @@ endruleset;
 -- ---------------------------------------------------------------- walker and fill port
 ruleset p : bank_t; a : asid_t; s : size_t do
   rule "walker offers fill"
-    !done_due() & !offer_valid & (a = ASID_A | (s = SIZE_4K & p = 1))
+    settled() & !offer_valid & (a = ASID_A | (s = SIZE_4K & p = 1))
   ==>
   begin
     offer_valid     := true;
@@ -299,27 +312,37 @@ ruleset p : bank_t; a : asid_t; s : size_t do
 endruleset;
 
 rule "fill port accepts fill"
-  !done_due() & offer_valid & !buffer_full
+  settled() & offer_valid & !buffer_full
 ==>
 begin
   if engine = E_OPEN & !work_left() & late_fills <= LATE_FILL_LIMIT then
     late_fills := late_fills + 1;
   endif;
-  if FIX_R1 & fill_match(offer) then
-    -- dropped at the port
-  else
-    buffer_full   := true;
-    buffer        := offer;
-    buffer.drop   := false;
-    buffer.before := false;
-    buffer.during := !FIX_S5 & engine = E_OPEN;
-  endif;
-  offer_valid := false;
+  buffer_full   := true;
+  buffer        := offer;
+  buffer.drop   := false;
+  buffer.before := false;
+  buffer.during := !FIX_S5 & engine = E_OPEN;
+  checking      := true;
+  offer_valid   := false;
   undefine offer;
 end;
 
+-- The registered compare of the check cycle drops a fill that matches the
+-- invalidation open at that time.
+rule "fill port checks fill"
+  !done_due() & buffer_full & checking
+==>
+begin
+  if FIX_R1 & fill_match(buffer) then
+    buffer_full := false;
+    undefine buffer;
+  endif;
+  checking := false;
+end;
+
 rule "fill port sends probe"
-  !done_due() & buffer_full & !probe_full
+  settled() & buffer_full & !checking & !probe_full
 ==>
 begin
   probe_full  := true;
@@ -329,7 +352,7 @@ begin
 end;
 
 rule "bank writes fill"
-  !done_due() & probe_full
+  settled() & probe_full
 ==>
 var b : bank_t;
 var target : asid_t;
@@ -439,7 +462,7 @@ end;
 
 ruleset b : bank_t do
   rule "bank receives sweep"
-    !done_due() & sweep_msg[b] != M_NONE
+    settled() & sweep_msg[b] != M_NONE
   ==>
   begin
     if sweep[b].reading then
@@ -465,7 +488,7 @@ ruleset b : bank_t do
   end;
 
   rule "bank clears swept ways"
-    !done_due() & sweep[b].reading
+    settled() & sweep[b].reading
   ==>
   begin
     for w : asid_t do
@@ -487,7 +510,7 @@ ruleset b : bank_t do
   end;
 
   rule "engine receives clear acknowledge"
-    !done_due() & swept_msg[b]
+    settled() & swept_msg[b]
   ==>
   begin
     if engine != E_OPEN | expect[b] != X_WAIT then
@@ -545,7 +568,7 @@ begin
 end;
 
 rule "requester receives tlbi_done"
-  !done_due() & done_msg
+  settled() & done_msg
 ==>
 begin
   if invalidator != I_WAITING then

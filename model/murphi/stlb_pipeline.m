@@ -17,7 +17,8 @@ const
   SETS            : 2;
   LAG_LIMIT       : 1;
   FILL_WAIT_LIMIT : 2;
-  DONE_BOUND      : 15;
+  DONE_BOUND      : 16;
+  MATCH_LIMIT     : 1;
   AGE_NONE        : 6;
 
 -- ---------------------------------------------------------------- types
@@ -58,6 +59,13 @@ type
     fill  : fill_t;
   end;
 
+  -- fields of an offer that the port's compare reads
+  offer_key_t : record
+    set  : set_t;
+    asid : asid_t;
+    size : size_t;
+  end;
+
   sweep_stage_t : record
     valid : boolean;
     set   : set_t;
@@ -83,8 +91,11 @@ var
 
   offer_valid : boolean;
   offer       : fill_t;
+  offer_q_ok  : boolean;
+  offer_q     : offer_key_t;
   buffer_full : boolean;
   buffer      : fill_t;
+  checking    : boolean;
   fill_wait   : 0..FILL_WAIT_LIMIT;
   bank_fill   : bank_fill_t;
 
@@ -108,6 +119,7 @@ var
   clear_pulse : boolean;
   done_q      : boolean;
   wait        : 0..DONE_BOUND+1;
+  matches     : 0..MATCH_LIMIT;
 
 -- ---------------------------------------------------------------- match
 -- The address invalidation names set 0 and ASID A.
@@ -127,6 +139,14 @@ end;
 function fill_match(f : fill_t) : boolean;
 begin
   return open & tlbi_match(criterion, f.set, f.asid, f.size);
+end;
+
+-- The port compares the offer of the cycle before, from its register, with
+-- tlbi_open, which is high from a+1 through the tlbi_done cycle.
+function offer_hit() : boolean;
+begin
+  return offer_q_ok & (open | done_q) &
+         tlbi_match(criterion, offer_q.set, offer_q.asid, offer_q.size);
 end;
 
 -- ---------------------------------------------------------------- inputs
@@ -201,22 +221,18 @@ begin
     endif;
   endif;
 
-  -- offered matching fill, as held since an earlier cycle
-  if FIX_S1 & offer_valid then
-    if fill_match(offer) then
-      return false;
-    endif;
+  -- matching offer of the cycle before
+  if FIX_S1 & offer_hit() then
+    return false;
   endif;
   return true;
 end;
 
 -- ---------------------------------------------------------------- arbiter
+-- A fill is not offered to the arbiter in its check cycle.
 function probe_wants() : boolean;
 begin
-  if !buffer_full | bank_fill.stage = 1 | bank_fill.stage = 2 then
-    return false;
-  endif;
-  return !(FIX_R1 & fill_match(buffer));
+  return buffer_full & !checking & bank_fill.stage != 1 & bank_fill.stage != 2;
 end;
 
 function sweep_wants() : boolean;
@@ -297,8 +313,12 @@ var next_entry       : array [set_t] of array [asid_t] of entry_t;
 var next_large       : boolean;
 var next_offer_valid : boolean;
 var next_offer       : fill_t;
+var next_offer_q_ok  : boolean;
+var next_offer_q     : offer_key_t;
 var next_buffer_full : boolean;
 var next_buffer      : fill_t;
+var next_checking    : boolean;
+var hit_now          : boolean;
 var next_bank        : bank_fill_t;
 var next_read        : sweep_stage_t;
 var next_match       : sweep_stage_t;
@@ -318,6 +338,7 @@ begin
   accept   := tlbi_in != TLBI_NONE;
   done_now := done_condition();
   over_now := open & sweep_over();
+  hit_now  := offer_hit();
 
   -- engine state of the next cycle
   next_open := open;
@@ -338,7 +359,7 @@ begin
   undefine written_set;
   undefine written_way;
 
-  -- walker offer, compared in every cycle it is held
+  -- walker offer, held until accepted
   next_offer_valid := offer_valid;
   next_offer       := offer;
   if fill_in != FILL_NONE then
@@ -346,20 +367,31 @@ begin
     next_offer           := fill_of(fill_in);
     next_offer.must_drop := fill_match(next_offer);
     next_offer.drop      := false;
-  endif;
-  if next_offer_valid & FIX_S1 & FIX_M1 then
-    if fill_match(next_offer) then
-      next_offer.drop := true;
+    if next_offer.must_drop & matches < MATCH_LIMIT then
+      matches := matches + 1;
     endif;
   endif;
 
-  -- fill buffer
+  -- offer register, loaded from the walker pins of this cycle
+  next_offer_q_ok := next_offer_valid;
+  undefine next_offer_q;
+  if next_offer_valid then
+    next_offer_q.set  := next_offer.set;
+    next_offer_q.asid := next_offer.asid;
+    next_offer_q.size := next_offer.size;
+  endif;
+
+  -- fill buffer, the check cycle drops a fill that the offer register
+  -- matches, and a checked fill waits for its probe
   next_buffer_full := buffer_full;
   next_buffer      := buffer;
+  next_checking    := false;
   if buffer_full then
-    if FIX_R1 & fill_match(buffer) then
-      next_buffer_full := false;
-      undefine next_buffer;
+    if checking then
+      if FIX_R1 & FIX_M1 & hit_now then
+        next_buffer_full := false;
+        undefine next_buffer;
+      endif;
     elsif slot = SLOT_PROBE then
       next_buffer_full := false;
       undefine next_buffer;
@@ -368,17 +400,21 @@ begin
 
   -- fill port, ready is high while the buffer is empty
   if next_offer_valid & !buffer_full then
-    if FIX_R1 & (next_offer.drop | fill_match(next_offer)) then
-      -- dropped at the port
-    else
-      next_buffer_full   := true;
-      next_buffer        := next_offer;
-      next_buffer.drop   := false;
-      next_buffer.before := false;
-      next_buffer.during := !FIX_S5 & open;
-    endif;
-    next_offer_valid := false;
+    next_buffer_full   := true;
+    next_buffer        := next_offer;
+    next_buffer.drop   := false;
+    next_buffer.before := false;
+    next_buffer.during := !FIX_S5 & open;
+    next_checking      := true;
+    next_offer_valid   := false;
     undefine next_offer;
+  endif;
+
+  -- An offer first raised in the cycle that loads tlbi_done is seen by the
+  -- offer register only after it. By the walker rule it comes from a walk
+  -- that started after acceptance, so it may be written.
+  if done_now & fill_in != FILL_NONE & next_offer_valid then
+    next_offer.must_drop := false;
   endif;
 
   if slot = SLOT_PROBE then
@@ -556,6 +592,7 @@ begin
     clear_pulse := criterion = KIND_ALL;
     lag         := 0;
     wait        := 0;
+    matches     := 0;
 
     -- state that the invalidation makes stale
     for s : set_t do
@@ -620,6 +657,7 @@ begin
     undefine lag;
     clear_pulse := false;
     wait        := 0;
+    matches     := 0;
   elsif open then
     if slot = SLOT_SWEEP then
       sweep_next := sweep_next + 1;
@@ -645,8 +683,11 @@ begin
   large_held  := next_large;
   offer_valid := next_offer_valid;
   offer       := next_offer;
+  offer_q_ok  := next_offer_q_ok;
+  offer_q     := next_offer_q;
   buffer_full := next_buffer_full;
   buffer      := next_buffer;
+  checking    := next_checking;
   bank_fill   := next_bank;
   sweep_read  := next_read;
   sweep_match := next_match;
@@ -669,8 +710,11 @@ begin
 
   offer_valid := false;
   undefine offer;
+  offer_q_ok  := false;
+  undefine offer_q;
   buffer_full := false;
   undefine buffer;
+  checking    := false;
   fill_wait   := 0;
   undefine bank_fill;
   bank_fill.stage := 0;
@@ -693,12 +737,17 @@ begin
   clear_pulse := false;
   done_q      := false;
   wait        := 0;
+  matches     := 0;
 end;
 
 -- ---------------------------------------------------------------- clock
+-- Every matching offer holds tlbi_done, so a walker that offered matching
+-- fills without end would hold it off. New matching offers while an
+-- invalidation is open are therefore limited to MATCH_LIMIT.
 ruleset lookup_in : lookup_in_t; fill_in : fill_in_t; tlbi_in : tlbi_in_t; lookup_first : boolean do
   rule "clock"
     (fill_in = FILL_NONE | !offer_valid) &
+    (fill_in = FILL_NONE | matches < MATCH_LIMIT | !fill_match(fill_of(fill_in))) &
     (tlbi_in = TLBI_NONE | (!open & !done_q)) &
     (lookup_in = LOOK_NONE | lookup_in = LOOK_OTHER | observed.age = 0) &
     (lookup_in = LOOK_NONE | slot_of(true, lookup_first) = SLOT_LOOKUP) &
