@@ -20,6 +20,8 @@ include flow/stlb_bank/stlb_bank.mk
 include flow/stlb/stlb.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include formal/formal.mk
 
 # ---------------------------------------------------------------- checks
 

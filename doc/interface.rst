@@ -566,21 +566,26 @@ set, all responses are misses.
 3.3 Fills
 ---------
 
-The fill port holds one fill. An accepted fill that is not dropped writes one
-4 KB entry into bank VPN[1:0], set VPN[8:2]. It replaces the entry of the
-same key if one is present (the entry that a lookup with the fill's VPN,
-ASID, VMID and regime would hit), else it takes a free way, else it evicts
-one entry of that set. The evicted entry is chosen by pseudo-LRU, which the
-testbench must not predict, except that it is not the entry written or hit
-last in that set. A fill into a set with a free way evicts nothing.
+The fill port holds one fill. A fill accepted in cycle t is checked against
+the open invalidation in t+1 and offered to the banks from t+2.
+``walk_fill_ready`` is high again in t+2 after a dropped fill and in t+3 at
+the earliest otherwise, so the port accepts at most one fill every two
+cycles, and one every three cycles while the fills are written. An accepted fill that is not dropped writes one 4 KB entry into bank
+VPN[1:0], set VPN[8:2]. It replaces the entry of the same key if one is
+present (the entry that a lookup with the fill's VPN, ASID, VMID and regime
+would hit), else it takes a free way, else it evicts one entry of that set.
+The evicted entry is chosen by pseudo-LRU, which the testbench must not
+predict, except that it is not the entry written or hit last in that set. A
+fill into a set with a free way evicts nothing.
 
 A fill that is not dropped is seen by each lookup accepted in or after the
 first cycle in which ``walk_fill_ready`` is high after the fill's acceptance.
 A lookup accepted earlier may or may not see it.
 
-A fill that matches the open invalidation in a cycle in which it is offered
-is accepted and dropped at the port as soon as ``walk_fill_ready`` is high,
-and it is never written. A matching fill accepted in or before the
+A fill accepted in cycle t is dropped at the port, and never written, when
+an invalidation that it matches is open in cycle t or t+1. The compare is made
+from a register that holds the previous cycle's offer, so that no path from
+a walker pin passes through it. A matching fill accepted in or before the
 invalidation's acceptance cycle is either dropped or written and then
 removed before ``tlbi_done`` (section 6, case 10). The walker must discard a
 walk that is in progress when an invalidation is accepted, unless that
@@ -600,22 +605,28 @@ guarantees hold, with "matching" as in the specification, section 5.1:
    that was written before cycle a, or whose fill was accepted in or before
    cycle a.
 2. A lookup accepted after cycle a never hits such an entry.
-3. A matching fill offered after cycle a, while the invalidation is open, is
-   never written.
-4. A fill that does not match is written as if no invalidation were open and
-   does not delay ``tlbi_done``. The one exception is a fill with a size
-   other than 0 that is written while an address request is open. Its bank
-   then sweeps all sets, and ``tlbi_done`` waits for that sweep.
+3. A matching fill accepted in cycle a or later, up to and including the
+   ``tlbi_done`` cycle, is never written. A matching fill that is offered in
+   cycle a and not accepted then is accepted before the ``tlbi_done`` cycle.
+4. A fill accepted in or after cycle a that does not match is written as if
+   no invalidation were open and does not delay ``tlbi_done``. The one
+   exception is a fill with a size other than 0 that is written during an
+   address request at or before the edge that ends cycle d-2, where d is the
+   ``tlbi_done`` cycle. Its bank then sweeps all sets, and ``tlbi_done``
+   waits for that sweep.
 
-A matching fill that is offered holds ``tlbi_done`` for as long as it is
-offered, so a walker that offered matching fills in every cycle would hold it
-off. Without such fills, and with no fill in progress at acceptance,
-``tlbi_done`` comes 7 cycles after acceptance for kind 0 (and 5 to 7), and 8
-cycles after acceptance for an address request while no bank holds a splinter
-of a large page (``STATUS[4:1]`` all 0). VMID, ASID and range requests, and
-address requests while any bank holds a large-page splinter, sweep all sets.
-Under the workload of the specification, section 8, such a sweep completes
-within 256 cycles of acceptance, and about 251 in the design.
+Of the fills that match, only one offered in cycle a and not accepted then
+delays ``tlbi_done``, until it has been dropped. A matching fill first
+offered after cycle a never delays it, and it is written when it is
+accepted after the ``tlbi_done`` cycle. Such a fill comes from a walk that
+started after cycle a (section 3.3). With no fill in progress at acceptance
+and none offered in cycle a, ``tlbi_done`` comes 7 cycles after acceptance
+for kind 0 (and 5 to 7), and 8 cycles after acceptance for an address
+request while no bank holds a splinter of a large page (``STATUS[4:1]`` all
+0) and none is written during the request. VMID, ASID and range requests, and address requests
+while any bank holds a large-page splinter, sweep all sets. Under the workload
+of the specification, section 8, such a sweep completes within 256 cycles of
+acceptance, and about 251 in the design.
 
 3.5 L2 fill bus
 ---------------
@@ -826,11 +837,21 @@ A ring reset alone (``ring_rst_n`` low) is seen at the ports as follows:
 1. ``ring_out_valid`` is low from at most 4 ``ring_clk`` cycles after
    ``ring_rst_n`` falls until the node leaves reset, and a packet in
    progress on ``ring_out`` may be cut short.
-2. A request in progress is dropped and gets no response. A write whose
-   handshake is in progress may or may not take effect.
+2. A request in progress is dropped and gets no response, unless its
+   response has already started on ``ring_out`` when the node enters reset
+   (at the third ``ring_clk`` edge after ``ring_rst_n`` falls, in the
+   design). A read that is dropped changes no register. A write whose
+   handshake is in progress may or may not take effect, and a later read
+   returns the old or the written value.
 3. A packet whose first byte arrives at least 6 ``ring_clk`` cycles after
-   ``ring_rst_n`` rises is handled normally. Bytes that arrive earlier may
-   be discarded.
+   ``ring_rst_n`` rises is handled normally. In the design the node is held
+   in reset through the second ``ring_clk`` edge after the rise. It discards
+   the bytes that arrive in the first two cycles after the rise and takes
+   the next byte as the first byte of a packet. A request whose first byte
+   arrives in the third cycle after the rise, or later, gets its normal
+   response. A request whose first byte arrives in the first cycle after the
+   rise gets no response, and its third byte heads a new packet with the
+   bytes that follow it without a gap.
 4. The core side is unaffected. Lookups, fills, invalidations, the L2 fill
    bus and the register values other than a write in progress go on as
    before.
@@ -909,13 +930,16 @@ are cycles at the ports.
        responding after ``tlbi_done`` sees it.
    * - 11
      - fill against an open invalidation, not accepted by cycle a
-     - A matching fill is accepted and dropped at the port, including a fill
-       that was offered earlier and was still waiting when the invalidation
-       opened. ``tlbi_done`` waits until it is dropped, and an offer raised
-       in the last cycle before ``tlbi_done`` would rise delays it. A fill
-       that does not match is written normally and does not delay
+     - A matching fill accepted in cycle a or later, up to and including the
+       ``tlbi_done`` cycle, is dropped at the port in the cycle after its
+       acceptance. A matching fill that was offered earlier and was still
+       waiting in cycle a is always accepted in that window, because
+       ``tlbi_done`` waits until it is dropped. A matching fill first
+       offered after cycle a does not delay ``tlbi_done``, and when it is
+       accepted after the ``tlbi_done`` cycle it is written. A fill that
+       does not match is written normally and does not delay
        ``tlbi_done``, except a splinter of a large page written during an
-       address request (section 3.4).
+       address request up to the edge that ends d-2 (section 3.4).
    * - 12
      - fill and sweep on one set
      - A way written between the sweep's read and its clear is not cleared by
@@ -934,9 +958,10 @@ are cycles at the ports.
      - invalidate-all against lookups in flight
      - A lookup that read its set before the clear may hit and responds
        before the ``tlbi_done`` cycle. A lookup accepted after cycle a misses,
-       unless it hits an entry of a fill offered after ``tlbi_done``, because
-       each fill offered while it is open matches and is dropped. The
-       ``large_held`` flags are cleared.
+       unless it hits an entry of a fill accepted after the ``tlbi_done``
+       cycle, because every fill accepted up to that cycle matches and is
+       dropped or cleared. The ``large_held`` flags are
+       cleared.
    * - 16
      - error in a set against other requests to that set
      - A lookup of the set already in flight may return the error as well,

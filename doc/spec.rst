@@ -130,14 +130,50 @@ the flag names. The bank's ``rsp_valid`` output is not used by the top.
 -------------
 
 The walker fill port has a one-entry buffer and a registered ready, which is
-high in a cycle exactly when the buffer is empty at its start. An offered
-fill (``walk_fill_valid`` high) is compared with the open invalidation in
-every cycle in which it is offered, by logic that works straight from the
-walker pins and the engine's criterion registers. A fill that matches is
-accepted and discarded as soon as the buffer can take it, and it takes
-neither the buffer nor a bank slot. The same compare holds ``tlbi_done``
-while the fill waits (section 5.6). Any other fill is held in the buffer
-until the arbiter grants its probe.
+high in a cycle exactly when the buffer is empty at its start. A fill
+accepted in cycle t (``walk_fill_valid`` and ``walk_fill_ready`` high) is
+loaded into the buffer at the end of t. Cycle t+1 is its check cycle, in
+which the fill is compared with the open invalidation and is not yet offered
+to the arbiter. From t+2 it is offered to the arbiter and held until its
+probe is granted. The following table gives the cycles of a fill whose probe
+is granted at once.
+
+=====  ============================================================================
+Cycle  Fill port
+=====  ============================================================================
+t      fill accepted, loaded into the buffer and the offer register
+t+1    check cycle, offer register compared with the open invalidation
+t+2    fill offered to the arbiter, probe at the bank pins
+t+3    ``walk_fill_ready`` high again
+=====  ============================================================================
+
+A fill that is written stays in the buffer for at least two cycles, and a
+fill that is dropped stays for one, its check cycle. The port therefore
+accepts at most one fill every two cycles, and one every three cycles while
+the fills are written. The probe of a fill accepted in t is at the bank pins
+in t+2 at the earliest, and its write takes effect at the edge that ends
+t+5.
+
+In every cycle the port registers ``walk_fill_valid`` into an offer
+register, and in every cycle in which ``walk_fill_valid`` is high it also
+loads the fields that the compare reads (VPN, ASID, VMID, regime, global bit
+and size). In each cycle the port compares the offer of the previous cycle,
+from that register, with the engine's criterion registers, and the result
+counts while ``tlbi_open`` is high in that cycle or was high in the cycle
+before. This result is the offer hit. The compare is registered so that
+no path from a walker pin passes through it. Taken straight from the pins,
+it added about 330 ps to the 555 ps input delay of the walker port, and the
+paths into ``tlbi_done``, ``walk_fill_ready`` and the buffer's flops missed
+setup by up to 27 ps at SS (run r08).
+
+In the check cycle t+1 the offer hit compares exactly the fill accepted in
+t. A hit drops the fill at the end of t+1, so it takes no bank slot, and
+``walk_fill_ready`` is high again in t+2. The extra cycle of ``tlbi_open``
+covers a fill accepted in the ``tlbi_done`` cycle d. Its check cycle d+1
+still finds the criterion of the closed request, because the next request
+is accepted in d+1 at the earliest and loads the registers at the end of
+that cycle. The engine reads the offer hit of the cycle after acceptance to
+hold ``tlbi_done`` for a matching fill that waits at the port (section 5.6).
 
 4.2 Probe and write
 -------------------
@@ -201,15 +237,18 @@ Fills leave the fill port in the order in which they were accepted.
 -------------
 
 A fill is compared with the open invalidation (``tlbi_match`` on the fill's
-fields) in two places. The fill port compares it in every cycle in which it
-is offered and discards it at acceptance when it matches (section 4.1). The
-bank compares it against a registered copy of the criterion pins, loaded in
-every cycle, in its probe slot t and in slot t+1, and a match sets a drop bit
-that the fill keeps. A dropped fill is not written and sets no valid bit, no
+fields) in two places. The fill port compares it once, in its check cycle,
+from the offer register, and drops it there when it matches (section 4.1).
+A fill accepted in cycle c is therefore dropped at the port exactly when an
+invalidation that it matches is open in c or in c+1. The bank compares it
+against a registered copy of the criterion pins, loaded in every cycle, in
+its probe slot t and in slot t+1, and a match sets a drop bit that the fill
+keeps. This covers a fill that is past its check cycle when the
+invalidation opens. A dropped fill is not written and sets no valid bit, no
 pseudo-LRU state and no ``large_held``. Because the criterion is static
 while an invalidation is open, a fill that does not match it in the first
-cycle in which both are present cannot match it later, and a fill waiting in
-the buffer needs no compare of its own.
+cycle in which both are present cannot match it later, and a fill waiting
+in the buffer needs no compare of its own.
 
 The two cycles of the bank's compare suffice because of an engine rule. The
 engine raises ``tlbi_open`` from a register in the cycle after acceptance,
@@ -286,10 +325,14 @@ A splinter can be written at the acceptance edge or later, by a fill that
 was probed before the invalidation opened, and its bank's ``large_held``
 then rises while the request is open. The engine reads ``large_held`` in the
 acceptance cycle, so it also watches the flags while an address request is
-open. A bank whose flag rises then starts a sweep of all 128 sets, and
-``tlbi_done`` waits for it. Any splinter written while the request is open
-has this effect, whether it matches or not. An address request that already
-sweeps another bank can therefore take up to about two sweep lengths.
+open, up to the cycle d-1 that loads the ``tlbi_done`` register. A bank
+whose flag is high in one of those cycles starts a sweep of all 128 sets,
+and ``tlbi_done`` waits for it. Every splinter written at or before the edge
+that ends d-2 has this effect, whether it matches or not. An address request
+that already sweeps another bank can therefore take up to about two sweep
+lengths. A flag that rises in cycle d is ignored. Its splinter was written
+at the edge that ends d-1 and probed in d-4, while the request was open, so
+it does not match (section 4.5).
 
 5.4 Sweep
 ---------
@@ -342,18 +385,22 @@ the cycle after the first cycle in which all of the following hold:
    (section 5.3),
 2. six cycles have passed since acceptance and since the last sweep read,
    which lets every lookup in flight present its response,
-3. each fill accepted before the invalidation opened, including a fill
-   accepted in cycle a, has been dropped or is written at the end of that
+3. each fill that was in the buffer in cycle a, including a fill in its
+   check cycle then, has been dropped or is written at the end of that
    cycle at the latest,
-4. no fill that matches the invalidation is offered at the fill port in
-   that cycle.
+4. a matching fill that was offered in cycle a and not accepted then has
+   been dropped at the fill port.
 
 ``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
-pins. With no fill in progress, invalidate-all completes 7 cycles after
-acceptance, an address request that reads one set 8 cycles after, and a
-full sweep about 251 cycles after (section 8), within the specification's
-256. A fill counts as written at its write edge, so ``tlbi_done`` can come in
-the cycle after that edge.
+pins. With no fill in progress at acceptance and none offered in cycle a,
+invalidate-all completes 7 cycles after acceptance, an address request that
+reads one set 8 cycles after unless a splinter is written while it is open
+(section 5.3), and a full sweep about 251 cycles after (section 8), within
+the specification's 256. A fill counts as written at its write edge, so
+``tlbi_done`` can come in the cycle after that edge. A fill accepted in
+cycle a is not waited for, because its check cycle a+1 finds the
+invalidation open. It is dropped at the port if it matches, and otherwise
+it cannot hold a stale entry.
 
 A lookup is in flight for an invalidation when it was at the bank pins up to
 cycle a, or when it read its valid row before the last clear took effect.
@@ -364,14 +411,26 @@ register added on the C5 flight under section 3. A response presented in
 the ``tlbi_done`` cycle or later counts as after ``tlbi_done``, so the
 testbench can check every response from that cycle on.
 
-Condition 4 is evaluated from the walker pins in the cycle that loads the
-``tlbi_done`` register, so an offer raised in that cycle delays
-``tlbi_done``. A matching offered fill is accepted and discarded when the
-buffer can take it, and it holds completion only while it is offered. Fills
-accepted while the invalidation is open that do not match it do not delay
-completion, except through the address upgrade of section 5.3, and a steady
-stream of unrelated fills cannot hold off ``tlbi_done``. A walker that
-offered a matching fill in every cycle would hold it off.
+The engine keeps condition 4 as a flag. In cycle a+1 the offer hit compares
+the offer of cycle a. When it is high and the port does not drop a fill in
+a+1, the matching fill was not accepted in a, and the flag is set at the end
+of a+1. It is cleared at the end of the next cycle in which the port drops a
+fill. The walker holds that fill until it is accepted (section 4.6), and the
+port accepts nothing else in the meantime, so the next drop is that fill's,
+in its check cycle. The flag holds ``tlbi_done`` until then, so the check
+cycle falls while the invalidation is open and the fill is dropped. The
+flag is set only in a+1, and the wider window of the offer hit (section
+4.1) never sets it for a later request.
+
+A matching fill first offered after cycle a comes from a walk that started
+after acceptance, and it never delays completion. It is dropped when it is
+accepted in or before the ``tlbi_done`` cycle (section 4.5), and written
+when it is accepted later, which is correct because its walk read the page
+table after the invalidation was accepted. Fills offered after cycle a that
+do not match delay completion only through the address upgrade of section
+5.3. No stream of
+fills offered after cycle a can therefore hold off ``tlbi_done``, and the
+completion time is set by the sweep, the drain and the fills of cycle a.
 
 6 Error handling
 ================
@@ -632,35 +691,100 @@ R0 and, mirrored, in MY.
 ---------------
 
 Each bank has a clock tree from its ``clk`` pin to its registers and
-macro clock pins, with an insertion delay of 150 to 300 ps at SS and 80 to
-200 ps at FF. The top's tree treats each bank clock pin as a sink that is
-balanced against that bank's internal insertion delay. The edge then reaches
-the bank's sinks at the same time as the top's registers. Times in the
-bank port budgets (section 13.3) are measured from that common mean arrival.
+macro clock pins, with a mean insertion delay of 150 to 300 ps at SS and 80
+to 200 ps at FF. The top's tree treats each bank clock pin as a sink that is
+balanced against that mean. The edge then reaches the bank's sinks, on
+average, at the same time as the top's registers. Times in the bank port
+budgets (section 13.3) are measured from that common mean arrival.
+
+The range applies to the mean because the mean is the only figure that the
+top uses. The ceiling keeps the bank's feed within the top's own tree, whose
+insertion is about 330 ps at SS. The floor keeps the bank's feed from the
+last stage of that tree, where it would load the top's leaf nets. Single
+sinks lie about the mean by the bank's own skew. A sink clocked later than
+the mean makes hold at the bank's inputs harder by that much, and one
+clocked earlier shortens the bank's internal input budget of 400 ps. Both
+are timed by the bank's own analysis on its real tree, and across the levels
+by flat timing. Flat timing also holds every sink within 70 ps of the mean,
+the skew allowance that the output total of section 13.3 leaves.
 
 12 Power grid
 =============
 
+12.1 Layers
+-----------
+
 The bank uses M1 to M6. It has M1 and M2 rails on the cell rows, M5 and M6
 straps, and an M5 grid over each SRAM's M4 supply pins, and its supply pins
 are its M6 straps. The top routes signals up to M7, the only layer free above
-the banks, and keeps M8 and M9 for power. Over each bank its M7 straps
-alternate between VDD and VSS every 6.4 um (100 M7 tracks), 0.544 um wide,
-and take about 8.5% of the M7 tracks there. Their positions are set in the
-bank's flow settings, read by the top's power-grid script, and are symmetric
-about the bank's north-south centre line, so an R0 and an MY bank meet the
-same straps. With straps 12.8 um apart for each net, no point of the bank
-lies more than 6.4 um along M6 from a feed of either rail, the SRAM column at
-the bank's west edge included (run r07).
+the banks, and keeps M8 and M9 for power. Over each bank the top's M7 straps,
+0.544 um wide, alternate between VDD and VSS every 3.2 um (50 M7 tracks) and
+take about 19% of the M7 tracks there. Their positions are set in the bank's
+flow settings, read by the top's power-grid script, and are symmetric about
+the bank's north-south centre line, so an R0 and an MY bank meet the same
+straps. M8 and M9 carry straps of 1.6 um, one of each rail every 5.4 um, so
+each layer is 59% covered. A bank's M6 straps are broken into segments, and
+an M7 strap that meets a segment's end over less than 0.1 um gets no via
+there.
+
+12.2 Share and feeds
+--------------------
 
 The specification's static IR drop of 3% per rail is shared as 1.0% inside
-the bank and 2.0% at the top, both at 1.0 mW for each SRAM macro, because the
-drops of the two levels add. The bank's analysis is fed only where the
-top's M7 straps cross its M6 straps. The drop along M6 from a crossing to a
-macro is then counted in the bank's share. The top is fed at points
-on M9 every 50 um for each rail, as from the core's grid. The top's analysis
-loads each bank with that bank's full power from the bank's analysis, which is
-16 mW of SRAMs plus its cells and its clock tree.
+the bank and 2.0% at the top, because the drops of the two levels add. The
+bank's analysis is fed only where the top's M7 straps cross its M6 straps,
+so the drop along M6 from a crossing to a macro is counted in the bank's
+share. The top is fed from the core's bumps, one 16 um pad every 50 um for
+each rail, with the VSS lattice offset from the VDD lattice by 25 um in x
+and y about the die centre. The sign-off configuration gives each pad as
+points one strap width apart along every M9 strap of its rail under the pad
+(``flow/stlb/feeds.tcl``). The top's analysis loads each bank with that
+bank's full power from the bank's own sign-off run, 60.7 mW in run r07
+(87 mA at 0.7 V), of which the SRAMs take 56.9 mW at their Liberty power
+and the 1.0 mW added for each macro. The top's own cells draw about 5 mW.
+
+12.3 Derivation
+---------------
+
+The grid was sized from the drop that each step takes between a bump and a
+bank's M6 pins. ``make top-ir-steps`` (``scripts/ir_steps.sh``) runs the
+analysis of sign-off's resistances with the layers of one step and those
+above taken as nil, so the drop of a step is the difference between two
+neighbouring runs. The top's analysis draws a bank's current at one point
+at the bank's centre. The bank's M6 straps near that point then carry the
+whole bank current, a step that comes on top of the bank's own analysis.
+
+The following table gives the drop of each step on VDD, in percent of the
+0.7 V supply, for the grid of run r08 and for the present grid on the same
+kind of placement. The r08 grid had M7 straps over the banks every 6.4 um,
+M8 and M9 straps every 10.8 um, and one 1.6 um feed point for each rail
+every 50 um.
+
+=================  ====================  ======================  ===========================
+Step               r08 grid (6_final)    present grid (placed)   Resistance of one rail
+=================  ====================  ======================  ===========================
+M9 straps          1.89                  0.24                    2.71, now 1.35 ohm a square
+V8 arrays          0.06                  0.04                    6.3 ohm a cut
+M8 straps          0.76                  0.22                    2.71, now 1.35 ohm a square
+V7 arrays          0.04                  0.02                    8.2 ohm a cut
+M7 over a bank     0.27                  0.11                    9.43, now 4.72 ohm a square
+V6 arrays          0.11                  0.08                    8.2 ohm a cut
+bank M6 pins       1.63                  0.78                    0.38 ohm a square
+rails and cells    0.11                  0.13
+total              4.86                  1.63
+=================  ====================  ======================  ===========================
+
+On the r08 grid, M9 took the largest share, at the feed points, where each
+point's current (about 12 mA) entered a single 1.6 um strap. A bump of
+16 um feeds two or three straps of its rail over their 16 um, and the
+straps at half the pitch halve the spreading resistance of M8 and M9. The
+bank's M6 step was the second largest. It falls with the spacing of the M7
+crossings, since each crossing feeds the M6 strap beside it, and halving
+the M7 pitch halved it. The straps of M8 and M9 stay at 1.6 um, the width
+that has passed the rule deck, and M7 at 0.544 um, its widest legal width.
+The present grid measures 1.63% on VDD and 1.06% on VSS on the placed
+database of the r09 evaluation run. The sign-off figures are in the run
+records.
 
 13 Budgets
 ==========
@@ -733,7 +857,7 @@ bank outputs, max departure      250 ps           bank output register to pin
 bank outputs, min departure      0 ps             launched by the bank's output register
 outside delay of bank outputs    700 ps           flight 180, port merge 200, response register setup 30, margin 290
 output total                     950 ps           250 + 700 within 1,020, leaving 70 ps for residual skew
-clock insertion at SS            150 to 300 ps    bank ``clk`` pin to registers and macro clock pins
+clock insertion at SS            150 to 300 ps    mean, bank ``clk`` pin to registers and macro clock pins (section 11.3)
 clock insertion at FF            80 to 200 ps     same, and the top's tree is balanced to it
 ===============================  ===============  ====================================================================
 
@@ -861,11 +985,18 @@ a+5, before any ``tlbi_done``. The RTL's invalidate-all clears its flops one
 edge later than the model's but merges the cleared row into a read in that
 cycle, so in both a lookup that reads its set in a+2 or later sees the
 cleared bits. The model closes an invalidation in cycle d-1, and the RTL keeps it
-open through d, which only drops more fills and filters more lookups. The
-fixed model drops an offered fill with a registered flag and also holds
-``tlbi_done`` for it, while the RTL compares the offered fill in the cycle
-of its acceptance and in the cycle that loads the ``tlbi_done`` register,
-with no register in between.
+open through d, which only drops more fills and filters more lookups.
+
+The fixed cycle model drops an offered fill with a registered flag and holds
+``tlbi_done`` for it from the cycle of the offer. The models were run on the
+rule in force before run r08, under which the fill port compared the offered
+fill straight from the walker pins. The RTL now compares it from the offer
+register in the cycle after the offer (sections 4.1 and 5.6), so a matching
+fill first offered in the cycle before ``tlbi_done`` or later can be
+written. The models' property that no matching fill offered while the
+invalidation is open is ever written is therefore stronger than this
+specification now guarantees. Such a fill comes from a walk that started
+after acceptance (section 4.6).
 
 14.3 Results
 ------------
@@ -986,8 +1117,8 @@ specification where it belongs, as the following table shows.
      - section 5.3
    * - a dropped fill is not forwarded
      - section 4.3
-   * - an offered fill is compared in every cycle, and completion uses the
-       walker pins in the cycle that loads the ``tlbi_done`` register
+   * - a matching offered fill holds ``tlbi_done``, and a fill that matches
+       at the fill port is dropped there
      - sections 4.1, 4.5 and 5.6
    * - ``large_held`` is watched after acceptance
      - section 5.3

@@ -247,7 +247,6 @@ module stlb
 
   // ---------------------------------------------------------------- walker fill port
   logic                   fill_valid;
-  logic                   fill_accept;
   logic [BANKS-1:0]       fill_bank;
   logic [SET_BITS-1:0]    fill_set;
   logic [TAG_BITS-1:0]    fill_tag;
@@ -259,7 +258,9 @@ module stlb
   logic [ATTR_BITS-1:0]   fill_attr;
   logic [SIZE_BITS-1:0]   fill_size;
   logic                   fill_grant;
-  logic                   offer_match;
+  logic                   fill_held;
+  logic                   fill_drop;
+  logic                   offer_hit;
 
   stlb_fill_port u_fill_port (
     .clk             (clk),
@@ -284,7 +285,6 @@ module stlb
     .tlbi_vmid       (tlbi_vmid),
     .tlbi_regime     (tlbi_regime),
     .fill_valid      (fill_valid),
-    .fill_accept     (fill_accept),
     .fill_bank       (fill_bank),
     .fill_set        (fill_set),
     .fill_tag        (fill_tag),
@@ -296,7 +296,9 @@ module stlb
     .fill_attr       (fill_attr),
     .fill_size       (fill_size),
     .fill_grant      (fill_grant),
-    .offer_match     (offer_match)
+    .fill_held       (fill_held),
+    .fill_drop       (fill_drop),
+    .offer_hit       (offer_hit)
   );
 
   // ---------------------------------------------------------------- invalidation engine
@@ -332,10 +334,10 @@ module stlb
     .sweep_lag       (sweep_lag),
     .sweep_set       (sweep_set),
     .sweep_grant     (sweep_grant),
-    .fill_valid      (fill_valid),
-    .fill_accept     (fill_accept),
+    .fill_held       (fill_held),
+    .fill_drop       (fill_drop),
     .fill_grant      (fill_grant),
-    .offer_match     (offer_match)
+    .offer_hit       (offer_hit)
   );
 
   // ---------------------------------------------------------------- arbiter

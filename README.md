@@ -49,7 +49,7 @@ their slack is an estimate.
 ## Tools
 
 The project needs the `signoff` command (the sign-off of every level; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
+SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, SymbiYosys (`sby`), Verilator,
 Icarus Verilog, KLayout, and, for `make model` only, the Debian package
 `rumur`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
@@ -57,7 +57,9 @@ The project's own scripts cover what the command does not judge: flat
 timing across both levels (`scripts/flat_timing.tcl`), a scan flush through
 every chain of the routed netlists, a four-state simulation of the top, the
 SLVT share, and the floorplan rules of both levels. Each is shown to fail
-on the bad inputs of `tests/cases` by `make checks-selftest`.
+on the bad inputs of `tests/cases` by `make checks-selftest`. Model checks of
+the register ring in `formal/` back its one coverage exclusion, and
+`make proofs-selftest` shows them failing with free clocks.
 
 ## Use
 
@@ -66,11 +68,14 @@ on the bad inputs of `tests/cases` by `make checks-selftest`.
 | `make ci` | the landing checks: bench, coverage and mutants at both levels, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
 | `make bank-final` | the bank from synthesis to GDS (`build/stlb_bank`), with the slew ECO on the routed database (`make bank-eco`) |
 | `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
-| `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`) |
+| `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`), with slew and hold repair on the routed database (`make top-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
+| `make proofs`, `make proofs-selftest` | the model checks of the register ring at the functional clocks (`formal/`), and their failure with free clocks |
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
 | `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
+| `make handoff HANDOFF_BANK_RUN=r07 HANDOFF_TOP_RUN=r08` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view |
+| `make pin-tables`, `make pin-order-check` | the pin tables in `doc/pins` from the final databases, and the placed banks' spine order against them |
 
 The test command is `make ci`.
 
@@ -83,8 +88,9 @@ The test command is `make ci`.
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the flow of each level |
-| `scripts/` | scan insertion and stitching, the own checks, CI, `make signoff` |
+| `scripts/` | scan insertion and stitching, the own checks, CI, `make signoff`, the hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes with the pin tables, design review |
 | `runs/` | the table of runs, their records and `signoff.csv` |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `formal/` | SymbiYosys proofs of the register ring and the equivalence arguments of surviving mutants |
+| `tests/cases/` | bad inputs that the own checks and proofs must reject |
