@@ -343,15 +343,16 @@ package stlb_model;
       int                 occupancy;
       invalidation_record records[$];
 
-      // The port drops a matching fill when the invalidation is open in its
-      // check cycle, that is from acceptance cycle a through the cycle
-      // before tlbi_done. Fills accepted earlier are older fills, which the
-      // invalidation removes or the bank drops.
+      // The port drops a matching fill when the invalidation is open in the
+      // fill's acceptance cycle or its check cycle, that is when it is
+      // accepted from cycle a through the tlbi_done cycle. Fills accepted
+      // earlier are older fills, which the invalidation removes or the bank
+      // drops.
       records = closed;
       if (open_record != null) records.push_back(open_record);
       foreach (records[index]) begin
         if (!invalidation_hits(records[index].request, offered)) continue;
-        if (accepted_cycle >= records[index].accepted && accepted_cycle < records[index].done) begin
+        if (accepted_cycle >= records[index].accepted && accepted_cycle <= records[index].done) begin
           fills_dropped++;
           return FILL_DROPPED;
         end

@@ -248,10 +248,11 @@ module stlb_tb;
     longint        done;
     int            expect_length;
     int            expect_exact;
-    longint        matching_offer;
     longint        older_fill;
-    translation_t  older_offered;
     longint        older_rise;
+    bit            stale_offer;
+    translation_t  stale_offered;
+    longint        stale_accepted;
   } invalidation_log_t;
 
   typedef struct {
@@ -304,8 +305,10 @@ module stlb_tb;
   longint             fill_last_accepted = -1000;
   longint             fill_ready_low_run = 0;
   longint             fill_rise = -1;
-  translation_t       fill_last_offered;
   fill_check_t        fill_checks[$];
+  int                 fill_last_bank = -1;
+  bit                 fill_rose = 1'b0;
+  bit                 fill_last_written = 1'b0;
   longint             fill_accept_log[$];
   bit                 fill_stream_on = 1'b0;
   int                 fill_stream_bank = -1;
@@ -323,8 +326,6 @@ module stlb_tb;
   longint             tlbi_accepted_count = 0;
   longint             tlbi_done_count = 0;
   int                 exact_checked = 0;
-  bit                 match_offer_before = 1'b0;
-  bit                 match_offer_two_before = 1'b0;
 
   bit                 history_fill  [HISTORY];
   bit                 history_tlbi  [HISTORY];
@@ -491,7 +492,6 @@ module stlb_tb;
     bit  fill_flag;
     bit  tlbi_flag;
     bit  error_flag;
-    bit  match_now;
 
     slot       = int'(cycle % HISTORY);
     fill_flag  = 1'b0;
@@ -540,14 +540,6 @@ module stlb_tb;
     // check cycle and offer cycle of accepted fills
     check_fills();
 
-    // matching fills offered while an invalidation is open
-    match_now = 1'b0;
-    if (tlbi_open && fill_valid && fill_queue.size() > 0 && cycle > tlbi_current.accepted &&
-        invalidation_hits(tlbi_current.request, fill_queue[0].offered)) begin
-      tlbi_current.matching_offer = cycle;
-      match_now = 1'b1;
-    end
-
     // completion
     if (tlbi_done) begin
       if (reset_initial && cycle < READY_FALL) begin
@@ -565,7 +557,8 @@ module stlb_tb;
     end
 
     // fill acceptance
-    if (fill_ready && fill_rise < 0 && cycle > fill_last_accepted) fill_rise = cycle;
+    fill_rose = fill_ready && fill_rise < 0 && cycle > fill_last_accepted;
+    if (fill_rose) fill_rise = cycle;
     if (tlbi_open && tlbi_current.older_fill >= 0 && tlbi_current.older_rise == NEVER && fill_rise >= 0 &&
         fill_last_accepted == tlbi_current.older_fill) begin
       tlbi_current.older_rise = fill_rise;
@@ -578,6 +571,10 @@ module stlb_tb;
         fill_presenting = 1'b0;
         if (ready_forced_low(cycle)) fail("fill accepted during core reset");
         else if (!discard) accept_fill(request);
+        if (tlbi_open && tlbi_current.stale_offer && tlbi_current.stale_accepted == NEVER) begin
+          tlbi_current.stale_accepted = cycle;
+          if (request.offered != tlbi_current.stale_offered) fail("the fill offered at an invalidation's acceptance changed before it was accepted");
+        end
       end
       fill_flag = 1'b1;
     end
@@ -661,9 +658,6 @@ module stlb_tb;
     end
 
     check_l2();
-
-    match_offer_two_before = match_offer_before;
-    match_offer_before     = match_now;
 
     history_fill[slot]  = fill_flag;
     history_tlbi[slot]  = tlbi_flag;
@@ -810,7 +804,6 @@ module stlb_tb;
     fill_checks.push_back(check);
     fill_accepted_count++;
     fill_last_accepted = cycle;
-    fill_last_offered  = request.offered;
     fill_rise          = -1;
     fill_accept_log.push_back(cycle);
     if (fill_accept_log.size() > 64) void'(fill_accept_log.pop_front());
@@ -827,7 +820,9 @@ module stlb_tb;
       check = fill_checks[index];
       if (cycle == check.accepted + 1) begin
         if (fill_ready && !reset_window(cycle)) fail("walk_fill_ready high in the check cycle of a fill");
-        check.outcome = settle_fill(check.request, check.accepted);
+        check.outcome     = settle_fill(check.request, check.accepted);
+        fill_last_bank    = bank_of(check.request.offered.vpn);
+        fill_last_written = (check.outcome == FILL_WRITTEN);
         kept.push_back(check);
       end
       else if (cycle == check.accepted + 2) begin
@@ -872,10 +867,14 @@ module stlb_tb;
     tlbi_current.done            = NEVER;
     tlbi_current.expect_length   = 0;
     tlbi_current.expect_exact    = 0;
-    tlbi_current.matching_offer  = -1000;
-    tlbi_current.older_fill      = (fill_last_accepted >= 0) ? fill_last_accepted : -1;
-    tlbi_current.older_offered   = fill_last_offered;
+    tlbi_current.older_fill      = (fill_last_accepted >= 0 && fill_last_accepted < cycle) ? fill_last_accepted : -1;
     tlbi_current.older_rise      = (fill_rise >= 0) ? fill_rise : NEVER;
+    tlbi_current.stale_offer     = 1'b0;
+    tlbi_current.stale_accepted  = NEVER;
+    if (fill_valid && !fill_ready && fill_queue.size() > 0 && invalidation_hits(request, fill_queue[0].offered)) begin
+      tlbi_current.stale_offer   = 1'b1;
+      tlbi_current.stale_offered = fill_queue[0].offered;
+    end
     if (is_invalidate_all(request.kind)) tlbi_current.expect_length = 1;
     else if (request.kind == TLBI_ADDRESS) begin
       if (!model.any_large() && !model.large_unsure && cycle - model.large_changed > 16) tlbi_current.expect_length = 1;
@@ -883,9 +882,17 @@ module stlb_tb;
     end
     else tlbi_current.expect_length = 2;
 
-    // exact completion with no fill in progress
-    if (tlbi_current.expect_length == 1 && !history_any(0, cycle - 6, cycle - 1) && !fill_valid && fill_ready) begin
+    // Completion without a sweep is exact. Only a fill in the buffer in
+    // cycle a, or a matching offer of cycle a behind it, can delay it.
+    if (tlbi_current.expect_length == 1 && !reset_window(cycle)) begin
       tlbi_current.expect_exact = is_invalidate_all(request.kind) ? DONE_ALL : DONE_ONE_SET;
+    end
+
+    // A fill granted in a-1 writes its bank in a+1, so the one-set read of
+    // that bank comes a cycle later.
+    if (tlbi_current.expect_exact == DONE_ONE_SET && fill_rose && fill_last_written &&
+        fill_last_bank == bank_of(request.vpn)) begin
+      tlbi_current.expect_exact = DONE_ONE_SET + 1;
     end
     tlbi_accepted_count++;
     model.invalidation_accept(request, cycle);
@@ -923,14 +930,27 @@ module stlb_tb;
     if (tlbi_current.expect_length == 1 && length > SHORT_LIMIT) begin
       fail($sformatf("invalidation kind %0d without a sweep took %0d cycles", tlbi_current.request.kind, length));
     end
-    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted) exact_checked++;
-    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted &&
-        length != tlbi_current.expect_exact) begin
-      fail($sformatf("invalidation kind %0d with no fill in progress took %0d cycles, expected %0d",
-                     tlbi_current.request.kind, length, tlbi_current.expect_exact));
+    if (tlbi_current.expect_exact != 0) begin
+      longint expected;
+      expected = tlbi_current.accepted + tlbi_current.expect_exact;
+      if (tlbi_current.older_fill >= 0 && tlbi_current.older_rise != NEVER && tlbi_current.older_rise + 3 > expected) begin
+        expected = tlbi_current.older_rise + 3;
+      end
+      exact_checked++;
+      if (cycle != expected) begin
+        fail($sformatf("invalidation kind %0d took %0d cycles, expected %0d (fill in the buffer at acceptance: %0s)",
+                       tlbi_current.request.kind, length, expected - tlbi_current.accepted,
+                       tlbi_current.older_fill >= 0 ? "yes" : "no"));
+      end
     end
-    if (match_offer_two_before) fail("tlbi_done two cycles after a cycle with a matching fill offered");
-    if (tlbi_current.older_fill >= 0 && !invalidation_hits(tlbi_current.request, tlbi_current.older_offered)) begin
+    if (tlbi_current.stale_offer) begin
+      if (tlbi_current.stale_accepted == NEVER) fail("tlbi_done before the matching fill offered in the acceptance cycle was accepted");
+      else if (cycle < tlbi_current.stale_accepted + 3) begin
+        fail($sformatf("tlbi_done %0d cycles after the matching fill offered in the acceptance cycle was accepted, before its drop",
+                       cycle - tlbi_current.stale_accepted));
+      end
+    end
+    if (tlbi_current.older_fill >= 0) begin
       if (tlbi_current.older_rise == NEVER) begin
         fail($sformatf("tlbi_done while the fill accepted %0d cycles before the invalidation was still held",
                        tlbi_current.accepted - tlbi_current.older_fill));
@@ -2551,11 +2571,13 @@ module stlb_tb;
     longint              estimate;
     bit                  covered[11];
     int                  attempts[11];
+    int                  moved;
     int                  s1_hits;
     longint              older_before;
     longint              accept_cycle;
     longint              count;
     int                  binding;
+    int                  unwaited;
 
     // sweep length with quiet ports
     page = make_entry(make_vpn(1, 77, fresh_tag()), 16'h0042, 16'h0007, 2'd2, 1'b0, 3'd0);
@@ -2567,22 +2589,25 @@ module stlb_tb;
     quiet_length = record.done - record.accepted;
     note($sformatf("quiet ASID sweep: %0d cycles", quiet_length));
 
-    // a matching fill accepted in each of the last ten cycles before tlbi_done
+    // A matching fill offered after acceptance is accepted in each of the
+    // last ten cycles before tlbi_done and in the tlbi_done cycle itself. It
+    // is dropped in every case, and it never moves tlbi_done.
     foreach (covered[index]) begin
       covered[index]  = 1'b0;
       attempts[index] = 0;
     end
     estimate = quiet_length;
-    for (int attempt = 0; attempt < 40; attempt++) begin
+    moved    = 0;
+    for (int attempt = 0; attempt < 44; attempt++) begin
       longint fill_cycle;
       int     offset;
-      offset = 0;
-      for (int index = 1; index <= 10 && offset == 0; index++) begin
-        if (!covered[1 + (index + attempt) % 10] && attempts[1 + (index + attempt) % 10] < 5) begin
-          offset = 1 + (index + attempt) % 10;
+      offset = -1;
+      for (int index = 0; index <= 10 && offset < 0; index++) begin
+        if (!covered[(index + attempt) % 11] && attempts[(index + attempt) % 11] < 5) begin
+          offset = (index + attempt) % 11;
         end
       end
-      if (offset == 0) break;
+      if (offset < 0) break;
       attempts[offset]++;
       page.ppn = $urandom;
       fill(page);
@@ -2597,37 +2622,27 @@ module stlb_tb;
       again     = page;
       again.ppn = $urandom;
       fill(again);
-      fill_cycle = -1;
-      while (tlbi_open) begin
-        @(negedge clk);
-        if (fill_queue.size() == 0 && fill_cycle < 0) fill_cycle = fill_last_accepted;
-      end
+      while (tlbi_open) @(negedge clk);
+      while (fill_queue.size() > 0) @(negedge clk);
+      fill_cycle = fill_last_accepted;
       settle(2);
       record = tlbi_log[$];
-      if (fill_cycle >= 0 && record.done - fill_cycle >= 1 && record.done - fill_cycle <= 10) begin
-        covered[record.done - fill_cycle] = 1'b1;
-      end
-      // A fill aimed two cycles before tlbi_done holds it one cycle, which
-      // says nothing about the estimate.
-      if (fill_cycle < 0 || (record.done - fill_cycle != offset && !(offset == 2 && record.done - fill_cycle == 3))) begin
-        estimate = record.done - record.accepted;
-      end
+      if (record.done - fill_cycle >= 0 && record.done - fill_cycle <= 10) covered[record.done - fill_cycle] = 1'b1;
+      if (record.done - record.accepted != estimate) moved++;
+      estimate = record.done - record.accepted;
       note($sformatf("matching fill for offset %0d: accepted %0d, tlbi_done %0d", offset,
                      fill_cycle - record.accepted, record.done - record.accepted));
-      probe_miss(0, key_of(page));
-      probe_miss(1, key_of(page));
+      if (fill_cycle <= record.done) begin
+        probe_miss(0, key_of(page));
+        probe_miss(1, key_of(page));
+      end
+      else probe_hit(1, again);
       probe_hit(0, other);
     end
-
-    // The register of the fill port shows an offer to the completion logic
-    // one cycle late. A matching fill first offered and accepted in the
-    // cycle before tlbi_done therefore does not delay it and is dropped in
-    // the tlbi_done cycle, while one accepted two cycles before delays it by
-    // a cycle. The monitor checks that rule on every attempt at offset 2.
-    for (int offset = 1; offset <= 10; offset++) begin
-      if (offset != 2 && !covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
+    note($sformatf("sweeps with a late matching fill whose length differed from the one before: %0d", moved));
+    for (int offset = 0; offset <= 10; offset++) begin
+      if (!covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
     end
-    if (covered[2]) fail("a matching fill was accepted two cycles before tlbi_done");
 
     // matching fills accepted just before an invalidation, with lookups of
     // the page in every cycle around the acceptance
@@ -2787,22 +2802,33 @@ module stlb_tb;
     if (older_after_done == older_before) fail("no lookup accepted before an invalidation was answered after tlbi_done");
 
     // fills at the check cycle of the fill port
-    binding = 0;
+    binding  = 0;
+    unwaited = 0;
     for (int lead = 0; lead <= 1; lead++) begin
       for (int variant = 0; variant < 5; variant++) begin
-        older_fill_at_acceptance(lead, variant, binding);
+        older_fill_at_acceptance(lead, variant, binding, unwaited);
       end
     end
-    note($sformatf("older fills whose write held tlbi_done past a one-set request: %0d", binding));
-    if (binding == 0) fail("no older fill held tlbi_done past a one-set address request");
+    note($sformatf("fills in their check cycle at acceptance whose write held tlbi_done past a one-set request: %0d", binding));
+    if (binding == 0) fail("no fill in its check cycle at acceptance held tlbi_done past a one-set address request");
+    note($sformatf("fills accepted in the acceptance cycle and probed after a+4 without delaying a one-set request: %0d", unwaited));
+    if (unwaited == 0) fail("no fill accepted in the acceptance cycle was written late during a one-set address request");
+    binding  = 0;
+    unwaited = 0;
+    for (int attempt = 0; attempt < 6; attempt++) matching_behind_blocker(attempt, 1'b0, binding, unwaited);
+    note($sformatf("matching fills first offered after acceptance and still offered in d-1: %0d, written after tlbi_done: %0d",
+                   binding, unwaited));
+    if (binding == 0) fail("no matching fill first offered after acceptance was still offered in the cycle before tlbi_done");
+    if (unwaited == 0) fail("no matching fill first offered after acceptance was accepted after tlbi_done");
     binding = 0;
-    for (int attempt = 0; attempt < 6; attempt++) matching_behind_blocker(attempt, 1'b0, binding);
-    note($sformatf("matching fills behind a fill accepted while open that held tlbi_done: %0d", binding));
-    if (binding == 0) fail("no matching fill held behind the buffer held tlbi_done past a one-set address request");
-    binding = 0;
-    for (int attempt = 0; attempt < 4; attempt++) matching_behind_blocker(attempt, 1'b1, binding);
-    note($sformatf("stale fills held behind an older fill past a one-set request: %0d", binding));
+    for (int attempt = 0; attempt < 4; attempt++) matching_behind_blocker(attempt, 1'b1, binding, unwaited);
+    note($sformatf("stale fills offered in the acceptance cycle whose drop held tlbi_done past a one-set request: %0d", binding));
+    if (binding == 0) fail("no matching fill offered in the acceptance cycle held tlbi_done past a one-set request");
     check_cycle_ready();
+
+    // splinters written at the edges that end d-2 and d-1
+    splinter_near_done(1);
+    splinter_near_done(2);
 
     // a 2 MB splinter written at the acceptance edge of an address request
     for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 5);
@@ -2831,14 +2857,15 @@ module stlb_tb;
     probe_miss(0, key_of(page));
   endtask
 
-  // A fill accepted in the acceptance cycle a (lead 0), or in a-1 so that a
-  // is its check cycle (lead 1), is older than the invalidation, and
-  // tlbi_done waits until it is written or dropped. Only a matching fill of
-  // lead 0 is dropped at the port, because the invalidation is open in its
-  // check cycle. With lookups of its bank on both ports (variants 2 and 3)
-  // its probe waits, and its write comes after the 8 cycles of a one-set
-  // request. Variant 4 is invalidate-all.
-  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding);
+  // A fill accepted in a-1 (lead 1) is in its check cycle in the acceptance
+  // cycle a, so it is older than the invalidation and tlbi_done waits until
+  // it is written. A fill accepted in a (lead 0) is checked while the
+  // invalidation is open. It is dropped if it matches and otherwise written
+  // as if nothing were open, and it never delays tlbi_done. With lookups of
+  // its bank on both ports (variants 2 and 3) its probe waits, and its write
+  // comes after the 8 cycles of a one-set request. Variant 4 is
+  // invalidate-all.
+  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding, inout int unwaited);
     translation_t      target;
     translation_t      older;
     invalidation_t     request;
@@ -2848,6 +2875,7 @@ module stlb_tb;
     bit                matching;
     bit                busy;
     int                bank;
+    longint            rise;
 
     clear_all();
     bank     = 2;
@@ -2883,7 +2911,11 @@ module stlb_tb;
     ready_after[0] = fill_ready;
     @(negedge clk);
     ready_after[1] = fill_ready;
-    while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
+    rise = NEVER;
+    while (tlbi_queue.size() > 0 || tlbi_open || rise == NEVER) begin
+      if (fill_ready && rise == NEVER) rise = cycle;
+      @(negedge clk);
+    end
     stream_mode[0] = STREAM_OFF;
     stream_mode[1] = STREAM_OFF;
     settle(2);
@@ -2896,22 +2928,29 @@ module stlb_tb;
     if (ready_after[0]) fail("older fill case: walk_fill_ready high in the check cycle");
     if (matching && lead == 0 && !ready_after[1]) fail("matching fill accepted in cycle a was not dropped in its check cycle");
     if (!(matching && lead == 0) && ready_after[1]) fail("older fill case: fill dropped at the port without a matching open invalidation in its check cycle");
-    if (!matching && record.older_rise != NEVER && record.older_rise + 3 > record.accepted + DONE_ONE_SET) binding++;
+    if (lead == 1 && rise + 3 > record.accepted + DONE_ONE_SET) binding++;
+    if (lead == 0 && !matching && variant != 4 && rise + 3 > record.accepted + DONE_ONE_SET) unwaited++;
+    if (lead == 0 && record.done - record.accepted != ((variant == 4) ? DONE_ALL : DONE_ONE_SET)) begin
+      fail($sformatf("a fill accepted in the acceptance cycle moved tlbi_done to a+%0d", record.done - record.accepted));
+    end
     note($sformatf("fill accepted %0d cycles before %s (%s%s): ready again at a+%0d, tlbi_done at a+%0d", lead,
                    variant == 4 ? "invalidate-all" : "a one-set request", matching ? "matching" : "not matching",
-                   busy ? ", bank busy" : "", record.older_rise - record.accepted, record.done - record.accepted));
+                   busy ? ", bank busy" : "", rise - record.accepted, record.done - record.accepted));
     probe_miss(0, key_of(target));
     if (matching) probe_miss(1, key_of(older));
     else probe_hit(1, older);
   endtask
 
   // A matching fill waits behind a fill that holds the buffer, while both
-  // ports send lookups to that fill's bank. The blocker does not match and is
-  // accepted while the one-set request is open, or, for a stale fill, it is
-  // accepted before the request and the matching fill is offered from
-  // acceptance. The matching fill is dropped in its check cycle, and
-  // tlbi_done comes no earlier than two cycles after that.
-  task automatic matching_behind_blocker(int attempt, bit stale, inout int binding);
+  // ports send lookups to that fill's bank and pass over its probe. For a
+  // stale fill the blocker is accepted before the one-set request and the
+  // matching fill is offered in the acceptance cycle, so tlbi_done waits for
+  // its drop, three cycles after its acceptance. Otherwise the blocker is
+  // accepted while the request is open, the matching fill is first offered
+  // after acceptance, and tlbi_done comes at a+8 however late that fill is
+  // accepted. It is dropped when accepted up to the tlbi_done cycle and
+  // written when accepted after it.
+  task automatic matching_behind_blocker(int attempt, bit stale, inout int binding, inout int written);
     translation_t      page;
     translation_t      again;
     translation_t      blocker;
@@ -2919,6 +2958,7 @@ module stlb_tb;
     invalidation_log_t record;
     longint            count;
     longint            accepted;
+    longint            expected;
     int                bank;
 
     clear_all();
@@ -2954,27 +2994,36 @@ module stlb_tb;
       fill(blocker);
       fill(again);
     end
-    while (fill_accepted_count < count + 2) @(negedge clk);
+    while (fill_accepted_count < count + 2 || tlbi_open) @(negedge clk);
     accepted = fill_last_accepted;
-    while (tlbi_open) @(negedge clk);
     stream_mode[0] = STREAM_OFF;
     stream_mode[1] = STREAM_OFF;
     settle(2);
     record = tlbi_log[$];
 
-    if (accepted < record.accepted) begin
-      note("matching fill behind a blocker: accepted before the request, case not reached");
-    end
-    else begin
-      if (record.done < accepted + 3) begin
-        fail($sformatf("tlbi_done %0d cycles after the acceptance of a matching fill, before two cycles past its drop",
-                       record.done - accepted));
+    if (stale) begin
+      expected = record.accepted + DONE_ONE_SET;
+      if (accepted + 3 > expected) expected = accepted + 3;
+      if (!record.stale_offer) fail("stale fill case: the matching fill was not offered in the acceptance cycle");
+      if (record.done != expected) begin
+        fail($sformatf("stale fill accepted at a+%0d: tlbi_done at a+%0d, expected a+%0d", accepted - record.accepted,
+                       record.done - record.accepted, expected - record.accepted));
       end
       if (accepted + 3 > record.accepted + DONE_ONE_SET) binding++;
-      note($sformatf("%s fill behind a blocker: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
-                     accepted - record.accepted, record.done - record.accepted));
     end
-    probe_miss(0, key_of(page));
+    else begin
+      if (record.stale_offer) fail("matching fill case: the matching fill was offered in the acceptance cycle");
+      if (record.done - record.accepted != DONE_ONE_SET) begin
+        fail($sformatf("a matching fill first offered after acceptance and accepted at a+%0d moved tlbi_done to a+%0d",
+                       accepted - record.accepted, record.done - record.accepted));
+      end
+      if (accepted >= record.done - 1) binding++;
+      if (accepted > record.done) written++;
+    end
+    note($sformatf("%s fill behind a blocker: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
+                   accepted - record.accepted, record.done - record.accepted));
+    if (accepted <= record.done) probe_miss(0, key_of(page));
+    else probe_hit(0, again);
     probe_hit(1, blocker);
   endtask
 
@@ -3016,6 +3065,59 @@ module stlb_tb;
     if (pattern[1][0] || pattern[1][1] || !pattern[1][2]) fail("a written fill at a quiet port did not take three cycles");
     probe_miss(0, key_of(page));
     probe_hit(1, other);
+  endtask
+
+  // A splinter that does not match a one-set address request is accepted
+  // in a+1 or a+2 at an idle port, so it is written at the edge that ends
+  // d-2 or d-1, where d = a+8. At d-2 its bank's large_held rises in d-1 and
+  // the bank sweeps all sets. At d-1 the rise falls in d and is ignored, so
+  // tlbi_done comes at a+8 and no sweep runs on after it. An entry of the
+  // request's own page is written in that bank after tlbi_done, in a set that
+  // such a sweep would reach later, and must stay.
+  task automatic splinter_near_done(int lead);
+    translation_t        target;
+    translation_t        splinter;
+    translation_t        late;
+    invalidation_t       address;
+    invalidation_log_t   record;
+    logic [VPN_BITS-1:0] base;
+    longint              accepted;
+
+    clear_all();
+    base     = {fresh_tag(), 9'd0};
+    target   = make_entry(base + 36'd40, 16'h00B2, 16'h0032, 2'd1, 1'b0, 3'd0);
+    splinter = make_entry(make_vpn(2, 9, fresh_tag()), 16'h00B3, 16'h0032, 2'd1, 1'b0, SIZE_2M);
+    late     = make_entry(base + 36'd162, 16'h00B2, 16'h0032, 2'd1, 1'b0, SIZE_2M);
+    address  = make_invalidation(TLBI_ADDRESS, target.vpn, '0, target.asid, target.vmid, target.regime);
+    fill(target);
+    settle(4);
+
+    while (!fill_ready || !tlbi_ready) @(negedge clk);
+    tlbi_queue.push_back(address);
+    while (!tlbi_open) @(negedge clk);
+    accepted = tlbi_current.accepted;
+    wait_until(accepted + lead);
+    fill(splinter);
+    while (tlbi_open) @(negedge clk);
+    record = tlbi_log[$];
+    @(negedge clk);
+    if (lead == 2) fill(late);
+    settle(2);
+    if (fill_last_accepted != accepted + lead && lead != 2) begin
+      fail($sformatf("splinter near tlbi_done: accepted at a+%0d, expected a+%0d", fill_last_accepted - accepted, lead));
+    end
+    note($sformatf("2 MB splinter accepted at a+%0d of a one-set request: tlbi_done at a+%0d", lead,
+                   record.done - record.accepted));
+    if (lead == 1 && record.done - record.accepted < SWEEP_READS) fail("a splinter written at the edge that ends d-2 did not make its bank sweep");
+    if (lead == 2 && record.done - record.accepted != DONE_ONE_SET) begin
+      fail($sformatf("a splinter written at the edge that ends d-1 moved tlbi_done to a+%0d", record.done - record.accepted));
+    end
+    probe_miss(0, key_of(target));
+    probe_hit(1, splinter);
+    if (lead == 2) begin
+      wait_cycles(SWEEP_LIMIT + 16);
+      probe_hit(0, late);
+    end
   endtask
 
   // The splinter shares its 2 MB page with the entry in set 0 and sits in set
@@ -4282,6 +4384,79 @@ module stlb_tb;
     end
   endtask
 
+  // ASID sweeps under the workload's lookups, each with a matching fill from
+  // a walk started after acceptance. The fill waits behind a fill that does
+  // not match and whose probe the lookups of both ports pass over, and it is
+  // offered up to the last cycles before tlbi_done. The sweep must still end
+  // within 256 cycles. The matching fill is dropped when it is accepted up to
+  // tlbi_done and written when accepted later.
+  task automatic late_fill_sweeps();
+    translation_t      blocker;
+    translation_t      matching;
+    translation_t      dropped[$];
+    translation_t      kept[$];
+    invalidation_t     request;
+    invalidation_log_t record;
+    page_t             page;
+    longint            estimate;
+    longint            blocked;
+    longint            count;
+    longint            worst;
+    int                late;
+    int                bank;
+
+    while (fill_queue.size() > 0 || tlbi_open || tlbi_queue.size() > 0) @(negedge clk);
+    estimate = 250;
+    worst    = 0;
+    late     = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      page     = pages[$urandom % PAGES];
+      bank     = attempt % BANKS;
+      request  = make_invalidation(TLBI_ASID, '0, '0, page.translation.asid, page.translation.vmid,
+                                   page.translation.regime);
+      blocker  = make_entry(make_vpn(bank, $urandom % SETS, fresh_tag()), 16'h0700, page.translation.vmid,
+                            page.translation.regime, 1'b0, 3'd0);
+      matching = make_entry(make_vpn((bank + 1) % BANKS, $urandom % SETS, fresh_tag()), page.translation.asid,
+                            page.translation.vmid, page.translation.regime, 1'b0, 3'd0);
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+      wait_until(tlbi_current.accepted + estimate - 16);
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      stream_keys[0].push_back(key_of(random_entry(bank, 3)));
+      stream_keys[1].push_back(key_of(random_entry(bank, 4)));
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_until(tlbi_current.accepted + estimate - 8 - attempt % 4);
+      count = fill_accepted_count;
+      fill(blocker);
+      fill(matching);
+      while (fill_accepted_count == count) @(negedge clk);
+      blocked = fill_last_accepted;
+      while (fill_accepted_count < count + 2 || tlbi_open) @(negedge clk);
+      stream_mode[0] = STREAM_PAGES;
+      stream_mode[1] = STREAM_PAGES;
+      record   = tlbi_log[$];
+      estimate = record.done - record.accepted;
+      if (estimate > worst) worst = estimate;
+      if (fill_last_accepted - blocked > 3 && blocked <= record.done - 3 && fill_last_accepted >= record.done - 2) late++;
+      if (fill_last_accepted <= record.done) dropped.push_back(matching);
+      else kept.push_back(matching);
+      note($sformatf("ASID sweep under load: blocker accepted at a+%0d, matching fill at a+%0d, tlbi_done at a+%0d",
+                     blocked - record.accepted, fill_last_accepted - record.accepted, estimate));
+      wait_cycles(20);
+    end
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(8);
+    foreach (dropped[index]) probe_miss(index % 2, key_of(dropped[index]));
+    foreach (kept[index]) probe_hit(index % 2, kept[index]);
+    note($sformatf("sweeps with a matching fill behind a passed-over probe, still offered in d-2: %0d of 8, longest %0d cycles",
+                   late, worst));
+    if (late == 0) fail("no matching fill behind a passed-over probe was offered two cycles before tlbi_done");
+    if (worst > SWEEP_LIMIT) fail($sformatf("a sweep with a late matching fill took %0d cycles", worst));
+  endtask
+
   task automatic test_workload();
     longint start;
     longint rate;
@@ -4309,10 +4484,11 @@ module stlb_tb;
     wait_cycles(WINDOW);
     window_on        = 1'b0;
     tlbi_stream_on   = 1'b0;
+    walker_on        = 1'b0;
+    late_fill_sweeps();
     stream_mode[0]   = STREAM_OFF;
     stream_mode[1]   = STREAM_OFF;
     settle(8);
-    walker_on        = 1'b0;
     lone_lookups();
 
     rate = window_completed * 1000 / WINDOW;
