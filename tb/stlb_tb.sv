@@ -237,12 +237,22 @@ module stlb_tb;
   } fill_request_t;
 
   typedef struct {
+    fill_request_t request;
+    longint        accepted;
+    fill_outcome_t outcome;
+  } fill_check_t;
+
+  typedef struct {
     invalidation_t request;
     longint        accepted;
     longint        done;
     int            expect_length;
     int            expect_exact;
-    longint        matching_offer;
+    longint        older_fill;
+    longint        older_rise;
+    bit            stale_offer;
+    translation_t  stale_offered;
+    longint        stale_accepted;
   } invalidation_log_t;
 
   typedef struct {
@@ -291,10 +301,15 @@ module stlb_tb;
 
   fill_request_t      fill_queue[$];
   bit                 fill_presenting = 1'b0;
-  longint             fill_offered_cycle = 0;
   longint             fill_accepted_count = 0;
   longint             fill_last_accepted = -1000;
   longint             fill_ready_low_run = 0;
+  longint             fill_rise = -1;
+  fill_check_t        fill_checks[$];
+  int                 fill_last_bank = -1;
+  bit                 fill_rose = 1'b0;
+  bit                 fill_last_written = 1'b0;
+  longint             fill_accept_log[$];
   bit                 fill_stream_on = 1'b0;
   int                 fill_stream_bank = -1;
   translation_t       fill_stream_template;
@@ -522,11 +537,8 @@ module stlb_tb;
       end
     end
 
-    // matching fills offered while an invalidation is open
-    if (tlbi_open && fill_valid && fill_queue.size() > 0 && cycle > tlbi_current.accepted &&
-        invalidation_hits(tlbi_current.request, fill_queue[0].offered)) begin
-      tlbi_current.matching_offer = cycle;
-    end
+    // check cycle and offer cycle of accepted fills
+    check_fills();
 
     // completion
     if (tlbi_done) begin
@@ -545,6 +557,12 @@ module stlb_tb;
     end
 
     // fill acceptance
+    fill_rose = fill_ready && fill_rise < 0 && cycle > fill_last_accepted;
+    if (fill_rose) fill_rise = cycle;
+    if (tlbi_open && tlbi_current.older_fill >= 0 && tlbi_current.older_rise == NEVER && fill_rise >= 0 &&
+        fill_last_accepted == tlbi_current.older_fill) begin
+      tlbi_current.older_rise = fill_rise;
+    end
     if (fill_valid && fill_ready) begin
       if (fill_queue.size() == 0) fail("fill accepted with no fill offered");
       else begin
@@ -553,6 +571,10 @@ module stlb_tb;
         fill_presenting = 1'b0;
         if (ready_forced_low(cycle)) fail("fill accepted during core reset");
         else if (!discard) accept_fill(request);
+        if (tlbi_open && tlbi_current.stale_offer && tlbi_current.stale_accepted == NEVER) begin
+          tlbi_current.stale_accepted = cycle;
+          if (request.offered != tlbi_current.stale_offered) fail("the fill offered at an invalidation's acceptance changed before it was accepted");
+        end
       end
       fill_flag = 1'b1;
     end
@@ -626,6 +648,8 @@ module stlb_tb;
       end
       tlbi_open = 1'b0;
       walks.delete();
+      fill_checks.delete();
+      fill_rise = cycle;
       model.reset();
       foreach (pages[index]) begin
         pages[index].state = PAGE_ABSENT;
@@ -770,17 +794,57 @@ module stlb_tb;
 
   // ---------------------------------------------------------------- fills
   function automatic void accept_fill(fill_request_t request);
-    fill_outcome_t outcome;
+    fill_check_t check;
     if (fill_vpn != request.offered.vpn || fill_asid != request.offered.asid || fill_ppn != request.offered.ppn) begin
       fail("bench driver presented a different fill");
     end
-    outcome             = model.fill(request.offered, request.stored, request.corrupt, fill_offered_cycle, cycle);
+    check.request  = request;
+    check.accepted = cycle;
+    check.outcome  = FILL_WRITTEN;
+    fill_checks.push_back(check);
+    fill_accepted_count++;
+    fill_last_accepted = cycle;
+    fill_rise          = -1;
+    fill_accept_log.push_back(cycle);
+    if (fill_accept_log.size() > 64) void'(fill_accept_log.pop_front());
+  endfunction
+
+  // A fill is compared with the open invalidation in its check cycle, the
+  // cycle after its acceptance, and is offered to the arbiter from the cycle
+  // after that. walk_fill_ready is low in the check cycle, and in the next
+  // cycle it is high exactly when the fill was dropped.
+  function automatic void check_fills();
+    fill_check_t kept[$];
+    foreach (fill_checks[index]) begin
+      fill_check_t check;
+      check = fill_checks[index];
+      if (cycle == check.accepted + 1) begin
+        if (fill_ready && !reset_window(cycle)) fail("walk_fill_ready high in the check cycle of a fill");
+        check.outcome     = settle_fill(check.request, check.accepted);
+        fill_last_bank    = bank_of(check.request.offered.vpn);
+        fill_last_written = (check.outcome == FILL_WRITTEN);
+        kept.push_back(check);
+      end
+      else if (cycle == check.accepted + 2) begin
+        if (!reset_window(cycle) && check.outcome == FILL_DROPPED && !fill_ready) begin
+          fail("walk_fill_ready low in the cycle after the check cycle of a dropped fill");
+        end
+        if (!reset_window(cycle) && check.outcome == FILL_WRITTEN && fill_ready) begin
+          fail("walk_fill_ready high in the cycle after a fill's check cycle, so it had no cycle to be offered");
+        end
+      end
+      else if (cycle <= check.accepted) kept.push_back(check);
+    end
+    fill_checks = kept;
+  endfunction
+
+  function automatic fill_outcome_t settle_fill(fill_request_t request, longint accepted);
+    fill_outcome_t outcome;
+    outcome = model.fill(request.offered, request.stored, request.corrupt, accepted);
     if (tlbi_open && tlbi_current.request.kind == TLBI_ADDRESS && request.offered.size != 3'd0 && outcome != FILL_DROPPED) begin
       tlbi_current.expect_length = 0;
       tlbi_current.expect_exact  = 0;
     end
-    fill_accepted_count++;
-    fill_last_accepted  = cycle;
     if (request.page >= 0) begin
       if (outcome == FILL_WRITTEN) begin
         pages[request.page].state = PAGE_PRESENT;
@@ -791,6 +855,7 @@ module stlb_tb;
         pages[request.page].entry = null;
       end
     end
+    return outcome;
   endfunction
 
   // ---------------------------------------------------------------- invalidations
@@ -802,7 +867,14 @@ module stlb_tb;
     tlbi_current.done            = NEVER;
     tlbi_current.expect_length   = 0;
     tlbi_current.expect_exact    = 0;
-    tlbi_current.matching_offer  = -1000;
+    tlbi_current.older_fill      = (fill_last_accepted >= 0 && fill_last_accepted < cycle) ? fill_last_accepted : -1;
+    tlbi_current.older_rise      = (fill_rise >= 0) ? fill_rise : NEVER;
+    tlbi_current.stale_offer     = 1'b0;
+    tlbi_current.stale_accepted  = NEVER;
+    if (fill_valid && !fill_ready && fill_queue.size() > 0 && invalidation_hits(request, fill_queue[0].offered)) begin
+      tlbi_current.stale_offer   = 1'b1;
+      tlbi_current.stale_offered = fill_queue[0].offered;
+    end
     if (is_invalidate_all(request.kind)) tlbi_current.expect_length = 1;
     else if (request.kind == TLBI_ADDRESS) begin
       if (!model.any_large() && !model.large_unsure && cycle - model.large_changed > 16) tlbi_current.expect_length = 1;
@@ -810,9 +882,17 @@ module stlb_tb;
     end
     else tlbi_current.expect_length = 2;
 
-    // exact completion with no fill in progress
-    if (tlbi_current.expect_length == 1 && !history_any(0, cycle - 6, cycle - 1) && !fill_valid && fill_ready) begin
+    // Completion without a sweep is exact. Only a fill in the buffer in
+    // cycle a, or a matching offer of cycle a behind it, can delay it.
+    if (tlbi_current.expect_length == 1 && !reset_window(cycle)) begin
       tlbi_current.expect_exact = is_invalidate_all(request.kind) ? DONE_ALL : DONE_ONE_SET;
+    end
+
+    // A fill granted in a-1 writes its bank in a+1, so the one-set read of
+    // that bank comes a cycle later.
+    if (tlbi_current.expect_exact == DONE_ONE_SET && fill_rose && fill_last_written &&
+        fill_last_bank == bank_of(request.vpn)) begin
+      tlbi_current.expect_exact = DONE_ONE_SET + 1;
     end
     tlbi_accepted_count++;
     model.invalidation_accept(request, cycle);
@@ -850,13 +930,36 @@ module stlb_tb;
     if (tlbi_current.expect_length == 1 && length > SHORT_LIMIT) begin
       fail($sformatf("invalidation kind %0d without a sweep took %0d cycles", tlbi_current.request.kind, length));
     end
-    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted) exact_checked++;
-    if (tlbi_current.expect_exact != 0 && tlbi_current.matching_offer < tlbi_current.accepted &&
-        length != tlbi_current.expect_exact) begin
-      fail($sformatf("invalidation kind %0d with no fill in progress took %0d cycles, expected %0d",
-                     tlbi_current.request.kind, length, tlbi_current.expect_exact));
+    if (tlbi_current.expect_exact != 0) begin
+      longint expected;
+      expected = tlbi_current.accepted + tlbi_current.expect_exact;
+      if (tlbi_current.older_fill >= 0 && tlbi_current.older_rise != NEVER && tlbi_current.older_rise + 3 > expected) begin
+        expected = tlbi_current.older_rise + 3;
+      end
+      exact_checked++;
+      if (cycle != expected) begin
+        fail($sformatf("invalidation kind %0d took %0d cycles, expected %0d (fill in the buffer at acceptance: %0s)",
+                       tlbi_current.request.kind, length, expected - tlbi_current.accepted,
+                       tlbi_current.older_fill >= 0 ? "yes" : "no"));
+      end
     end
-    if (tlbi_current.matching_offer == cycle - 1) fail("tlbi_done right after a cycle with a matching fill offered");
+    if (tlbi_current.stale_offer) begin
+      if (tlbi_current.stale_accepted == NEVER) fail("tlbi_done before the matching fill offered in the acceptance cycle was accepted");
+      else if (cycle < tlbi_current.stale_accepted + 3) begin
+        fail($sformatf("tlbi_done %0d cycles after the matching fill offered in the acceptance cycle was accepted, before its drop",
+                       cycle - tlbi_current.stale_accepted));
+      end
+    end
+    if (tlbi_current.older_fill >= 0) begin
+      if (tlbi_current.older_rise == NEVER) begin
+        fail($sformatf("tlbi_done while the fill accepted %0d cycles before the invalidation was still held",
+                       tlbi_current.accepted - tlbi_current.older_fill));
+      end
+      else if (cycle < tlbi_current.older_rise + 3) begin
+        fail($sformatf("tlbi_done %0d cycles after walk_fill_ready rose behind a fill accepted %0d cycles before the invalidation, before its write",
+                       cycle - tlbi_current.older_rise, tlbi_current.accepted - tlbi_current.older_fill));
+      end
+    end
     if (tlbi_current.expect_length == 2 && length < SWEEP_READS) begin
       fail($sformatf("invalidation kind %0d finished its sweep of 128 sets in %0d cycles", tlbi_current.request.kind, length));
     end
@@ -988,10 +1091,7 @@ module stlb_tb;
       fill_stream_log.push_back(entry);
     end
     if (fill_queue.size() > 0) begin
-      if (!fill_presenting) begin
-        fill_presenting    = 1'b1;
-        fill_offered_cycle = cycle;
-      end
+      fill_presenting = 1'b1;
       fill_valid  = 1'b1;
       fill_vpn    = fill_queue[0].offered.vpn;
       fill_asid   = fill_queue[0].offered.asid;
@@ -1870,14 +1970,15 @@ module stlb_tb;
           if (offset == 1 && variant == 0) note($sformatf("walk_fill_ready high again %0d cycles after a quiet fill", ready_again));
           settle(2);
 
-          // The fill waited in the buffer for its probe until the cycle
-          // before ready rose, so a lookup accepted in that cycle reaches
-          // the bank one slot after the probe (forwarding) or after the
-          // write slot, and sees the fill either way.
-          if (ready_again == 2) begin
+          // With ready back three cycles after acceptance the fill was
+          // probed in the cycle after its check cycle, so a lookup accepted
+          // in the probe cycle reaches the bank one slot after the probe
+          // (forwarding) or after the write slot, and sees the fill either
+          // way.
+          if (ready_again == 3) begin
             foreach (result_by_tag[tag]) begin
-              if (accepted_by_tag[tag] == fill_last_accepted + 1 && result_by_tag[tag] != hit_result(entry)) begin
-                fail($sformatf("lookup accepted the cycle after a fill (probe slot + 1) got %s, expected %s",
+              if (accepted_by_tag[tag] == fill_last_accepted + 2 && result_by_tag[tag] != hit_result(entry)) begin
+                fail($sformatf("lookup accepted in the probe cycle of a fill (probe slot + 1) got %s, expected %s",
                                result_text(result_by_tag[tag]), result_text(hit_result(entry))));
               end
             end
@@ -2470,10 +2571,13 @@ module stlb_tb;
     longint              estimate;
     bit                  covered[11];
     int                  attempts[11];
+    int                  moved;
     int                  s1_hits;
     longint              older_before;
     longint              accept_cycle;
     longint              count;
+    int                  binding;
+    int                  unwaited;
 
     // sweep length with quiet ports
     page = make_entry(make_vpn(1, 77, fresh_tag()), 16'h0042, 16'h0007, 2'd2, 1'b0, 3'd0);
@@ -2485,22 +2589,25 @@ module stlb_tb;
     quiet_length = record.done - record.accepted;
     note($sformatf("quiet ASID sweep: %0d cycles", quiet_length));
 
-    // a matching fill accepted in each of the last ten cycles before tlbi_done
+    // A matching fill offered after acceptance is accepted in each of the
+    // last ten cycles before tlbi_done and in the tlbi_done cycle itself. It
+    // is dropped in every case, and it never moves tlbi_done.
     foreach (covered[index]) begin
       covered[index]  = 1'b0;
       attempts[index] = 0;
     end
     estimate = quiet_length;
-    for (int attempt = 0; attempt < 40; attempt++) begin
+    moved    = 0;
+    for (int attempt = 0; attempt < 44; attempt++) begin
       longint fill_cycle;
       int     offset;
-      offset = 0;
-      for (int index = 1; index <= 10 && offset == 0; index++) begin
-        if (!covered[1 + (index + attempt) % 10] && attempts[1 + (index + attempt) % 10] < 5) begin
-          offset = 1 + (index + attempt) % 10;
+      offset = -1;
+      for (int index = 0; index <= 10 && offset < 0; index++) begin
+        if (!covered[(index + attempt) % 11] && attempts[(index + attempt) % 11] < 5) begin
+          offset = (index + attempt) % 11;
         end
       end
-      if (offset == 0) break;
+      if (offset < 0) break;
       attempts[offset]++;
       page.ppn = $urandom;
       fill(page);
@@ -2515,31 +2622,27 @@ module stlb_tb;
       again     = page;
       again.ppn = $urandom;
       fill(again);
-      fill_cycle = -1;
-      while (tlbi_open) begin
-        @(negedge clk);
-        if (fill_queue.size() == 0 && fill_cycle < 0) fill_cycle = fill_last_accepted;
-      end
+      while (tlbi_open) @(negedge clk);
+      while (fill_queue.size() > 0) @(negedge clk);
+      fill_cycle = fill_last_accepted;
       settle(2);
       record = tlbi_log[$];
-      if (fill_cycle >= 0 && record.done - fill_cycle >= 1 && record.done - fill_cycle <= 10) begin
-        covered[record.done - fill_cycle] = 1'b1;
-      end
-      if (fill_cycle < 0 || record.done - fill_cycle != offset) estimate = record.done - record.accepted;
+      if (record.done - fill_cycle >= 0 && record.done - fill_cycle <= 10) covered[record.done - fill_cycle] = 1'b1;
+      if (record.done - record.accepted != estimate) moved++;
+      estimate = record.done - record.accepted;
       note($sformatf("matching fill for offset %0d: accepted %0d, tlbi_done %0d", offset,
                      fill_cycle - record.accepted, record.done - record.accepted));
-      probe_miss(0, key_of(page));
-      probe_miss(1, key_of(page));
+      if (fill_cycle <= record.done) begin
+        probe_miss(0, key_of(page));
+        probe_miss(1, key_of(page));
+      end
+      else probe_hit(1, again);
       probe_hit(0, other);
     end
-
-    // A matching fill offered in the cycle before tlbi_done would rise
-    // delays it, so no fill is accepted there; the monitor checks that rule
-    // on every attempt at offset 1.
-    for (int offset = 2; offset <= 10; offset++) begin
+    note($sformatf("sweeps with a late matching fill whose length differed from the one before: %0d", moved));
+    for (int offset = 0; offset <= 10; offset++) begin
       if (!covered[offset]) fail($sformatf("no matching fill was accepted %0d cycles before tlbi_done", offset));
     end
-    if (covered[1]) fail("a matching fill was accepted in the cycle before tlbi_done");
 
     // matching fills accepted just before an invalidation, with lookups of
     // the page in every cycle around the acceptance
@@ -2698,10 +2801,39 @@ module stlb_tb;
                    older_after_done - older_before));
     if (older_after_done == older_before) fail("no lookup accepted before an invalidation was answered after tlbi_done");
 
+    // fills at the check cycle of the fill port
+    binding  = 0;
+    unwaited = 0;
+    for (int lead = 0; lead <= 1; lead++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        older_fill_at_acceptance(lead, variant, binding, unwaited);
+      end
+    end
+    note($sformatf("fills in their check cycle at acceptance whose write held tlbi_done past a one-set request: %0d", binding));
+    if (binding == 0) fail("no fill in its check cycle at acceptance held tlbi_done past a one-set address request");
+    note($sformatf("fills accepted in the acceptance cycle and probed after a+4 without delaying a one-set request: %0d", unwaited));
+    if (unwaited == 0) fail("no fill accepted in the acceptance cycle was written late during a one-set address request");
+    binding  = 0;
+    unwaited = 0;
+    for (int attempt = 0; attempt < 6; attempt++) matching_behind_blocker(attempt, 1'b0, binding, unwaited);
+    note($sformatf("matching fills first offered after acceptance and still offered in d-1: %0d, written after tlbi_done: %0d",
+                   binding, unwaited));
+    if (binding == 0) fail("no matching fill first offered after acceptance was still offered in the cycle before tlbi_done");
+    if (unwaited == 0) fail("no matching fill first offered after acceptance was accepted after tlbi_done");
+    binding = 0;
+    for (int attempt = 0; attempt < 4; attempt++) matching_behind_blocker(attempt, 1'b1, binding, unwaited);
+    note($sformatf("stale fills offered in the acceptance cycle whose drop held tlbi_done past a one-set request: %0d", binding));
+    if (binding == 0) fail("no matching fill offered in the acceptance cycle held tlbi_done past a one-set request");
+    check_cycle_ready();
+
+    // splinters written at the edges that end d-2 and d-1
+    splinter_near_done(1);
+    splinter_near_done(2);
+
     // a 2 MB splinter written at the acceptance edge of an address request
-    for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 4);
-    splinter_at_acceptance(1, 3);
-    splinter_at_acceptance(2, 5);
+    for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 5);
+    splinter_at_acceptance(1, 4);
+    splinter_at_acceptance(2, 6);
 
     // non-matching fills held back to back during a sweep
     clear_all();
@@ -2725,10 +2857,274 @@ module stlb_tb;
     probe_miss(0, key_of(page));
   endtask
 
+  // A fill accepted in a-1 (lead 1) is in its check cycle in the acceptance
+  // cycle a, so it is older than the invalidation and tlbi_done waits until
+  // it is written. A fill accepted in a (lead 0) is checked while the
+  // invalidation is open. It is dropped if it matches and otherwise written
+  // as if nothing were open, and it never delays tlbi_done. With lookups of
+  // its bank on both ports (variants 2 and 3) its probe waits, and its write
+  // comes after the 8 cycles of a one-set request. Variant 4 is
+  // invalidate-all.
+  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding, inout int unwaited);
+    translation_t      target;
+    translation_t      older;
+    invalidation_t     request;
+    invalidation_log_t record;
+    longint            offered;
+    bit                ready_after[2];
+    bit                matching;
+    bit                busy;
+    int                bank;
+    longint            rise;
+
+    clear_all();
+    bank     = 2;
+    matching = (variant % 2 == 1) || variant == 4;
+    busy     = (variant == 2 || variant == 3);
+    target   = make_entry(make_vpn(bank, 40, fresh_tag()), 16'h0051, 16'h0061, 2'd1, 1'b0, 3'd0);
+    older    = random_entry(bank, 52);
+    if (matching) begin
+      older     = target;
+      older.ppn = ~target.ppn;
+    end
+    if (variant == 4) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+    else request = make_invalidation(TLBI_ADDRESS, target.vpn, target.vpn, target.asid, target.vmid, target.regime);
+    fill(target);
+    settle(4);
+
+    // fill at an idle port, request lead cycles later
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    stream_keys[0].push_back(key_of(random_entry(bank, 60)));
+    stream_keys[1].push_back(key_of(random_entry(bank, 61)));
+    if (busy) begin
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_cycles(4);
+    end
+    while (!fill_ready || !tlbi_ready) @(negedge clk);
+    offered = cycle;
+    fill(older);
+    wait_until(offered + lead);
+    tlbi_queue.push_back(request);
+    wait_until(offered + 1);
+    ready_after[0] = fill_ready;
+    @(negedge clk);
+    ready_after[1] = fill_ready;
+    rise = NEVER;
+    while (tlbi_queue.size() > 0 || tlbi_open || rise == NEVER) begin
+      if (fill_ready && rise == NEVER) rise = cycle;
+      @(negedge clk);
+    end
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(2);
+    record = tlbi_log[$];
+
+    if (fill_last_accepted != offered || record.accepted != offered + lead) begin
+      fail($sformatf("older fill case: fill accepted at %0d and request at %0d, expected %0d and %0d", fill_last_accepted,
+                     record.accepted, offered, offered + lead));
+    end
+    if (ready_after[0]) fail("older fill case: walk_fill_ready high in the check cycle");
+    if (matching && lead == 0 && !ready_after[1]) fail("matching fill accepted in cycle a was not dropped in its check cycle");
+    if (!(matching && lead == 0) && ready_after[1]) fail("older fill case: fill dropped at the port without a matching open invalidation in its check cycle");
+    if (lead == 1 && rise + 3 > record.accepted + DONE_ONE_SET) binding++;
+    if (lead == 0 && !matching && variant != 4 && rise + 3 > record.accepted + DONE_ONE_SET) unwaited++;
+    if (lead == 0 && record.done - record.accepted != ((variant == 4) ? DONE_ALL : DONE_ONE_SET)) begin
+      fail($sformatf("a fill accepted in the acceptance cycle moved tlbi_done to a+%0d", record.done - record.accepted));
+    end
+    note($sformatf("fill accepted %0d cycles before %s (%s%s): ready again at a+%0d, tlbi_done at a+%0d", lead,
+                   variant == 4 ? "invalidate-all" : "a one-set request", matching ? "matching" : "not matching",
+                   busy ? ", bank busy" : "", rise - record.accepted, record.done - record.accepted));
+    probe_miss(0, key_of(target));
+    if (matching) probe_miss(1, key_of(older));
+    else probe_hit(1, older);
+  endtask
+
+  // A matching fill waits behind a fill that holds the buffer, while both
+  // ports send lookups to that fill's bank and pass over its probe. For a
+  // stale fill the blocker is accepted before the one-set request and the
+  // matching fill is offered in the acceptance cycle, so tlbi_done waits for
+  // its drop, three cycles after its acceptance. Otherwise the blocker is
+  // accepted while the request is open, the matching fill is first offered
+  // after acceptance, and tlbi_done comes at a+8 however late that fill is
+  // accepted. It is dropped when accepted up to the tlbi_done cycle and
+  // written when accepted after it.
+  task automatic matching_behind_blocker(int attempt, bit stale, inout int binding, inout int written);
+    translation_t      page;
+    translation_t      again;
+    translation_t      blocker;
+    invalidation_t     request;
+    invalidation_log_t record;
+    longint            count;
+    longint            accepted;
+    longint            expected;
+    int                bank;
+
+    clear_all();
+    page    = make_entry(make_vpn(1, 30 + attempt, fresh_tag()), 16'h0071, 16'h0081, 2'd3, 1'b0, 3'd0);
+    bank    = 3;
+    blocker = random_entry(bank, 70 + attempt);
+    request = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+    fill(page);
+    settle(4);
+    again     = page;
+    again.ppn = ~page.ppn;
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    stream_keys[0].push_back(key_of(random_entry(bank, 5)));
+    stream_keys[1].push_back(key_of(random_entry(bank, 6)));
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    wait_cycles(4);
+
+    count = fill_accepted_count;
+    if (stale) begin
+      while (!fill_ready || !tlbi_ready) @(negedge clk);
+      fill(blocker);
+      fill(again);
+      wait_cycles(1 + attempt % 2);
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+    end
+    else begin
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+      wait_cycles(attempt % 3);
+      fill(blocker);
+      fill(again);
+    end
+    while (fill_accepted_count < count + 2 || tlbi_open) @(negedge clk);
+    accepted = fill_last_accepted;
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(2);
+    record = tlbi_log[$];
+
+    if (stale) begin
+      expected = record.accepted + DONE_ONE_SET;
+      if (accepted + 3 > expected) expected = accepted + 3;
+      if (!record.stale_offer) fail("stale fill case: the matching fill was not offered in the acceptance cycle");
+      if (record.done != expected) begin
+        fail($sformatf("stale fill accepted at a+%0d: tlbi_done at a+%0d, expected a+%0d", accepted - record.accepted,
+                       record.done - record.accepted, expected - record.accepted));
+      end
+      if (accepted + 3 > record.accepted + DONE_ONE_SET) binding++;
+    end
+    else begin
+      if (record.stale_offer) fail("matching fill case: the matching fill was offered in the acceptance cycle");
+      if (record.done - record.accepted != DONE_ONE_SET) begin
+        fail($sformatf("a matching fill first offered after acceptance and accepted at a+%0d moved tlbi_done to a+%0d",
+                       accepted - record.accepted, record.done - record.accepted));
+      end
+      if (accepted >= record.done - 1) binding++;
+      if (accepted > record.done) written++;
+    end
+    note($sformatf("%s fill behind a blocker: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
+                   accepted - record.accepted, record.done - record.accepted));
+    if (accepted <= record.done) probe_miss(0, key_of(page));
+    else probe_hit(0, again);
+    probe_hit(1, blocker);
+  endtask
+
+  // walk_fill_ready around a fill at a quiet port. A fill dropped while a
+  // sweep is open holds the buffer for its check cycle only, and a written
+  // one also for the cycle of its probe.
+  task automatic check_cycle_ready();
+    translation_t  page;
+    translation_t  other;
+    invalidation_t request;
+    bit            pattern[2][3];
+
+    clear_all();
+    page       = make_entry(make_vpn(0, 11, fresh_tag()), 16'h0091, 16'h00A1, 2'd0, 1'b0, 3'd0);
+    other      = page;
+    other.vpn  = make_vpn(0, 12, fresh_tag());
+    other.asid = page.asid ^ 16'h0400;
+    request    = make_invalidation(TLBI_ASID, '0, '0, page.asid, page.vmid, page.regime);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    wait_cycles(20);
+    for (int index = 0; index < 2; index++) begin
+      if (index == 1) begin
+        while (tlbi_open) @(negedge clk);
+        settle(2);
+      end
+      while (!fill_ready) @(negedge clk);
+      fill(index == 0 ? page : other);
+      for (int step = 0; step < 3; step++) begin
+        @(negedge clk);
+        pattern[index][step] = fill_ready;
+      end
+      if (index == 0 && !tlbi_open) fail("check cycle ready case: the sweep closed before the fill");
+    end
+    settle(2);
+    note($sformatf("walk_fill_ready after a dropped fill %0d%0d%0d, after a written fill %0d%0d%0d", pattern[0][0],
+                   pattern[0][1], pattern[0][2], pattern[1][0], pattern[1][1], pattern[1][2]));
+    if (pattern[0][0] || !pattern[0][1] || !pattern[0][2]) fail("a dropped fill did not hold the buffer for exactly its check cycle");
+    if (pattern[1][0] || pattern[1][1] || !pattern[1][2]) fail("a written fill at a quiet port did not take three cycles");
+    probe_miss(0, key_of(page));
+    probe_hit(1, other);
+  endtask
+
+  // A splinter that does not match a one-set address request is accepted
+  // in a+1 or a+2 at an idle port, so it is written at the edge that ends
+  // d-2 or d-1, where d = a+8. At d-2 its bank's large_held rises in d-1 and
+  // the bank sweeps all sets. At d-1 the rise falls in d and is ignored, so
+  // tlbi_done comes at a+8 and no sweep runs on after it. An entry of the
+  // request's own page is written in that bank after tlbi_done, in a set that
+  // such a sweep would reach later, and must stay.
+  task automatic splinter_near_done(int lead);
+    translation_t        target;
+    translation_t        splinter;
+    translation_t        late;
+    invalidation_t       address;
+    invalidation_log_t   record;
+    logic [VPN_BITS-1:0] base;
+    longint              accepted;
+
+    clear_all();
+    base     = {fresh_tag(), 9'd0};
+    target   = make_entry(base + 36'd40, 16'h00B2, 16'h0032, 2'd1, 1'b0, 3'd0);
+    splinter = make_entry(make_vpn(2, 9, fresh_tag()), 16'h00B3, 16'h0032, 2'd1, 1'b0, SIZE_2M);
+    late     = make_entry(base + 36'd162, 16'h00B2, 16'h0032, 2'd1, 1'b0, SIZE_2M);
+    address  = make_invalidation(TLBI_ADDRESS, target.vpn, '0, target.asid, target.vmid, target.regime);
+    fill(target);
+    settle(4);
+
+    while (!fill_ready || !tlbi_ready) @(negedge clk);
+    tlbi_queue.push_back(address);
+    while (!tlbi_open) @(negedge clk);
+    accepted = tlbi_current.accepted;
+    wait_until(accepted + lead);
+    fill(splinter);
+    while (tlbi_open) @(negedge clk);
+    record = tlbi_log[$];
+    @(negedge clk);
+    if (lead == 2) fill(late);
+    settle(2);
+    if (fill_last_accepted != accepted + lead && lead != 2) begin
+      fail($sformatf("splinter near tlbi_done: accepted at a+%0d, expected a+%0d", fill_last_accepted - accepted, lead));
+    end
+    note($sformatf("2 MB splinter accepted at a+%0d of a one-set request: tlbi_done at a+%0d", lead,
+                   record.done - record.accepted));
+    if (lead == 1 && record.done - record.accepted < SWEEP_READS) fail("a splinter written at the edge that ends d-2 did not make its bank sweep");
+    if (lead == 2 && record.done - record.accepted != DONE_ONE_SET) begin
+      fail($sformatf("a splinter written at the edge that ends d-1 moved tlbi_done to a+%0d", record.done - record.accepted));
+    end
+    probe_miss(0, key_of(target));
+    probe_hit(1, splinter);
+    if (lead == 2) begin
+      wait_cycles(SWEEP_LIMIT + 16);
+      probe_hit(0, late);
+    end
+  endtask
+
   // The splinter shares its 2 MB page with the entry in set 0 and sits in set
-  // 1 of the same bank. Accepted at a-lead with the bank idle, it is probed at
-  // a-lead+1 and written at the end of a-lead+4, so a lead of 4 writes it at
-  // the acceptance edge a, where large_held is still low.
+  // 1 of the same bank. Accepted at a-lead with the bank idle, it is checked
+  // at a-lead+1, probed at a-lead+2 and written at the end of a-lead+5, so a
+  // lead of 5 writes it at the acceptance edge a, where large_held is still
+  // low.
   task automatic splinter_at_acceptance(int bank, int lead);
     translation_t        near_entry;
     translation_t        splinter;
@@ -2737,7 +3133,7 @@ module stlb_tb;
     invalidation_log_t   record;
     logic [VPN_BITS-1:0] base;
     longint              offered;
-    bit                  ready_after[2];
+    bit                  ready_after[3];
 
     clear_all();
     base       = {fresh_tag(), 9'd0};
@@ -2753,7 +3149,7 @@ module stlb_tb;
     while (!fill_ready || !tlbi_ready) @(negedge clk);
     offered = cycle;
     fill(splinter);
-    for (int step = 0; step < 2; step++) begin
+    for (int step = 0; step < 3; step++) begin
       @(negedge clk);
       ready_after[step] = fill_ready;
     end
@@ -2776,7 +3172,9 @@ module stlb_tb;
       fail($sformatf("splinter case: fill accepted at %0d and request at %0d, expected %0d and %0d", fill_last_accepted,
                      record.accepted, offered, offered + lead));
     end
-    if (ready_after[0] || !ready_after[1]) fail("splinter case: the fill was not probed in the cycle after its acceptance");
+    if (ready_after[0] || ready_after[1] || !ready_after[2]) begin
+      fail("splinter case: the fill was not probed in the cycle after its check cycle");
+    end
     note($sformatf("2 MB splinter in bank %0d accepted %0d cycles before the address request: tlbi_done after %0d cycles",
                    bank, lead, record.done - record.accepted));
     if (record.done - record.accepted < SWEEP_READS) fail("splinter case: the bank holding the splinter was not swept");
@@ -3033,12 +3431,13 @@ module stlb_tb;
     check_entries(fillers, 1'b1);
   endtask
 
-  // The lookup reaches the bank one slot after the probe.
+  // The fill is probed two cycles after its acceptance, and the lookup
+  // reaches the bank one slot after the probe.
   task automatic fill_then_forward(translation_t entry);
     settle(2);
     while (!fill_ready) @(negedge clk);
     fill(entry);
-    @(negedge clk);
+    wait_cycles(2);
     expect_hit(bank_of(entry.vpn) % 2, entry);
     settle(2);
   endtask
@@ -3868,7 +4267,56 @@ module stlb_tb;
         for (int index = 0; index < fill_stream_log.size(); index += 5) probe_hit(index % 2, fill_stream_log[index]);
       end
     end
+
+    // back-to-back fills at quiet ports, to every bank in turn and to one bank
+    clear_all();
+    entries.delete();
+    for (int index = 0; index < 12; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_burst(entries, 3, "to the banks in turn");
+    settle(2);
+    check_entries(entries, 1'b1);
+    entries.delete();
+    for (int index = 0; index < 8; index++) entries.push_back(random_entry(1, $urandom % SETS));
+    fill_burst(entries, 3, "to one bank");
+    settle(2);
+    check_entries(entries, 1'b1);
+
+    // matching fills back to back while a sweep is open, each dropped in its
+    // check cycle
+    request = make_invalidation(TLBI_ASID, '0, '0, asid, vmid, 2'd1);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    entries.delete();
+    for (int index = 0; index < 12; index++) begin
+      entries.push_back(make_entry(make_vpn(index % BANKS, $urandom % SETS, fresh_tag()), asid, vmid, 2'd1, 1'b0, 3'd0));
+    end
+    fill_burst(entries, 2, "matching an open sweep");
+    if (!tlbi_open) fail("the sweep closed during the burst of matching fills");
+    while (tlbi_open) @(negedge clk);
+    settle(2);
+    check_entries(entries, 1'b0);
+
     for (int pace = 0; pace < 4; pace++) sweep_way_reuse(pace, pace);
+  endtask
+
+  // Fills offered back to back are accepted exactly gap cycles apart.
+  task automatic fill_burst(translation_t entries[$], int gap, string label);
+    longint first;
+    int     wrong;
+    first = fill_accepted_count;
+    fill_accept_log.delete();
+    foreach (entries[index]) fill(entries[index]);
+    while (fill_accepted_count < first + entries.size()) @(negedge clk);
+    wrong = 0;
+    for (int index = 1; index < fill_accept_log.size(); index++) begin
+      if (fill_accept_log[index] - fill_accept_log[index - 1] != gap) wrong++;
+    end
+    note($sformatf("%0d fills back to back %s: accepted over %0d cycles", entries.size(), label,
+                   fill_accept_log[$] - fill_accept_log[0]));
+    if (wrong > 0) begin
+      fail($sformatf("fills back to back %s: %0d of %0d gaps between acceptances differ from %0d cycles", label, wrong,
+                     entries.size() - 1, gap));
+    end
   endtask
 
   // Non-global fills of another ASID reuse the ways of global entries that
@@ -3936,6 +4384,79 @@ module stlb_tb;
     end
   endtask
 
+  // ASID sweeps under the workload's lookups, each with a matching fill from
+  // a walk started after acceptance. The fill waits behind a fill that does
+  // not match and whose probe the lookups of both ports pass over, and it is
+  // offered up to the last cycles before tlbi_done. The sweep must still end
+  // within 256 cycles. The matching fill is dropped when it is accepted up to
+  // tlbi_done and written when accepted later.
+  task automatic late_fill_sweeps();
+    translation_t      blocker;
+    translation_t      matching;
+    translation_t      dropped[$];
+    translation_t      kept[$];
+    invalidation_t     request;
+    invalidation_log_t record;
+    page_t             page;
+    longint            estimate;
+    longint            blocked;
+    longint            count;
+    longint            worst;
+    int                late;
+    int                bank;
+
+    while (fill_queue.size() > 0 || tlbi_open || tlbi_queue.size() > 0) @(negedge clk);
+    estimate = 250;
+    worst    = 0;
+    late     = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      page     = pages[$urandom % PAGES];
+      bank     = attempt % BANKS;
+      request  = make_invalidation(TLBI_ASID, '0, '0, page.translation.asid, page.translation.vmid,
+                                   page.translation.regime);
+      blocker  = make_entry(make_vpn(bank, $urandom % SETS, fresh_tag()), 16'h0700, page.translation.vmid,
+                            page.translation.regime, 1'b0, 3'd0);
+      matching = make_entry(make_vpn((bank + 1) % BANKS, $urandom % SETS, fresh_tag()), page.translation.asid,
+                            page.translation.vmid, page.translation.regime, 1'b0, 3'd0);
+      tlbi_queue.push_back(request);
+      while (!tlbi_open) @(negedge clk);
+      wait_until(tlbi_current.accepted + estimate - 16);
+      stream_keys[0].delete();
+      stream_keys[1].delete();
+      stream_keys[0].push_back(key_of(random_entry(bank, 3)));
+      stream_keys[1].push_back(key_of(random_entry(bank, 4)));
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+      wait_until(tlbi_current.accepted + estimate - 8 - attempt % 4);
+      count = fill_accepted_count;
+      fill(blocker);
+      fill(matching);
+      while (fill_accepted_count == count) @(negedge clk);
+      blocked = fill_last_accepted;
+      while (fill_accepted_count < count + 2 || tlbi_open) @(negedge clk);
+      stream_mode[0] = STREAM_PAGES;
+      stream_mode[1] = STREAM_PAGES;
+      record   = tlbi_log[$];
+      estimate = record.done - record.accepted;
+      if (estimate > worst) worst = estimate;
+      if (fill_last_accepted - blocked > 3 && blocked <= record.done - 3 && fill_last_accepted >= record.done - 2) late++;
+      if (fill_last_accepted <= record.done) dropped.push_back(matching);
+      else kept.push_back(matching);
+      note($sformatf("ASID sweep under load: blocker accepted at a+%0d, matching fill at a+%0d, tlbi_done at a+%0d",
+                     blocked - record.accepted, fill_last_accepted - record.accepted, estimate));
+      wait_cycles(20);
+    end
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(8);
+    foreach (dropped[index]) probe_miss(index % 2, key_of(dropped[index]));
+    foreach (kept[index]) probe_hit(index % 2, kept[index]);
+    note($sformatf("sweeps with a matching fill behind a passed-over probe, still offered in d-2: %0d of 8, longest %0d cycles",
+                   late, worst));
+    if (late == 0) fail("no matching fill behind a passed-over probe was offered two cycles before tlbi_done");
+    if (worst > SWEEP_LIMIT) fail($sformatf("a sweep with a late matching fill took %0d cycles", worst));
+  endtask
+
   task automatic test_workload();
     longint start;
     longint rate;
@@ -3963,10 +4484,11 @@ module stlb_tb;
     wait_cycles(WINDOW);
     window_on        = 1'b0;
     tlbi_stream_on   = 1'b0;
+    walker_on        = 1'b0;
+    late_fill_sweeps();
     stream_mode[0]   = STREAM_OFF;
     stream_mode[1]   = STREAM_OFF;
     settle(8);
-    walker_on        = 1'b0;
     lone_lookups();
 
     rate = window_completed * 1000 / WINDOW;
