@@ -1144,11 +1144,16 @@ specification where it belongs, as the following table shows.
 15 RTL freeze
 =============
 
-The RTL is frozen at commit be37908, whose last change holds the readies
+The RTL was frozen at commit be37908, whose last change holds the readies
 through a core reset of one cycle (interface section 5.1). From then on an
-RTL change needs a reason from a report, a review or a failing test. The
-following table records the sizes that the synthesis and floorplan of that
-commit give.
+RTL change needs a reason from a report, a review or a failing test. One
+such change followed. Run r08 showed the walker's pins reaching
+``tlbi_done`` and the fill buffer through the offer compare, which missed
+setup, so the offer is registered and compared a cycle later (commits
+d9e249f and f18503c, design review rows C2 to C2.7). It changed the top
+only. The following table records the sizes that the synthesis and
+floorplan give, the top's from commit f18503c and the bank's from be37908,
+which that change leaves as they were.
 
 =====================================  ======================================================
 Item                                   Value
@@ -1156,7 +1161,7 @@ Item                                   Value
 bank, synthesized cells                14,008 cells, 1,981.4 um2 (2,605 flops)
 bank, macros                           16 x ``fakeram7_128x64``, 5,778.4 um2
 bank, outline at 53% utilization       core 123.55 x 118.80 um (52.9%), die 125.28 x 120.96 um
-top, synthesized cells                 5,249 cells (1,492 flops, 8 clock gates), 4 banks
+top, synthesized cells                 5,284 cells (1,571 flops, 9 clock gates), 4 banks
 top, outline                           298.62 x 252.99 um
 top, width                             2 x 125.28 um banks and a 48.03 um spine
 top, height                            2 x 120.96 um banks, a 10.18 um channel, 0.38 and 0.51 um margins

@@ -25,13 +25,14 @@ step() {
 step bank_build make bank-final bank-power-sources
 
 # ---------------------------------------------------------------- top
-# The top is built on the routed bank's views while the bank's sign-off
-# runs. The top's sign-off reads the bank's run for the levels check, so it
+# Each sign-off run records its figures in runs/signoff.csv, which is
+# committed with the run's record. The top is built on the routed bank's
+# views while the bank's sign-off runs. The top's sign-off reads the bank's run for the levels check, so it
 # waits for it.
-step bank_signoff signoff run signoff/stlb_bank.toml -j 6 &
+step bank_signoff signoff run signoff/stlb_bank.toml -j 6 --record &
 step top_build make bank-views top-final top-power-sources
 wait
-step top_signoff signoff run signoff/stlb.toml -j 10 &
+step top_signoff signoff run signoff/stlb.toml -j 10 --record &
 
 # ---------------------------------------------------------------- own checks
 # The scan flushes, four-state check, SLVT share and floorplan rules read
