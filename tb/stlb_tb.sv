@@ -938,9 +938,8 @@ module stlb_tb;
       end
       exact_checked++;
       if (cycle != expected) begin
-        fail($sformatf("invalidation kind %0d took %0d cycles, expected %0d (fill in the buffer at acceptance: %0s)",
-                       tlbi_current.request.kind, length, expected - tlbi_current.accepted,
-                       tlbi_current.older_fill >= 0 ? "yes" : "no"));
+        fail($sformatf("invalidation kind %0d took %0d cycles, expected %0d", tlbi_current.request.kind, length,
+                       expected - tlbi_current.accepted));
       end
     end
     if (tlbi_current.stale_offer) begin
