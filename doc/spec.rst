@@ -941,19 +941,28 @@ steps can be delayed for any time, and a message that its receiver does not
 expect is an error. It checks the rules of this specification without cycle
 timing, so it also covers another pipeline depth or arbiter. The cycle model
 (``stlb_pipeline.m``) clocks one bank and the engine cycle by cycle with the
-slot rules, the sweep clear timing, the forwarding register, the drop bit of
-a fill and the completion condition, and with no stall or bypass that this
-specification does not state.
+slot rules, the sweep clear timing, the forwarding register, the fill port's
+offer register and check cycle, the drop bit of a fill and the completion
+condition with its flag for the offer of cycle a, and with no stall or
+bypass that this specification does not state.
+
+In both models the walker rule of section 4.6 is a constraint of the
+environment. A fill held or offered at acceptance carries a translation
+read before it, and a fill first offered later comes from a later walk. The
+walker may offer a new fill whenever none is waiting, so matching fills can
+follow each other without end.
 
 Both models check that no response in or after the ``tlbi_done`` cycle hits
 a matching entry written before acceptance, that a lookup accepted after
-acceptance never hits such an entry, that a matching fill offered while open
-or held at acceptance is never written, that every matching entry is invalid
-at ``tlbi_done``, that a sweep clears only matching entries, and that no
-state is without a next state. The message model also checks that every
-invalidation completes, and that no fill delays completion once the sweep,
-the lookups in flight and the older fills are done. The cycle model checks
-that ``tlbi_done`` comes by cycle a+17, its own bound for two sets.
+acceptance never hits such an entry, that no matching fill held or offered
+at acceptance is ever written, that no matching fill accepted in a to d
+(the cycle model) or while open (the message model) is written, that every
+matching entry is invalid at ``tlbi_done``, that a sweep clears only
+matching entries, and that no state is without a next state. The message
+model also checks that every invalidation completes, and that no fill
+delays completion once the sweep, the lookups in flight and the older fills
+are done. The cycle model checks that ``tlbi_done`` comes by cycle a+13, its
+own bound for two sets, under any stream of fills.
 
 14.2 What the models leave out
 ------------------------------
@@ -967,9 +976,18 @@ sweep like the ASID kind. Parity errors, multiple hits, lookup disable,
 resets, the register ring and the order of responses on a port are not
 modelled.
 
+The message model orders every event of the ``tlbi_done`` cycle after
+``tlbi_done``, so a fill accepted in d is checked there with nothing open
+and may be written. The drop of such a fill in d+1 is checked by the cycle
+model and the testbench only.
+
 The cycle model holds one bank with two sets of two ways, and its address
-invalidation always names a set of that bank. The other banks only lengthen
-the open window, in which every new fill and lookup is compared. Lookups
+invalidation always names a set of that bank. Its only splinters are of the
+invalidated ASID and match the address request, so the watch of
+``large_held`` while a request is open and the rise ignored in the
+``tlbi_done`` cycle (section 5.3) are checked by the testbench only. The
+other banks only lengthen the open window, in which every new fill and
+lookup is compared. Lookups
 start at the bank pins, without skid buffers or port arbitration, and only
 lookups of the invalidated ASID are followed. The model takes one passed-over
 slot as the sweep pace and lets lookups pass over a waiting probe at most
@@ -984,39 +1002,32 @@ return a matching entry, but it is in flight at acceptance and responds in
 a+5, before any ``tlbi_done``. The RTL's invalidate-all clears its flops one
 edge later than the model's but merges the cleared row into a read in that
 cycle, so in both a lookup that reads its set in a+2 or later sees the
-cleared bits. The model closes an invalidation in cycle d-1, and the RTL keeps it
-open through d, which only drops more fills and filters more lookups.
-
-The fixed cycle model drops an offered fill with a registered flag and holds
-``tlbi_done`` for it from the cycle of the offer. The models were run on the
-rule in force before run r08, under which the fill port compared the offered
-fill straight from the walker pins. The RTL now compares it from the offer
-register in the cycle after the offer (sections 4.1 and 5.6), so a matching
-fill first offered in the cycle before ``tlbi_done`` or later can be
-written. The models' property that no matching fill offered while the
-invalidation is open is ever written is therefore stronger than this
-specification now guarantees. Such a fill comes from a walk that started
-after acceptance (section 4.6).
+cleared bits. The bank's compare in the model sees an invalidation open
+through d-1, and the RTL's through d, which only drops more fills. The
+check cycle and the completion flag follow the RTL exactly.
 
 14.3 Results
 ------------
 
 Both models were run with rumur v2025.02.02 and ``cc -O2 -mcx16`` on two
-threads, and ``make model`` takes about 4.5 minutes with generation and
+threads, and ``make model`` takes about 7 minutes with generation and
 compilation. The results are given in the following table.
 
 ==============  ============  ============  ========  ==========
 Model           States        Rules fired   Run time  Result
 ==============  ============  ============  ========  ==========
-stlb_messages   7,295,016     32,842,601    142 s     no error
-stlb_pipeline   1,514,845     15,249,708    107 s     no error
+stlb_messages   10,573,626    42,144,968    221 s     no error
+stlb_pipeline   2,751,668     25,535,296    172 s     no error
 ==============  ============  ============  ========  ==========
 
-The completion property takes about two thirds of the message model's time.
-The cycle model's bound of a+17 is tight, because a bound one cycle shorter
-fails. With a sweep that may be passed over twice and a probe that may be
-passed over three times, the cycle model passes with a bound of 40
-(1,911,170 states, 128 s).
+The completion property takes about half of the message model's time.
+The cycle model's bound of a+13 is tight, because a bound one cycle shorter
+fails. In that trace an ASID request is accepted while a fill is probed in
+cycle a, lookups take the slots of a+1 and a+4, the fill's write takes a+2,
+the sweep reads its two sets in a+3 and a+5, and a lookup at the bank pins
+in a+7, before the last clear, holds ``tlbi_done`` to a+13. The bound was
+a+18 before the amendments of rows C2.1 and C2.5, when a fill accepted in
+cycle a and matching fills offered after a held completion.
 
 14.4 Counterexamples
 --------------------
@@ -1039,52 +1050,58 @@ cycle model, where one step of the cycle model is one cycle.
    * - FIX_R1
      - a fill is compared only in its write cycle, and nothing is dropped
        at the port
-     - a matching fill held at acceptance, or offered just after it, is
+     - a matching fill held at acceptance, or accepted just after it, is
        written after ``tlbi_done``
-     - 10, 6
+     - 11, 7
      - section 4.5
    * - FIX_R2
      - the C4 filter uses the live open bit, and completion waits only for
        lookups older than the invalidation
      - a lookup reads its set in the clear cycle and returns a stale hit
        two cycles after ``tlbi_done``
-     - 14, 13
+     - 15, 14
      - sections 5.5 and 5.6
    * - FIX_S1
-     - a fill is compared only from acceptance, and completion ignores an
-       offered fill
-     - a matching fill waits behind a full buffer through a short address
-       invalidation and is written after it
-     - 10, 12
-     - sections 4.1 and 5.6
+     - completion ignores the matching fill offered in cycle a and not
+       accepted then
+     - the fill waits at the port through a short address invalidation and
+       is written after it
+     - 11, none
+     - section 5.6
    * - FIX_S2
      - completion waits only until the lookups in flight reach C4
      - a lookup that read its set before acceptance returns a stale hit in
        the ``tlbi_done`` cycle or later
-     - 14, 8
+     - 15, 9
      - section 5.6
    * - FIX_S5
      - completion waits for every fill accepted before or during the
        invalidation
      - a fill every three cycles keeps one fill outstanding, and
        ``tlbi_done`` never comes
-     - 18, 17
+     - 17, 14
      - section 5.6
    * - FIX_M1
-     - the offered fill has no drop flag, and completion sees an offer one
-       cycle after it is raised
-     - a matching fill offered in a+5 behind a full buffer is accepted after
-       ``tlbi_done`` in a+6 and written in a+11
-     - cycle model, 12
-     - sections 4.1 and 5.6
+     - no drop in the check cycle, so only the bank's compare guards a fill
+       accepted while open
+     - a matching fill accepted in a+1 of invalidate-all passes its check,
+       and ``tlbi_done`` comes before the bank compares it
+     - cycle model, 7
+     - sections 4.1 and 4.5
    * - FIX_M2
      - ``large_held`` is read in the acceptance cycle only
      - a 2 MB splinter written at the end of cycle a stays valid after a
        one-set address invalidation of its page
-     - cycle model, 10
+     - cycle model, 11
      - section 5.3
 
 M1 and M2 have no meaning in the message model, where each step is atomic.
+FIX_S1 gives no counterexample in the cycle model. A fill offered in cycle a
+and not accepted then waits behind a fill held in the buffer in cycle a, and
+completion waits for that fill's write (condition 3), which comes after the
+waiting fill's check cycle. The flag of condition 4 therefore never decides
+the ``tlbi_done`` cycle, and the RTL without it passes ``+test=tlbi_race``
+and ``+test=workload``. It stays as the stated guard for the stale offer.
 The design review table lists the testbench run that repeats each case.
 
 14.5 Decisions
@@ -1117,13 +1134,18 @@ specification where it belongs, as the following table shows.
      - section 5.3
    * - a dropped fill is not forwarded
      - section 4.3
-   * - a matching offered fill holds ``tlbi_done``, and a fill that matches
-       at the fill port is dropped there
-     - sections 4.1, 4.5 and 5.6
+   * - the fill port compares an accepted fill in its check cycle from the
+       offer register, while ``tlbi_open`` is high or was high in the cycle
+       before, and drops it there on a match
+     - sections 4.1 and 4.5
+   * - only a matching fill offered in cycle a and not accepted then holds
+       ``tlbi_done``, until the port drops it
+     - section 5.6
    * - ``large_held`` is watched after acceptance
      - section 5.3
-   * - a fill accepted in cycle a counts as older, and a fill counts as
-       written at its write edge
+   * - a fill in the buffer in cycle a, including one in its check cycle,
+       counts as older, a fill accepted in cycle a does not, and a fill
+       counts as written at its write edge
      - section 5.6
    * - the number of times lookups can pass over a waiting probe is bounded
      - section 7
@@ -1131,7 +1153,7 @@ specification where it belongs, as the following table shows.
      - section 5.4
    * - ready of the fill port is high exactly when the buffer is empty
      - section 4.1
-   * - completion within a bound whatever unrelated fills the walker sends
+   * - completion within a bound whatever fills the walker sends
      - section 5.6
 
 15 RTL freeze

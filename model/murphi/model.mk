@@ -12,8 +12,12 @@ MODEL_FAULT_LIMIT := 900
 MODEL_RUMUR       := rumur --deadlock-detection stuttering
 MODEL_CC          := cc -O2 -mcx16
 
+# FIX_S1 of the cycle model has no counterexample. A fill offered in the
+# acceptance cycle and not accepted waits behind a fill in the buffer, whose
+# write holds tlbi_done until after the waiting fill's check cycle, so the
+# flag never decides the tlbi_done cycle.
 MODEL_FAULTS_stlb_messages := FIX_R1 FIX_R2 FIX_S1 FIX_S2 FIX_S5
-MODEL_FAULTS_stlb_pipeline := FIX_R1 FIX_R2 FIX_S1 FIX_S2 FIX_S5 FIX_M1 FIX_M2
+MODEL_FAULTS_stlb_pipeline := FIX_R1 FIX_R2 FIX_S2 FIX_S5 FIX_M1 FIX_M2
 
 .PHONY: model model-faults model-tool
 .SECONDARY: $(MODEL_MODELS:%=$(MODEL_BUILD)/%.c)

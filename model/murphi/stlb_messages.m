@@ -74,6 +74,7 @@ var
   buffer_full : boolean;
   buffer      : fill_t;
   checking    : boolean;
+  stale_offer : boolean;
   probe_full  : boolean;
   probe       : fill_t;
 
@@ -138,13 +139,12 @@ begin
          (probe_full & (probe.before | (count_during & probe.during)));
 end;
 
--- The completion logic sees an offer through the port's offer register. An
--- offer raised in the cycle that loads tlbi_done is ordered after tlbi_done
--- here, as every event of that cycle is, so an offer that is present has
--- been registered. A fill in its check cycle is the register's offer too.
+-- Completion waits only for a matching fill that was offered and not
+-- accepted at acceptance, until the port drops it. The walker holds that
+-- offer, and the next drop at the port is its own.
 function offer_pending() : boolean;
 begin
-  return FIX_S1 & ((offer_valid & fill_match(offer)) | (buffer_full & checking & fill_match(buffer)));
+  return FIX_S1 & stale_offer;
 end;
 
 function work_left() : boolean;
@@ -211,6 +211,7 @@ begin
   buffer_full := false;
   undefine buffer;
   checking    := false;
+  stale_offer := false;
   probe_full  := false;
   undefine probe;
 
@@ -298,6 +299,8 @@ ruleset r : req_t do
 endruleset;
 
 -- ---------------------------------------------------------------- walker and fill port
+-- A new offer comes from a walk that read the table after every acceptance
+-- so far, so only its acceptance while open makes it one to drop.
 ruleset p : bank_t; a : asid_t; s : size_t do
   rule "walker offers fill"
     settled() & !offer_valid & (a = ASID_A | (s = SIZE_4K & p = 1))
@@ -307,7 +310,7 @@ ruleset p : bank_t; a : asid_t; s : size_t do
     offer.page      := p;
     offer.asid      := a;
     offer.size      := s;
-    offer.must_drop := fill_match(offer);
+    offer.must_drop := false;
   end;
 endruleset;
 
@@ -320,6 +323,7 @@ begin
   endif;
   buffer_full   := true;
   buffer        := offer;
+  buffer.must_drop := offer.must_drop | fill_match(offer);
   buffer.drop   := false;
   buffer.before := false;
   buffer.during := !FIX_S5 & engine = E_OPEN;
@@ -337,6 +341,7 @@ begin
   if FIX_R1 & fill_match(buffer) then
     buffer_full := false;
     undefine buffer;
+    stale_offer := false;
   endif;
   checking := false;
 end;
@@ -446,10 +451,13 @@ begin
     endif;
   endfor;
 
-  -- fills from walks that read the old table
+  -- fills from walks that read the old table. A fill in its check cycle
+  -- was compared before the acceptance, with nothing open.
+  checking := false;
   if offer_valid then
     if tlbi_match(criterion, offer.page, offer.asid, offer.size) then
       offer.must_drop := true;
+      stale_offer     := true;
     endif;
   endif;
   if buffer_full then

@@ -17,8 +17,7 @@ const
   SETS            : 2;
   LAG_LIMIT       : 1;
   FILL_WAIT_LIMIT : 2;
-  DONE_BOUND      : 16;
-  MATCH_LIMIT     : 1;
+  DONE_BOUND      : 11;
   AGE_NONE        : 6;
 
 -- ---------------------------------------------------------------- types
@@ -93,6 +92,7 @@ var
   offer       : fill_t;
   offer_q_ok  : boolean;
   offer_q     : offer_key_t;
+  open_last   : boolean;
   buffer_full : boolean;
   buffer      : fill_t;
   checking    : boolean;
@@ -118,8 +118,9 @@ var
   lag         : 0..LAG_LIMIT;
   clear_pulse : boolean;
   done_q      : boolean;
+  first_open  : boolean;
+  stale_offer : boolean;
   wait        : 0..DONE_BOUND+1;
-  matches     : 0..MATCH_LIMIT;
 
 -- ---------------------------------------------------------------- match
 -- The address invalidation names set 0 and ASID A.
@@ -142,10 +143,11 @@ begin
 end;
 
 -- The port compares the offer of the cycle before, from its register, with
--- tlbi_open, which is high from a+1 through the tlbi_done cycle.
+-- the criterion while tlbi_open (a+1 through the tlbi_done cycle) is high or
+-- was high in the cycle before.
 function offer_hit() : boolean;
 begin
-  return offer_q_ok & (open | done_q) &
+  return offer_q_ok & (open | done_q | open_last) &
          tlbi_match(criterion, offer_q.set, offer_q.asid, offer_q.size);
 end;
 
@@ -221,8 +223,8 @@ begin
     endif;
   endif;
 
-  -- matching offer of the cycle before
-  if FIX_S1 & offer_hit() then
+  -- matching offer of the acceptance cycle, until the port drops it
+  if FIX_S1 & stale_offer then
     return false;
   endif;
   return true;
@@ -319,6 +321,8 @@ var next_buffer_full : boolean;
 var next_buffer      : fill_t;
 var next_checking    : boolean;
 var hit_now          : boolean;
+var port_drop        : boolean;
+var loaded           : boolean;
 var next_bank        : bank_fill_t;
 var next_read        : sweep_stage_t;
 var next_match       : sweep_stage_t;
@@ -359,17 +363,15 @@ begin
   undefine written_set;
   undefine written_way;
 
-  -- walker offer, held until accepted
+  -- walker offer, held until accepted. A new offer comes from a walk that
+  -- read the table after every acceptance so far.
   next_offer_valid := offer_valid;
   next_offer       := offer;
   if fill_in != FILL_NONE then
     next_offer_valid     := true;
     next_offer           := fill_of(fill_in);
-    next_offer.must_drop := fill_match(next_offer);
+    next_offer.must_drop := false;
     next_offer.drop      := false;
-    if next_offer.must_drop & matches < MATCH_LIMIT then
-      matches := matches + 1;
-    endif;
   endif;
 
   -- offer register, loaded from the walker pins of this cycle
@@ -386,11 +388,13 @@ begin
   next_buffer_full := buffer_full;
   next_buffer      := buffer;
   next_checking    := false;
+  port_drop        := false;
   if buffer_full then
     if checking then
       if FIX_R1 & FIX_M1 & hit_now then
         next_buffer_full := false;
         undefine next_buffer;
+        port_drop        := true;
       endif;
     elsif slot = SLOT_PROBE then
       next_buffer_full := false;
@@ -398,23 +402,22 @@ begin
     endif;
   endif;
 
-  -- fill port, ready is high while the buffer is empty
-  if next_offer_valid & !buffer_full then
+  -- fill port, ready is high while the buffer is empty. A matching fill
+  -- accepted from a+1 through the tlbi_done cycle must not be written, and
+  -- one accepted in a is marked with the acceptance below.
+  loaded := next_offer_valid & !buffer_full;
+  if loaded then
     next_buffer_full   := true;
     next_buffer        := next_offer;
     next_buffer.drop   := false;
     next_buffer.before := false;
     next_buffer.during := !FIX_S5 & open;
+    if (open | done_q) & tlbi_match(criterion, next_offer.set, next_offer.asid, next_offer.size) then
+      next_buffer.must_drop := true;
+    endif;
     next_checking      := true;
     next_offer_valid   := false;
     undefine next_offer;
-  endif;
-
-  -- An offer first raised in the cycle that loads tlbi_done is seen by the
-  -- offer register only after it. By the walker rule it comes from a walk
-  -- that started after acceptance, so it may be written.
-  if done_now & fill_in != FILL_NONE & next_offer_valid then
-    next_offer.must_drop := false;
   endif;
 
   if slot = SLOT_PROBE then
@@ -592,7 +595,6 @@ begin
     clear_pulse := criterion = KIND_ALL;
     lag         := 0;
     wait        := 0;
-    matches     := 0;
 
     -- state that the invalidation makes stale
     for s : set_t do
@@ -618,7 +620,7 @@ begin
       mark_fill(next_offer, criterion, false);
     endif;
     if next_buffer_full then
-      mark_fill(next_buffer, criterion, true);
+      mark_fill(next_buffer, criterion, !loaded);
     endif;
     if next_bank.stage != 0 then
       mark_fill(next_bank.fill, criterion, true);
@@ -657,7 +659,6 @@ begin
     undefine lag;
     clear_pulse := false;
     wait        := 0;
-    matches     := 0;
   elsif open then
     if slot = SLOT_SWEEP then
       sweep_next := sweep_next + 1;
@@ -676,8 +677,13 @@ begin
     next_marked := AGE_NONE;
     next_older  := AGE_NONE;
   endif;
-  done_q := done_now;
-  open   := next_open;
+  -- The flag is set in a+1 from the hit on the offer of a, unless the port
+  -- drops that fill then, and cleared by the next drop at the port.
+  stale_offer := ((first_open & hit_now) | stale_offer) & !port_drop;
+  first_open  := accept;
+  open_last   := open | done_q;
+  done_q      := done_now;
+  open        := next_open;
 
   entry       := next_entry;
   large_held  := next_large;
@@ -712,6 +718,7 @@ begin
   undefine offer;
   offer_q_ok  := false;
   undefine offer_q;
+  open_last   := false;
   buffer_full := false;
   undefine buffer;
   checking    := false;
@@ -736,18 +743,17 @@ begin
   undefine lag;
   clear_pulse := false;
   done_q      := false;
+  first_open  := false;
+  stale_offer := false;
   wait        := 0;
-  matches     := 0;
 end;
 
 -- ---------------------------------------------------------------- clock
--- Every matching offer holds tlbi_done, so a walker that offered matching
--- fills without end would hold it off. New matching offers while an
--- invalidation is open are therefore limited to MATCH_LIMIT.
+-- The walker may offer a new fill in any cycle in which none is waiting, so
+-- matching fills can follow each other without end.
 ruleset lookup_in : lookup_in_t; fill_in : fill_in_t; tlbi_in : tlbi_in_t; lookup_first : boolean do
   rule "clock"
     (fill_in = FILL_NONE | !offer_valid) &
-    (fill_in = FILL_NONE | matches < MATCH_LIMIT | !fill_match(fill_of(fill_in))) &
     (tlbi_in = TLBI_NONE | (!open & !done_q)) &
     (lookup_in = LOOK_NONE | lookup_in = LOOK_OTHER | observed.age = 0) &
     (lookup_in = LOOK_NONE | slot_of(true, lookup_first) = SLOT_LOOKUP) &
