@@ -2808,6 +2808,10 @@ module stlb_tb;
         older_fill_at_acceptance(lead, variant, binding, unwaited);
       end
     end
+    // A matching fill in its check cycle at acceptance is probed late, after
+    // the one-set read, and only the bank's own compare drops it. Each bank
+    // has its own compare.
+    for (int bank = 0; bank < BANKS; bank++) older_fill_at_acceptance(1, 3, binding, unwaited, bank);
     note($sformatf("fills in their check cycle at acceptance whose write held tlbi_done past a one-set request: %0d", binding));
     if (binding == 0) fail("no fill in its check cycle at acceptance held tlbi_done past a one-set address request");
     note($sformatf("fills accepted in the acceptance cycle and probed after a+4 without delaying a one-set request: %0d", unwaited));
@@ -2864,7 +2868,7 @@ module stlb_tb;
   // its bank on both ports (variants 2 and 3) its probe waits, and its write
   // comes after the 8 cycles of a one-set request. Variant 4 is
   // invalidate-all.
-  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding, inout int unwaited);
+  task automatic older_fill_at_acceptance(int lead, int variant, inout int binding, inout int unwaited, input int bank = 2);
     translation_t      target;
     translation_t      older;
     invalidation_t     request;
@@ -2873,11 +2877,9 @@ module stlb_tb;
     bit                ready_after[2];
     bit                matching;
     bit                busy;
-    int                bank;
     longint            rise;
 
     clear_all();
-    bank     = 2;
     matching = (variant % 2 == 1) || variant == 4;
     busy     = (variant == 2 || variant == 3);
     target   = make_entry(make_vpn(bank, 40, fresh_tag()), 16'h0051, 16'h0061, 2'd1, 1'b0, 3'd0);
