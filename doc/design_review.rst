@@ -212,10 +212,16 @@ run or script that covers it.
        that fill is dropped in a+1, and cleared when the port drops a fill.
        Completion waits only while the flag is set, so later offers never
        delay it, and the hold-off by a walker offering matching fills in
-       every cycle is gone.
-     - ``+test=tlbi_race`` for the flag, ``+test=workload`` for the
-       256-cycle bound with a matching fill offered in d-2 behind a
-       passed-over probe
+       every cycle is gone. A fill offered in a and not accepted then
+       waits behind a fill held in a, whose write completion condition 3
+       already waits for, so the flag never decides the cycle of
+       ``tlbi_done``. The RTL with the flag removed passes the bench, and
+       the cycle model with it removed finds no error. It is kept as a
+       guard that does not rest on that argument.
+     - ``+test=tlbi_race`` (a stale fill behind a passed-over probe, and
+       fills first offered after a that must not delay completion),
+       ``+test=workload`` for the 256-cycle bound with a matching fill
+       offered in d-2 behind a passed-over probe, ``make model``
    * - C2.2
      - The cycle model still describes the fill port that compared at the
        walker pins. On the changed design its property fails, because a
