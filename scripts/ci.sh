@@ -11,7 +11,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-steps=(bank_function top_function bank_place bank_early bank_floorplan_rules top_synth top_early)
+steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early)
 
 # ---------------------------------------------------------------- step runner
 # Each step keeps its log, its exit status and its wall time. signoff exits
