@@ -26,10 +26,11 @@ FLAT_CASES      := $(wildcard tests/cases/flat_*.sh)
 
 .PHONY: checks bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush \
         slvt-check flat-timing checks-selftest floorplan-check-selftest x-check-selftest \
-        scan-flush-selftest slvt-check-selftest flat-timing-selftest
+        scan-flush-selftest slvt-check-selftest flat-timing-selftest nested-drc-check nested-drc-selftest
 
-checks: bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush slvt-check \
-        flat-timing
+# Flat timing and the nested DRC check read the sign-off run folders, so
+# they stand apart from the checks on the databases.
+checks: bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush slvt-check
 
 # ---------------------------------------------------------------- runs
 # $(call check_run,NAME,COMMAND) keeps the log and the wall time, and shows
@@ -40,7 +41,7 @@ define check_run
 	$(2) > $(CHECKS_BUILD)/logs/$(1).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	printf '%-26s %6d s  exit %d  %s\n' $(1) $$seconds $$status "$$(date -u +%FT%TZ)" >> $(CHECKS_BUILD)/logs/run_times.txt; \
-	grep -E '^(FAIL|ok|FLOORPLAN CHECK|X-CHECK|x-check|SCAN FLUSH|scan-flush|SLVT CHECK)' $(CHECKS_BUILD)/logs/$(1).log; \
+	grep -E '^(FAIL|ok|FLOORPLAN CHECK|X-CHECK|x-check|SCAN FLUSH|scan-flush|SLVT CHECK|NESTED DRC)' $(CHECKS_BUILD)/logs/$(1).log; \
 	echo "$(1): $$seconds s, exit $$status, log $(CHECKS_BUILD)/logs/$(1).log"; \
 	exit $$status
 endef
@@ -82,7 +83,7 @@ flat-timing:
 # Each bad input must make its check fail, with the miss that its header
 # expects, while the good input passes.
 checks-selftest: floorplan-check-selftest x-check-selftest scan-flush-selftest slvt-check-selftest \
-                 flat-timing-selftest
+                 flat-timing-selftest nested-drc-selftest
 
 floorplan-check-selftest: bank-floorplan-check top-floorplan-check \
                           $(addprefix $(CHECKS_CASES)/,$(addsuffix .caught,$(FLOORPLAN_CASES)))
@@ -152,3 +153,25 @@ flat-timing-selftest:
 	  bash scripts/flat_timing.sh $$file || exit 1; \
 	done
 	@echo "flat-timing-selftest: all $(words $(FLAT_CASES)) bad inputs caught"
+
+# ---------------------------------------------------------------- DRC over the banks' SRAMs
+# The top's sign-off does not draw the SRAM black boxes inside the banks,
+# so the banks' via arrays onto the SRAMs' M4 supply pins break M4.W.3
+# there, which the bank's own sign-off, drawing those pins, does not.
+# Every marker of the rule must lie over an SRAM outline.
+NESTED_DRC_RULES := M4.W.3
+NESTED_DRC_RUN    = klayout -zz -rd gds=$(TOP_BUILD)/6_final.gds \
+                    -rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+                    -rd rules=$(NESTED_DRC_RULES) -r scripts/check_nested_drc.py
+
+nested-drc-check:
+	$(call check_run,nested_drc,$(NESTED_DRC_RUN) -rd drc=build/signoff/stlb/drc)
+
+nested-drc-selftest:
+	@rm -rf $(CHECKS_CASES)/nested_drc_outside
+	@bash tests/cases/nested_drc_outside.sh build/signoff/stlb/drc $(CHECKS_CASES)/nested_drc_outside
+	@$(NESTED_DRC_RUN) -rd drc=$(CHECKS_CASES)/nested_drc_outside > $(CHECKS_CASES)/nested_drc_outside.log 2>&1 \
+	  && { echo "nested-drc-selftest: nested_drc_outside passed"; exit 1; } \
+	  || grep -q '^NESTED DRC FAIL' $(CHECKS_CASES)/nested_drc_outside.log \
+	  || { echo "nested-drc-selftest: nested_drc_outside failed otherwise"; exit 1; }
+	@echo "nested-drc-selftest: nested_drc_outside caught, $$(grep '^FAIL' $(CHECKS_CASES)/nested_drc_outside.log)"

@@ -35,12 +35,14 @@ wait
 step top_signoff signoff run signoff/stlb.toml -j 10 --record &
 
 # ---------------------------------------------------------------- own checks
-# The scan flushes, four-state check, SLVT share and floorplan rules read
-# the databases, and run beside the top's sign-off. Flat timing and its bad
-# inputs read both sign-off run folders, so they come last.
+# The scan flushes, four-state check, SLVT share, floorplan rules and pin
+# order read the databases, and run beside the top's sign-off. Flat timing,
+# the DRC markers over the banks' SRAMs and their bad inputs read the
+# sign-off run folders, so they come last.
 step checks make checks
 wait
 step flat_timing make flat-timing
+step nested_drc make nested-drc-check
 step checks_selftest make checks-selftest
 
 # ---------------------------------------------------------------- summary
