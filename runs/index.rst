@@ -116,3 +116,13 @@ given from global and detailed routing onwards.
      - 39 (router), 6 shorts
      - 1,282
      - 9,616
+   * - r09
+     - stlb
+     - GDS, sign-off of layout and timing only
+     - -4.7 (SS)
+     - -7.0
+     - +2.1 (FF)
+     - 0
+     - 1 (router), M4.W.3
+     - 1,394
+     - 9,970

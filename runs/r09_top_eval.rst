@@ -60,7 +60,7 @@ The following table compares the checks that failed in r08.
        ``sweep_valid[0]``; hold passes at FF in both modes
    * - drc
      - 8 rules
-     - see below
+     - 1 rule, M4.W.3, over the banks (see below)
 
 The walker paths no longer appear among the worst paths. The worst are now
 the invalidation request pins, 610 ps into the cycle by the locked port
@@ -72,6 +72,18 @@ routed database had -5.3 ps before the ECO, which repaired no setup. The
 ECO stage now repairs setup on the extracted parasitics (commit 23cc242).
 In shift mode at FF the ECO's own report showed -0.2 ps at
 ``l2_fill_in_valid``, and its hold margin is now 12 ps (commit 5e7553d).
+
+The die-edge items of r08 are gone. The DRC found one rule, M4.W.3 (an M4
+shape's height an even multiple of the minimum width), at 5,092 places over
+the banks. The merge of the bank's GDS read every standard cell and via
+cell twice. With that fixed (commit a3d2889) a second DRC run on the same
+database found the same 5,092 markers, so the doubled cells were not their
+cause. Every marker of the rule in the window reports of both runs (6,416
+marker edges in 156 windows) lies over an SRAM outline: they are the bank's
+M4-M5 via arrays onto the SRAMs' M4 supply pins. The bank's own DRC draws the SRAM black box's
+pins, which merge with those arrays, and the top's DRC does not draw a
+black box inside a hardened block. The item is a tool row in
+``signoff/pending``, with ``make nested-drc-check`` standing in.
 
 Flat timing of this top with the r07 bank gave FLAT TIMING FAIL:
 
