@@ -15,10 +15,25 @@ set stage [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$ins
 set stage [$block findInst $stage]
 set out [$block findBTerm {scan_out[9]}]
 set out_net [$out getNet]
+
+# The chain's last flop, through any buffers that repair put ahead of the
+# port.
 set last ""
-foreach iterm [$out_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "QN"} {
-    set last [$iterm getInst]
+set net $out_net
+while {$last eq ""} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "scan_out\[9\] has no driving flop"
+  }
+  if {[[$driver getMTerm] getName] eq "QN"} {
+    set last [$driver getInst]
+  } else {
+    set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 set next [scan_successor $stage]
