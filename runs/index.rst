@@ -126,3 +126,13 @@ given from global and detailed routing onwards.
      - 1 (router), M4.W.3
      - 1,394
      - 9,970
+   * - r10
+     - both
+     - GDS, release run (``make signoff``)
+     - bank +44.5, top -9.8 (SS)
+     - top -30.0
+     - bank +6.6, top +9.6 (FF)
+     - 0
+     - 0 (router), top M4.W.3
+     - bank 2,367, top 1,432
+     - bank 15,856, top 10,465

@@ -9,42 +9,57 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Routed top on the four banks' abstracts, run r08](runs/img/r08_top_final.png)
+![Routed top of release 1.0 on the four banks' abstracts, run r10](runs/img/r10_top_final.png)
 
-The design is **not signed off**. The bank `stlb_bank` gives SIGNOFF PASS on
-its routed database and GDS (run r07). The top `stlb` is routed to GDS on
-the bank's views and gives SIGNOFF FAIL with 22 checks passing (run r08):
-routing and DRC at the die-edge pins, setup by 27 ps and hold by 2 ps,
-slew, and static drop. Flat timing across both levels fails as well. Each
-open item stands in `signoff/pending` with its figure. The RTL is frozen at
-commit be37908 (specification, section 15).
+This is release 1.0, built and checked by run r10 (`make signoff` and
+`make handoff` in a clean checkout, sources at commit 0975194, record in
+`runs/r10_release.rst`). The design is **not signed off**. The bank
+`stlb_bank` gives SIGNOFF PASS. The top `stlb` gives SIGNOFF OPEN with 26
+checks passing and two open items, and flat timing across both levels
+fails at SS:
+
+* setup -9.8 ps at SS on the invalidation request paths into the sweep
+  registers (6 endpoints),
+* DRC rule M4.W.3 over the banks' SRAMs, where the top's sign-off draws no
+  SRAM black box inside a bank (a `tool:` row, with `make nested-drc-check`
+  standing in; the bank's own DRC passes),
+* flat timing: setup -26.5 ps at SS on the same paths, and bank inputs
+  reached 627 to 703 ps after the mean clock arrival against the 620 ps
+  budget, from the lookup ports' head registers.
+
+Each open item stands in `signoff/pending` with its figure, cause and the
+attempts made. Routing, LVS, slew, static drop, power, clocks, crossings,
+equivalence, bench, coverage, mutants and gate simulation pass at both
+levels.
 
 ## Targets and results
 
-The following table gives the specification's targets against what was
-measured. Each figure names the run that made it; runs are described in
-`runs/`.
+The following table gives the specification's targets against what run
+r10 measured, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +44.5 ps (SS), hold +6.6 ps (FF) | r07 |
-| Clock, top | same | setup -27.3 ps (SS), hold -1.7 ps (FF); flat: setup -42.4 ps, hold -1.7 ps | r08 |
-| Lookup latency, uncontended | at most 7 cycles | 6 cycles | `+test=workload` |
-| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,571 | `+test=workload` |
-| Full sweep under that load | at most 256 cycles | 250 | `+test=workload` |
+| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +44.5 ps (SS), hold +6.6 ps (FF) | r10 |
+| Clock, top | same | setup -9.8 ps (SS), hold +9.6 ps (FF); flat: setup -26.5 ps (SS), hold +8.7 ps (FF) | r10 |
+| Lookup latency, uncontended | at most 7 cycles | 6 cycles | r10, `+test=workload` |
+| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,575 | r10, `+test=workload` |
+| Full sweep under that load | at most 256 cycles | 250 | r10, `+test=workload` |
 | Bank starting utilization | 53% | 52.9% | r07 |
-| Channel between the banks of a side | at most 12 um | 10.18 um | r08 |
-| SLVT share of cells | at most 35% | 9.2% of 73,040 routed cells (bank 9.2%, top 9.3%) | r07, r08, `scripts/slvt_share.tcl` |
-| Bank clock insertion delay | 150 to 300 ps at SS, 80 to 200 ps at FF | 195 ps mean at SS, 109 ps at FF alone; in place 145 to 194 ps at SS, 85 to 114 ps at FF | r07, r08 |
-| Static IR drop, bank | at most 1.0% | 0.52% (VSS), 0.48% (VDD) | r07 |
-| Static IR drop, top | at most 2.0% | 4.86% (VDD), 3.73% (VSS) | r08 |
-| Coverage, both levels | 90% of lines and branches | top 100% and 99.5%, bank 100% and 100% | `make ci` |
-| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 20 | `make ci` |
-| Size | about 92,000 cells, 64 macros | 4 x 15,856 + 9,616 = 73,040 cells routed, 64 macros | r07, r08 |
+| Outline, bank and top | at most 15,160 and 75,560 um2 | 15,154 and 75,548 um2 | r10 |
+| Channel between the banks of a side | at most 12 um | 10.18 um | r10 |
+| SLVT share of cells | at most 35% | 8.8% of 73,889 placed cells | r10, `make slvt-check` |
+| Bank clock insertion delay | mean 150 to 300 ps at SS, 80 to 200 ps at FF | 195 ps at SS alone; in place 162 ps at SS, 95 ps at FF | r10, flat timing |
+| Bank input budget | 620 ps after the mean arrival at SS | 627 to 703 ps | r10, flat timing |
+| Static IR drop, bank | at most 1.0% | 0.47% | r10 |
+| Static IR drop, top | at most 2.0% | 1.63% (VDD), 1.06% (VSS) | r10 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | r10 |
+| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 19 | r10 |
+| Size | about 92,000 cells, 64 macros | 4 x 15,856 + 10,465 = 73,889 cells placed, 64 macros | r10 |
 
-The bench figures come from `signoff run signoff/stlb.toml --only bench`.
 The SRAM paths rest on a typical-only timing view with a 10% derate, so
-their slack is an estimate.
+their slack is an estimate. One coverage exclusion, a branch of the ring
+node that the register ring's clocks never reach, rests on the proof
+`formal/ring_stale_ack.sby`.
 
 ## Tools
 
@@ -56,8 +71,12 @@ Icarus Verilog, KLayout, and, for `make model` only, the Debian package
 The project's own scripts cover what the command does not judge: flat
 timing across both levels (`scripts/flat_timing.tcl`), a scan flush through
 every chain of the routed netlists, a four-state simulation of the top, the
-SLVT share, and the floorplan rules of both levels. Each is shown to fail
-on the bad inputs of `tests/cases` by `make checks-selftest`. Model checks of
+SLVT share, the floorplan rules of both levels and the banks' pin order.
+Where the command cannot serve the design, at the top's DRC over SRAMs
+nested in a bank, `scripts/check_nested_drc.py` stands in
+(`make nested-drc-check`), and the item stays open in `signoff/pending`.
+Each own check is shown to fail on the bad inputs of `tests/cases` by
+`make checks-selftest`. Model checks of
 the register ring in `formal/` back its one coverage exclusion, and
 `make proofs-selftest` shows them failing with free clocks.
 
@@ -65,19 +84,25 @@ the register ring in `formal/` back its one coverage exclusion, and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants at both levels, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
+| `make ci` | the landing checks: bench, coverage and mutants at both levels, the ring proofs and their bad inputs, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
 | `make bank-final` | the bank from synthesis to GDS (`build/stlb_bank`), with the slew ECO on the routed database (`make bank-eco`) |
 | `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
 | `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`), with slew and hold repair on the routed database (`make top-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
 | `make proofs`, `make proofs-selftest` | the model checks of the register ring at the functional clocks (`formal/`), and their failure with free clocks |
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
-| `make flat-timing` | flat timing of both levels from their sign-off run folders, at SS and FF in both modes |
+| `make flat-timing`, `make nested-drc-check` | flat timing of both levels, and the DRC markers over the banks' SRAMs, from the sign-off run folders |
+| `make top-ir-steps` | the static drop that each layer and via step of the top's grid takes (specification, section 12) |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
-| `make handoff HANDOFF_BANK_RUN=r07 HANDOFF_TOP_RUN=r08` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view |
+| `make handoff HANDOFF_BANK_RUN=r10 HANDOFF_TOP_RUN=r10` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view; release 1.0's views come from run r10 |
 | `make pin-tables`, `make pin-order-check` | the pin tables in `doc/pins` from the final databases, and the placed banks' spine order against them |
 
-The test command is `make ci`.
+The test command is `make ci`. The hand-off views of release 1.0 are
+rebuilt from a clean checkout by `make signoff` followed by
+`make handoff HANDOFF_BANK_RUN=r10 HANDOFF_TOP_RUN=r10`. In run r10 the
+bank took 77 minutes to GDS, the top 99 minutes, the two sign-off runs 16
+and 23 minutes side by side, and the hand-off 4 minutes
+(`doc/integration.rst`, section 12).
 
 ## Contents
 
