@@ -701,9 +701,9 @@ budgets (section 13.3) are measured from that common mean arrival.
 
 The range applies to the mean because the mean is the only figure that the
 top uses. The ceiling keeps the bank's feed within the top's own tree, whose
-insertion is about 330 ps at SS. The floor keeps the bank's feed from the
-last stage of that tree, where it would load the top's leaf nets. Single
-sinks lie about the mean by the bank's own skew. A sink clocked later than
+insertion is about 340 ps at SS (run r10). The floor keeps the bank's
+feed from the last stage of that tree, where it would load the top's leaf
+nets. Single sinks lie about the mean by the bank's own skew. A sink clocked later than
 the mean makes hold at the bank's inputs harder by that much, and one
 clocked earlier shortens the bank's internal input budget of 400 ps. Both
 are timed by the bank's own analysis on its real tree, and across the levels
