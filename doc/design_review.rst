@@ -5,10 +5,10 @@ Hexastyle-STLB design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through the plan later. Rows R and S hold
 those findings. Rows M hold the counterexamples of the Murphi cycle model
-(specification, section 14). Rows C1 and C2 hold later changes of the
-architecture with the case that forced each, and rows C2.1 to C2.7 the
-findings of a design review of change C2, in which a is the acceptance cycle
-and d the ``tlbi_done`` cycle. Rows G hold the findings of a review of the
+(specification, section 14). Rows C1 to C3 hold later changes of the
+architecture with the case that forced each, and rows C2.1 to C2.7 and C3.1
+to C3.5 the findings of design reviews of changes C2 and C3, in which a is
+the acceptance cycle and d the ``tlbi_done`` cycle. Rows G hold the findings of a review of the
 power grid of specification section 12, as changed after run r08. Every finding that its failing case showed is
 listed in the following table with its severity, its fix and the testbench
 run or script that covers it.
@@ -288,6 +288,65 @@ run or script that covers it.
        text states that a splinter written at or before the edge that ends
        d-2 makes its bank sweep and that ``tlbi_done`` waits for it.
      - text of interface section 3.4 and specification section 5.3
+   * - C3
+     - In sign-off run r10 at SS the paths from the invalidation request
+       pins (610 ps input delay) through the kind decode into the sweep
+       registers of the four banks missed setup by 9.8 ps, after the route
+       stage's repair, the ECO's setup repair and fences of the registers
+       beside the pins had each failed to close them.
+     - serious
+     - The sweep starts in a+1 from the criterion registers and the
+       ``large_held`` flags of a+1, so the first read is due in a+2. An
+       address request that reads one set completes in a+9 and a full sweep
+       by a+252. No request pin reaches the sweep registers.
+     - timing runs of ``signoff`` for ``stlb``, ``+test=tlbi_kinds``,
+       ``+test=tlbi_race``, ``+test=workload``
+   * - C3.1
+     - Section 8 gave 243 + 8 cycles as about 252 and kept the margin of
+       2.3% of the old start. With the first read in a+2, the 128th read is
+       due in a+244, a write slot can move it to a+245, and ``tlbi_done``
+       comes by a+252.
+     - moderate
+     - Section 8 derives a+252 from those parts and states the margin as
+       4 cycles (1.6%).
+     - ``+test=workload``
+   * - C3.2
+     - The cycle model still started the sweep in a. With the start in
+       a+1, a probe in a+1 no longer uses the passed-over slot, a lookup
+       takes a+2, and a lookup at the pins in a+8 holds ``tlbi_done`` to
+       a+14, past the model's bound.
+     - moderate
+     - The model starts the sweep in a+1. Its bound moves to a+14, which a
+       run with a+13 shows to be tight, and its trace and figures in
+       section 14 are taken from the new runs.
+     - ``make model``, ``make model-faults``
+   * - C3.3
+     - The watch of ``large_held`` was tested with a splinter written at
+       the acceptance edge, which the start read in a+1 now catches, so a
+       design without the watch passed. The first splinter that only the
+       watch catches is written at the edge that ends a+1.
+     - moderate
+     - Section 5.3 gives writes at the edges that end a+1 to d-2 as the
+       reason for the watch. The testbench writes splinters at the edges
+       that end d-3 and d-2, which only the watch catches, and at the
+       acceptance edge, which the start read must catch. The cycle model's
+       FIX_M2 reads the flags in a instead of a+1 and fails on a splinter
+       written at the acceptance edge.
+     - ``+test=tlbi_race``, ``make model-faults``
+   * - C3.4
+     - A splinter probed in a-3 is written at the acceptance edge with no
+       fill in progress at acceptance, and every flag is clear in a. The
+       interface's 9 cycles named no cycle for the flags, but the bank
+       sweeps all sets and ``tlbi_done`` comes about 250 cycles later.
+     - moderate
+     - Interface section 3.4 names cycle a+1 for the flags and the edge
+       that ends d-2 for later writes.
+     - text of interface section 3.4, ``+test=tlbi_kinds``
+   * - C3.5
+     - Section 15 recorded one RTL change after the freeze.
+     - minor
+     - Section 15 records C3 with the run that showed the miss.
+     - text of specification section 15
    * - G1
      - The top's analysis draws each bank's current at one point at its
        centre, so the bank's M6 straps near that point carry the whole

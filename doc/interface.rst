@@ -621,12 +621,13 @@ offered after cycle a never delays it, and it is written when it is
 accepted after the ``tlbi_done`` cycle. Such a fill comes from a walk that
 started after cycle a (section 3.3). With no fill in progress at acceptance
 and none offered in cycle a, ``tlbi_done`` comes 7 cycles after acceptance
-for kind 0 (and 5 to 7), and 8 cycles after acceptance for an address
-request while no bank holds a splinter of a large page (``STATUS[4:1]`` all
-0) and none is written during the request. VMID, ASID and range requests, and address requests
+for kind 0 (and 5 to 7), and 9 cycles after acceptance for an address
+request while no bank holds a splinter of a large page in cycle a+1
+(``STATUS[4:1]`` all 0 then) and none is written up to the edge that ends
+cycle d-2. VMID, ASID and range requests, and address requests
 while any bank holds a large-page splinter, sweep all sets. Under the workload
 of the specification, section 8, such a sweep completes within 256 cycles of
-acceptance, and about 251 in the design.
+acceptance, and about 252 in the design.
 
 3.5 L2 fill bus
 ---------------

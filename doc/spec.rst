@@ -316,16 +316,17 @@ read. The lookups that see the old bits are therefore those at the pins up
 to cycle a, which sampled nothing open.
 
 An address request reads only the one set of its VPN in the VPN's bank when
-that bank's ``large_held`` is clear at acceptance, and other banks with
+that bank's ``large_held`` is clear in cycle a+1, and other banks with
 ``large_held`` clear do nothing. A bank with ``large_held`` set sweeps all
 128 of its sets, because a splinter of the page can sit in any set of any
 bank. VMID, ASID and range requests sweep all 128 sets of all four banks.
 
-A splinter can be written at the acceptance edge or later, by a fill that
-was probed before the invalidation opened, and its bank's ``large_held``
-then rises while the request is open. The engine reads ``large_held`` in the
-acceptance cycle, so it also watches the flags while an address request is
-open, up to the cycle d-1 that loads the ``tlbi_done`` register. A bank
+The engine reads ``large_held`` when it starts the sweep in cycle a+1
+(section 5.4), which catches a splinter written at the acceptance edge. A
+fill probed in a-2 or later is written at the edge that ends a+1 or later,
+and its bank's ``large_held`` then rises after that read. The engine
+therefore also watches the flags while an address request is open, up to
+the cycle d-1 that loads the ``tlbi_done`` register. A bank
 whose flag is high in one of those cycles starts a sweep of all 128 sets,
 and ``tlbi_done`` waits for it. Every splinter written at or before the edge
 that ends d-2 has this effect, whether it matches or not. An address request
@@ -348,8 +349,12 @@ never clears an entry that the invalidation does not match.
 The four banks sweep in parallel at a pace of at least one set every 1.9
 cycles in each bank, and 128 sets take at most 243 cycles. The engine keeps
 the pace as a credit for each bank, which gains 20 in every cycle of the
-sweep and pays 38 for each read. The credit starts at one set, so the first
-read is due in cycle a+1. A bank whose credit holds a whole set is lagging
+sweep and pays 38 for each read. The engine starts the sweep in cycle a+1
+from the criterion registers, and not in cycle a from the request pins,
+because those pins settle 610 ps into the cycle (section 13.4) and then
+leave too little of it to reach the sweep registers of all four banks. The
+credit starts at one set, so the first read is due in cycle a+2. A bank
+whose credit holds a whole set is lagging
 and takes the next slot for the sweep ahead of lookups and probes. Otherwise
 the sweep uses slots of its bank that no lookup or fill asks for. The
 reserved write slot of a fill is not available to the sweep. The plan's pace
@@ -394,8 +399,8 @@ the cycle after the first cycle in which all of the following hold:
 ``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
 pins. With no fill in progress at acceptance and none offered in cycle a,
 invalidate-all completes 7 cycles after acceptance, an address request that
-reads one set 8 cycles after unless a splinter is written while it is open
-(section 5.3), and a full sweep about 251 cycles after (section 8), within
+reads one set 9 cycles after unless a splinter is written while it is open
+(section 5.3), and a full sweep about 252 cycles after (section 8), within
 the specification's 256. A fill counts as written at its write edge, so
 ``tlbi_done`` can come in the cycle after that edge. A fill accepted in
 cycle a is not waited for, because its check cycle a+1 finds the
@@ -519,10 +524,11 @@ miss ratio gives 0.075 fills a cycle, inside that rate. With those figures
 the sweep leaves, and the sweep keeps its pace of one set every 1.9 cycles
 because it outranks lookups and probes when it falls behind.
 
-A sweep then takes 128 x 1.9 = 243 cycles of reads. The start and drain add
-7 cycles, because the first read is at the bank pins in cycle a+1 and
-``tlbi_done`` comes 7 cycles after the last read. A full sweep therefore
-completes in about 251 cycles against the specification's 256.
+The first read of a sweep is at the bank pins in cycle a+2, and the pace
+brings the 128th read 127 x 1.9 cycles later, rounded up to 242 (a+244). A
+fill's write slot in that cycle moves it to a+245, and ``tlbi_done`` comes 7
+cycles after the last read. A full sweep therefore completes by a+252,
+4 cycles (1.6%) inside the specification's 256.
 
 Each bank is then busy in about 94% of its slots, and two in-order ports meet
 at one bank in one pair of requests out of four. The spare of 0.23 slots a
@@ -536,10 +542,12 @@ slots and was too tight. Each bank is asked for by a lookup in about 44% of
 cycles, so its free slots only just covered the pace, and a lagging sweep
 took its slots from lookups. The workload run completed 1,497 lookups per
 1,000 cycles at that pace and 1,533 at one set every 1.9 cycles, with sweeps
-of 250 cycles (run r02). The measured start and drain of 7 cycles is well
+of 250 cycles (run r02, with the sweep started in the acceptance cycle).
+With the sweep started in a+1 it completes 1,566 lookups per 1,000 cycles
+with sweeps of 251 cycles (run r11). The start and drain of 8 cycles is well
 below the 19 cycles that the plan held in reserve under the 256-cycle bound,
 which left room for the slower pace. The margins are thin on both sides, at
-2.2% on the lookup rate and 2.3% on the sweep bound.
+4.4% on the lookup rate and 1.6% on the derived sweep bound.
 
 9 Clocks, resets and modes
 ==========================
@@ -871,11 +879,17 @@ clock insertion at FF            80 to 200 ps     same, and the top's tree is ba
 Both levels use these figures in their constraints. The bank's constraints
 give its inputs 620 ps and hold its outputs to 250 ps against a clock whose
 source latency is the bank's mean insertion delay. The figures then mean the
-same at both levels. The top's constraints hold its paths to 620 ps at
-the bank inputs and give 700 ps from the bank outputs. Flat timing on
-extracted parasitics across both levels at SS and FF
-(``scripts/flat_timing.tcl``) shows that the budgets hold in all four placed
-contexts, with macro-path slack marked as an estimate. In shift mode the same
+same at both levels. The top's sign-off times the bank inputs against the
+bank's views, whose setup arcs are looser than the budget wherever the
+bank's input paths have slack. The top's clock tree, routing and ECO stages
+therefore read copies of the views whose setup arcs are raised to the
+budget, so that their repair holds the paths to 620 ps after the mean
+arrival at the bank's registers. An arc of s puts the required time at the
+bank's clock pin plus the period, less s and the 35 ps setup uncertainty,
+so the raised arc is 1,111 - 35 - 620 ps less the bank's insertion. Flat
+timing on extracted parasitics across both levels at SS and FF
+(``scripts/flat_timing.tcl``) checks that the budgets hold in all four
+placed contexts, with macro-path slack marked as an estimate. In shift mode the same
 figures apply against the 10 ns period.
 
 13.4 Pins and spine
@@ -968,7 +982,7 @@ matching entry is invalid at ``tlbi_done``, that a sweep clears only
 matching entries, and that no state is without a next state. The message
 model also checks that every invalidation completes, and that no fill
 delays completion once the sweep, the lookups in flight and the older fills
-are done. The cycle model checks that ``tlbi_done`` comes by cycle a+13, its
+are done. The cycle model checks that ``tlbi_done`` comes by cycle a+14, its
 own bound for two sets, under any stream of fills.
 
 14.2 What the models leave out
@@ -998,8 +1012,11 @@ lookup is compared. Lookups
 start at the bank pins, without skid buffers or port arbitration, and only
 lookups of the invalidated ASID are followed. The model takes one passed-over
 slot as the sweep pace and lets lookups pass over a waiting probe at most
-twice, where the design uses one set every 1.9 cycles and 4. Two sets stand
-for 128, which keeps the cases of the last set of a sweep.
+twice, where the design uses one set every 1.9 cycles and 4. Its sweep starts
+in a+1 like the design's, but the pace count starts at zero there, so its
+first read is due in a+3. The design's is due in a+2 and goes ahead of a
+waiting probe or lookup. Two sets stand for 128, which keeps the cases of the
+last set of a sweep.
 
 The cycle model differs from the RTL in three details, and none of them
 weakens its result. The model captures only the open bit, in C2, while the
@@ -1017,24 +1034,28 @@ check cycle and the completion flag follow the RTL exactly.
 ------------
 
 Both models were run with rumur v2025.02.02 and ``cc -O2 -mcx16`` on two
-threads, and ``make model`` takes about 7 minutes with generation and
+threads, and ``make model`` takes about 5 minutes with generation and
 compilation. The results are given in the following table.
 
 ==============  ============  ============  ========  ==========
 Model           States        Rules fired   Run time  Result
 ==============  ============  ============  ========  ==========
-stlb_messages   10,573,626    42,144,968    221 s     no error
-stlb_pipeline   2,751,668     25,535,296    172 s     no error
+stlb_messages   10,573,626    42,144,968    160 s     no error
+stlb_pipeline   2,978,987     27,234,848    123 s     no error
 ==============  ============  ============  ========  ==========
 
 The completion property takes about half of the message model's time.
-The cycle model's bound of a+13 is tight, because a bound one cycle shorter
-fails. In that trace an ASID request is accepted while a fill is probed in
-cycle a, lookups take the slots of a+1 and a+4, the fill's write takes a+2,
-the sweep reads its two sets in a+3 and a+5, and a lookup at the bank pins
-in a+7, before the last clear, holds ``tlbi_done`` to a+13. The bound was
-a+18 before the amendments of rows C2.1 and C2.5, when a fill accepted in
-cycle a and matching fills offered after a held completion.
+The cycle model's bound of a+14 is tight, because a bound one cycle shorter
+fails after 14 cycles (1,859,128 states on one thread). In that trace an ASID
+request is accepted while a fill is in its check cycle, and the fill is
+probed in a+1, where the sweep asks for no slot yet. A lookup takes the slot
+of a+2 and the fill's write that of a+3, the sweep reads its two sets in a+4
+and a+6 with a lookup in a+5 between them, and a lookup at the bank pins in
+a+8, which reads its set in the clear cycle of the last read, holds
+``tlbi_done`` to a+14. The bound was a+13 while the sweep started in the
+acceptance cycle, and a+18 before the amendments of rows C2.1 and C2.5, when
+a fill accepted in cycle a and matching fills offered after a held
+completion.
 
 14.4 Counterexamples
 --------------------
@@ -1066,7 +1087,7 @@ cycle model, where one step of the cycle model is one cycle.
        lookups older than the invalidation
      - a lookup reads its set in the clear cycle and returns a stale hit
        two cycles after ``tlbi_done``
-     - 15, 14
+     - 15, 15
      - sections 5.5 and 5.6
    * - FIX_S1
      - completion ignores the matching fill offered in cycle a and not
@@ -1096,10 +1117,10 @@ cycle model, where one step of the cycle model is one cycle.
      - cycle model, 7
      - sections 4.1 and 4.5
    * - FIX_M2
-     - ``large_held`` is read in the acceptance cycle only
+     - ``large_held`` is read in the acceptance cycle a and not in a+1
      - a 2 MB splinter written at the end of cycle a stays valid after a
        one-set address invalidation of its page
-     - cycle model, 11
+     - cycle model, 12
      - section 5.3
 
 M1 and M2 have no meaning in the message model, where each step is atomic.
@@ -1168,12 +1189,15 @@ specification where it belongs, as the following table shows.
 
 The RTL was frozen at commit be37908, whose last change holds the readies
 through a core reset of one cycle (interface section 5.1). From then on an
-RTL change needs a reason from a report, a review or a failing test. One
-such change followed. Run r08 showed the walker's pins reaching
-``tlbi_done`` and the fill buffer through the offer compare, which missed
-setup, so the offer is registered and compared a cycle later (commits
-d9e249f and f18503c, design review rows C2 to C2.7). It changed the top
-only. The following table records the sizes that the synthesis and
+RTL change needs a reason from a report, a review or a failing test. Two
+such changes followed, both in the top only. Run r08 showed the walker's
+pins reaching ``tlbi_done`` and the fill buffer through the offer compare,
+which missed setup, so the offer is registered and compared a cycle later
+(commits d9e249f and f18503c, design review rows C2 to C2.7). Run r10
+showed the invalidation request pins reaching the sweep registers through
+the kind decode, 9.8 ps short at SS after three attempts in the flow, so the
+sweep starts a cycle later from the criterion registers (section 5.4,
+design review rows C3 to C3.5). The following table records the sizes that the synthesis and
 floorplan give, the top's from commit f18503c and the bank's from be37908,
 which that change leaves as they were.
 

@@ -18,7 +18,8 @@ module stlb_tb;
   localparam int SWEEP_READS    = 128;
   localparam int SHORT_LIMIT    = 24;
   localparam int DONE_ALL       = 7;
-  localparam int DONE_ONE_SET   = 8;
+  localparam int DONE_ONE_SET   = 9;
+  localparam int SWEEP_SHORTEST = DONE_ONE_SET + SWEEP_READS - 1;
   localparam int RING_REPLY     = 16;
   localparam int READY_FALL     = 4;
   localparam int READY_HOLD     = 3;
@@ -559,6 +560,14 @@ module stlb_tb;
     // fill acceptance
     fill_rose = fill_ready && fill_rise < 0 && cycle > fill_last_accepted;
     if (fill_rose) fill_rise = cycle;
+
+    // A written fill raises walk_fill_ready in the cycle after its probe. A
+    // probe in cycle a reserves its bank's slot a+2 for the write, which
+    // moves the one-set read of that bank to a+3.
+    if (tlbi_open && cycle == tlbi_current.accepted + 1 && tlbi_current.expect_exact == DONE_ONE_SET &&
+        fill_rose && fill_last_written && fill_last_bank == bank_of(tlbi_current.request.vpn)) begin
+      tlbi_current.expect_exact = DONE_ONE_SET + 1;
+    end
     if (tlbi_open && tlbi_current.older_fill >= 0 && tlbi_current.older_rise == NEVER && fill_rise >= 0 &&
         fill_last_accepted == tlbi_current.older_fill) begin
       tlbi_current.older_rise = fill_rise;
@@ -888,12 +897,6 @@ module stlb_tb;
       tlbi_current.expect_exact = is_invalidate_all(request.kind) ? DONE_ALL : DONE_ONE_SET;
     end
 
-    // A fill granted in a-1 writes its bank in a+1, so the one-set read of
-    // that bank comes a cycle later.
-    if (tlbi_current.expect_exact == DONE_ONE_SET && fill_rose && fill_last_written &&
-        fill_last_bank == bank_of(request.vpn)) begin
-      tlbi_current.expect_exact = DONE_ONE_SET + 1;
-    end
     tlbi_accepted_count++;
     model.invalidation_accept(request, cycle);
 
@@ -959,7 +962,7 @@ module stlb_tb;
                        cycle - tlbi_current.older_rise, tlbi_current.accepted - tlbi_current.older_fill));
       end
     end
-    if (tlbi_current.expect_length == 2 && length < SWEEP_READS) begin
+    if (tlbi_current.expect_length == 2 && length < SWEEP_SHORTEST) begin
       fail($sformatf("invalidation kind %0d finished its sweep of 128 sets in %0d cycles", tlbi_current.request.kind, length));
     end
     if (window_on && !is_invalidate_all(tlbi_current.request.kind)) begin
@@ -2370,7 +2373,7 @@ module stlb_tb;
       invalidation_log_t record;
       invalidate_under_lookups(request, splinters, 100, record);
       note($sformatf("address inside a 2 MB page: done %0d cycles after acceptance", record.done - record.accepted));
-      if (record.done - record.accepted < SWEEP_READS) fail("address invalidation with large pages held did not sweep");
+      if (record.done - record.accepted < SWEEP_SHORTEST) fail("address invalidation with large pages held did not sweep");
     end
     check_after_invalidation(entries, request, "2 MB splinters");
 
@@ -2553,7 +2556,7 @@ module stlb_tb;
     request = make_invalidation(TLBI_ADDRESS, address, '0, asid, vmid, regime);
     invalidate(request, record);
     note($sformatf("address request over every way: %0d cycles", record.done - record.accepted));
-    if (record.done - record.accepted < SWEEP_READS) fail("address request with large pages in every bank did not sweep");
+    if (record.done - record.accepted < SWEEP_SHORTEST) fail("address request with large pages in every bank did not sweep");
     settle(4);
     check_after_invalidation(entries, request, "address in every way");
   endtask
@@ -2804,16 +2807,25 @@ module stlb_tb;
     binding  = 0;
     unwaited = 0;
     for (int lead = 0; lead <= 1; lead++) begin
-      for (int variant = 0; variant < 5; variant++) begin
+      for (int variant = 0; variant < 6; variant++) begin
         older_fill_at_acceptance(lead, variant, binding, unwaited);
       end
     end
+
     // A matching fill in its check cycle at acceptance is probed late, after
     // the one-set read, and only the bank's own compare drops it. Each bank
     // has its own compare.
     for (int bank = 0; bank < BANKS; bank++) older_fill_at_acceptance(1, 3, binding, unwaited, bank);
-    note($sformatf("fills in their check cycle at acceptance whose write held tlbi_done past a one-set request: %0d", binding));
-    if (binding == 0) fail("no fill in its check cycle at acceptance held tlbi_done past a one-set address request");
+    note($sformatf("fills in their check cycle at acceptance whose write held tlbi_done past the figure of its request: %0d",
+                   binding));
+    if (binding == 0) fail("no fill in its check cycle at acceptance held tlbi_done past the figure of its request");
+
+    // fill probes in a-1 and a, whose write slots are a+1 and a+2
+    for (int lead = 2; lead <= 3; lead++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        older_fill_at_acceptance(lead, variant, binding, unwaited);
+      end
+    end
     note($sformatf("fills accepted in the acceptance cycle and probed after a+4 without delaying a one-set request: %0d", unwaited));
     if (unwaited == 0) fail("no fill accepted in the acceptance cycle was written late during a one-set address request");
     binding  = 0;
@@ -2824,19 +2836,20 @@ module stlb_tb;
     if (binding == 0) fail("no matching fill first offered after acceptance was still offered in the cycle before tlbi_done");
     if (unwaited == 0) fail("no matching fill first offered after acceptance was accepted after tlbi_done");
     binding = 0;
-    for (int attempt = 0; attempt < 4; attempt++) matching_behind_blocker(attempt, 1'b1, binding, unwaited);
-    note($sformatf("stale fills offered in the acceptance cycle whose drop held tlbi_done past a one-set request: %0d", binding));
-    if (binding == 0) fail("no matching fill offered in the acceptance cycle held tlbi_done past a one-set request");
+    for (int attempt = 0; attempt < 6; attempt++) matching_behind_blocker(attempt, 1'b1, binding, unwaited);
+    note($sformatf("stale fills offered in the acceptance cycle whose drop held tlbi_done past the figure of its request: %0d",
+                   binding));
+    if (binding == 0) fail("no matching fill offered in the acceptance cycle held tlbi_done past the figure of its request");
     check_cycle_ready();
 
-    // splinters written at the edges that end d-2 and d-1
-    splinter_near_done(1);
-    splinter_near_done(2);
+    // splinters written at the edges that end d-3, d-2 and d-1
+    for (int lead = 1; lead <= 3; lead++) splinter_near_done(lead);
 
     // a 2 MB splinter written at the acceptance edge of an address request
     for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 5);
     splinter_at_acceptance(1, 4);
     splinter_at_acceptance(2, 6);
+    splinter_at_acceptance(3, 5, quiet_length);
 
     // non-matching fills held back to back during a sweep
     clear_all();
@@ -2865,9 +2878,15 @@ module stlb_tb;
   // it is written. A fill accepted in a (lead 0) is checked while the
   // invalidation is open. It is dropped if it matches and otherwise written
   // as if nothing were open, and it never delays tlbi_done. With lookups of
-  // its bank on both ports (variants 2 and 3) its probe waits, and its write
-  // comes after the 8 cycles of a one-set request. Variant 4 is
-  // invalidate-all.
+  // its bank on both ports (variants 2, 3 and 5) its probe waits, and its
+  // write can come after the 9 cycles of a one-set request. Variants 4 and 5
+  // are invalidate-all.
+  //
+  // At an idle port the probe comes in a-lead+2, so leads 2 and 3 reserve
+  // the write slots a+2 and a+1 of the request's bank. The one-set read is
+  // due in a+2, so only lead 2 moves it, to a+3, and tlbi_done to a+10. The
+  // same read takes the slot a+2 from the probe of a lead 0 fill, which
+  // raises walk_fill_ready in a+4.
   task automatic older_fill_at_acceptance(int lead, int variant, inout int binding, inout int unwaited, input int bank = 2);
     translation_t      target;
     translation_t      older;
@@ -2877,19 +2896,24 @@ module stlb_tb;
     bit                ready_after[2];
     bit                matching;
     bit                busy;
+    bit                clear_every;
     longint            rise;
+    longint            figure;
+    longint            expected;
 
     clear_all();
-    matching = (variant % 2 == 1) || variant == 4;
-    busy     = (variant == 2 || variant == 3);
-    target   = make_entry(make_vpn(bank, 40, fresh_tag()), 16'h0051, 16'h0061, 2'd1, 1'b0, 3'd0);
-    older    = random_entry(bank, 52);
+    clear_every = (variant >= 4);
+    matching    = (variant % 2 == 1) || clear_every;
+    busy        = (variant == 2 || variant == 3 || variant == 5);
+    target      = make_entry(make_vpn(bank, 40, fresh_tag()), 16'h0051, 16'h0061, 2'd1, 1'b0, 3'd0);
+    older       = random_entry(bank, 52);
     if (matching) begin
       older     = target;
       older.ppn = ~target.ppn;
     end
-    if (variant == 4) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+    if (clear_every) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
     else request = make_invalidation(TLBI_ADDRESS, target.vpn, target.vpn, target.asid, target.vmid, target.regime);
+    figure = clear_every ? DONE_ALL : DONE_ONE_SET;
     fill(target);
     settle(4);
 
@@ -2906,15 +2930,11 @@ module stlb_tb;
     while (!fill_ready || !tlbi_ready) @(negedge clk);
     offered = cycle;
     fill(older);
-    wait_until(offered + lead);
-    tlbi_queue.push_back(request);
-    wait_until(offered + 1);
-    ready_after[0] = fill_ready;
-    @(negedge clk);
-    ready_after[1] = fill_ready;
     rise = NEVER;
-    while (tlbi_queue.size() > 0 || tlbi_open || rise == NEVER) begin
-      if (fill_ready && rise == NEVER) rise = cycle;
+    for (int step = 0; step <= lead || tlbi_queue.size() > 0 || tlbi_open || rise == NEVER; step++) begin
+      if (step == lead) tlbi_queue.push_back(request);
+      if (step == 1 || step == 2) ready_after[step - 1] = fill_ready;
+      if (step >= 1 && fill_ready && rise == NEVER) rise = cycle;
       @(negedge clk);
     end
     stream_mode[0] = STREAM_OFF;
@@ -2929,13 +2949,27 @@ module stlb_tb;
     if (ready_after[0]) fail("older fill case: walk_fill_ready high in the check cycle");
     if (matching && lead == 0 && !ready_after[1]) fail("matching fill accepted in cycle a was not dropped in its check cycle");
     if (!(matching && lead == 0) && ready_after[1]) fail("older fill case: fill dropped at the port without a matching open invalidation in its check cycle");
-    if (lead == 1 && rise + 3 > record.accepted + DONE_ONE_SET) binding++;
-    if (lead == 0 && !matching && variant != 4 && rise + 3 > record.accepted + DONE_ONE_SET) unwaited++;
-    if (lead == 0 && record.done - record.accepted != ((variant == 4) ? DONE_ALL : DONE_ONE_SET)) begin
+    if (lead == 1 && rise + 3 > record.accepted + figure) binding++;
+    if (lead == 0 && !matching && !clear_every && rise + 3 > record.accepted + figure) unwaited++;
+    if (lead == 0 && record.done - record.accepted != figure) begin
       fail($sformatf("a fill accepted in the acceptance cycle moved tlbi_done to a+%0d", record.done - record.accepted));
     end
+
+    // probe and completion at an idle port
+    if (!busy && !clear_every && !(matching && lead == 0)) begin
+      expected = (lead == 0) ? record.accepted + 4 : record.accepted - lead + 3;
+      if (rise != expected) begin
+        fail($sformatf("older fill case: walk_fill_ready rose at a+%0d after a fill accepted at a-%0d, expected a+%0d",
+                       rise - record.accepted, lead, expected - record.accepted));
+      end
+      expected = record.accepted + ((lead == 2) ? DONE_ONE_SET + 1 : DONE_ONE_SET);
+      if (record.done != expected) begin
+        fail($sformatf("one-set request after a fill accepted at a-%0d: tlbi_done at a+%0d, expected a+%0d", lead,
+                       record.done - record.accepted, expected - record.accepted));
+      end
+    end
     note($sformatf("fill accepted %0d cycles before %s (%s%s): ready again at a+%0d, tlbi_done at a+%0d", lead,
-                   variant == 4 ? "invalidate-all" : "a one-set request", matching ? "matching" : "not matching",
+                   clear_every ? "invalidate-all" : "a one-set request", matching ? "matching" : "not matching",
                    busy ? ", bank busy" : "", rise - record.accepted, record.done - record.accepted));
     probe_miss(0, key_of(target));
     if (matching) probe_miss(1, key_of(older));
@@ -2944,13 +2978,15 @@ module stlb_tb;
 
   // A matching fill waits behind a fill that holds the buffer, while both
   // ports send lookups to that fill's bank and pass over its probe. For a
-  // stale fill the blocker is accepted before the one-set request and the
-  // matching fill is offered in the acceptance cycle, so tlbi_done waits for
-  // its drop, three cycles after its acceptance. Otherwise the blocker is
-  // accepted while the request is open, the matching fill is first offered
-  // after acceptance, and tlbi_done comes at a+8 however late that fill is
-  // accepted. It is dropped when accepted up to the tlbi_done cycle and
-  // written when accepted after it.
+  // stale fill the blocker is accepted before the request and the matching
+  // fill is offered in the acceptance cycle, so tlbi_done waits for its
+  // drop, three cycles after its acceptance. The blocker is then probed by
+  // a+5, so the drop holds tlbi_done past a+7 of an invalidate-all
+  // (attempts 4 and 5) but never past a+9 of a one-set request. Otherwise
+  // the blocker is accepted while the one-set request is open, the matching
+  // fill is first offered after acceptance, and tlbi_done comes at a+9
+  // however late that fill is accepted. It is dropped when accepted up to
+  // the tlbi_done cycle and written when accepted after it.
   task automatic matching_behind_blocker(int attempt, bit stale, inout int binding, inout int written);
     translation_t      page;
     translation_t      again;
@@ -2960,13 +2996,18 @@ module stlb_tb;
     longint            count;
     longint            accepted;
     longint            expected;
+    longint            figure;
+    bit                clear_every;
     int                bank;
 
     clear_all();
-    page    = make_entry(make_vpn(1, 30 + attempt, fresh_tag()), 16'h0071, 16'h0081, 2'd3, 1'b0, 3'd0);
-    bank    = 3;
-    blocker = random_entry(bank, 70 + attempt);
-    request = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+    page        = make_entry(make_vpn(1, 30 + attempt, fresh_tag()), 16'h0071, 16'h0081, 2'd3, 1'b0, 3'd0);
+    bank        = 3;
+    blocker     = random_entry(bank, 70 + attempt);
+    clear_every = stale && attempt >= 4;
+    if (clear_every) request = make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0);
+    else request = make_invalidation(TLBI_ADDRESS, page.vpn, page.vpn, page.asid, page.vmid, page.regime);
+    figure = clear_every ? DONE_ALL : DONE_ONE_SET;
     fill(page);
     settle(4);
     again     = page;
@@ -3003,14 +3044,14 @@ module stlb_tb;
     record = tlbi_log[$];
 
     if (stale) begin
-      expected = record.accepted + DONE_ONE_SET;
+      expected = record.accepted + figure;
       if (accepted + 3 > expected) expected = accepted + 3;
       if (!record.stale_offer) fail("stale fill case: the matching fill was not offered in the acceptance cycle");
       if (record.done != expected) begin
         fail($sformatf("stale fill accepted at a+%0d: tlbi_done at a+%0d, expected a+%0d", accepted - record.accepted,
                        record.done - record.accepted, expected - record.accepted));
       end
-      if (accepted + 3 > record.accepted + DONE_ONE_SET) binding++;
+      if (accepted + 3 > record.accepted + figure) binding++;
     end
     else begin
       if (record.stale_offer) fail("matching fill case: the matching fill was offered in the acceptance cycle");
@@ -3021,11 +3062,12 @@ module stlb_tb;
       if (accepted >= record.done - 1) binding++;
       if (accepted > record.done) written++;
     end
-    note($sformatf("%s fill behind a blocker: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
-                   accepted - record.accepted, record.done - record.accepted));
+    note($sformatf("%s fill behind a blocker%s: accepted at a+%0d, tlbi_done at a+%0d", stale ? "stale" : "matching",
+                   clear_every ? " of invalidate-all" : "", accepted - record.accepted, record.done - record.accepted));
     if (accepted <= record.done) probe_miss(0, key_of(page));
     else probe_hit(0, again);
-    probe_hit(1, blocker);
+    if (clear_every) probe_miss(1, key_of(blocker));
+    else probe_hit(1, blocker);
   endtask
 
   // walk_fill_ready around a fill at a quiet port. A fill dropped while a
@@ -3069,12 +3111,13 @@ module stlb_tb;
   endtask
 
   // A splinter that does not match a one-set address request is accepted
-  // in a+1 or a+2 at an idle port, so it is written at the edge that ends
-  // d-2 or d-1, where d = a+8. At d-2 its bank's large_held rises in d-1 and
-  // the bank sweeps all sets. At d-1 the rise falls in d and is ignored, so
-  // tlbi_done comes at a+8 and no sweep runs on after it. An entry of the
-  // request's own page is written in that bank after tlbi_done, in a set that
-  // such a sweep would reach later, and must stay.
+  // at an idle port in a+lead and written at the edge that ends a+lead+5,
+  // where d = a+9. Leads 1 and 2 write it by the edge that ends d-2, so its
+  // bank's large_held rises by d-1 and the bank sweeps all sets. Lead 3
+  // writes it at the edge that ends d-1, and the rise in d is ignored, so
+  // tlbi_done comes at a+9 and no sweep runs on after it. An entry of the
+  // request's own page is written in that bank after tlbi_done, in a set
+  // that such a sweep would reach later, and must stay.
   task automatic splinter_near_done(int lead);
     translation_t        target;
     translation_t        splinter;
@@ -3083,6 +3126,7 @@ module stlb_tb;
     invalidation_log_t   record;
     logic [VPN_BITS-1:0] base;
     longint              accepted;
+    longint              splinter_accepted;
 
     clear_all();
     base     = {fresh_tag(), 9'd0};
@@ -3099,23 +3143,27 @@ module stlb_tb;
     accepted = tlbi_current.accepted;
     wait_until(accepted + lead);
     fill(splinter);
+    while (fill_queue.size() > 0) @(negedge clk);
+    splinter_accepted = fill_last_accepted;
     while (tlbi_open) @(negedge clk);
     record = tlbi_log[$];
     @(negedge clk);
-    if (lead == 2) fill(late);
+    if (lead == 3) fill(late);
     settle(2);
-    if (fill_last_accepted != accepted + lead && lead != 2) begin
-      fail($sformatf("splinter near tlbi_done: accepted at a+%0d, expected a+%0d", fill_last_accepted - accepted, lead));
+    if (splinter_accepted != accepted + lead) begin
+      fail($sformatf("splinter near tlbi_done: accepted at a+%0d, expected a+%0d", splinter_accepted - accepted, lead));
     end
     note($sformatf("2 MB splinter accepted at a+%0d of a one-set request: tlbi_done at a+%0d", lead,
                    record.done - record.accepted));
-    if (lead == 1 && record.done - record.accepted < SWEEP_READS) fail("a splinter written at the edge that ends d-2 did not make its bank sweep");
-    if (lead == 2 && record.done - record.accepted != DONE_ONE_SET) begin
+    if (lead <= 2 && record.done - record.accepted < SWEEP_SHORTEST) begin
+      fail($sformatf("a splinter written at the edge that ends d-%0d did not make its bank sweep", 4 - lead));
+    end
+    if (lead == 3 && record.done - record.accepted != DONE_ONE_SET) begin
       fail($sformatf("a splinter written at the edge that ends d-1 moved tlbi_done to a+%0d", record.done - record.accepted));
     end
     probe_miss(0, key_of(target));
     probe_hit(1, splinter);
-    if (lead == 2) begin
+    if (lead == 3) begin
       wait_cycles(SWEEP_LIMIT + 16);
       probe_hit(0, late);
     end
@@ -3124,9 +3172,12 @@ module stlb_tb;
   // The splinter shares its 2 MB page with the entry in set 0 and sits in set
   // 1 of the same bank. Accepted at a-lead with the bank idle, it is checked
   // at a-lead+1, probed at a-lead+2 and written at the end of a-lead+5, so a
-  // lead of 5 writes it at the acceptance edge a, where large_held is still
-  // low.
-  task automatic splinter_at_acceptance(int bank, int lead);
+  // lead of 5 writes it at the acceptance edge a. Its bank's large_held is
+  // then low in a and high in a+1, where the engine starts the sweep. With
+  // quiet ports that bank sweeps all sets from a+1 like the quiet ASID sweep
+  // of quiet_length cycles, and a one-set start upgraded later would end
+  // after it.
+  task automatic splinter_at_acceptance(int bank, int lead, longint quiet_length = 0);
     translation_t        near_entry;
     translation_t        splinter;
     translation_t        other;
@@ -3161,8 +3212,10 @@ module stlb_tb;
     stream_keys[0].push_back(key_of(splinter));
     stream_keys[1].push_back(key_of(near_entry));
     stream_keys[1].push_back(key_of(splinter));
-    stream_mode[0] = STREAM_KEYS;
-    stream_mode[1] = STREAM_KEYS;
+    if (quiet_length == 0) begin
+      stream_mode[0] = STREAM_KEYS;
+      stream_mode[1] = STREAM_KEYS;
+    end
     while (tlbi_queue.size() > 0 || tlbi_open) @(negedge clk);
     stream_mode[0] = STREAM_OFF;
     stream_mode[1] = STREAM_OFF;
@@ -3176,9 +3229,13 @@ module stlb_tb;
     if (ready_after[0] || ready_after[1] || !ready_after[2]) begin
       fail("splinter case: the fill was not probed in the cycle after its check cycle");
     end
-    note($sformatf("2 MB splinter in bank %0d accepted %0d cycles before the address request: tlbi_done after %0d cycles",
-                   bank, lead, record.done - record.accepted));
-    if (record.done - record.accepted < SWEEP_READS) fail("splinter case: the bank holding the splinter was not swept");
+    note($sformatf("2 MB splinter in bank %0d accepted %0d cycles before the address request%s: tlbi_done after %0d cycles",
+                   bank, lead, (quiet_length == 0) ? "" : " at quiet ports", record.done - record.accepted));
+    if (record.done - record.accepted < SWEEP_SHORTEST) fail("splinter case: the bank holding the splinter was not swept");
+    if (quiet_length != 0 && record.done - record.accepted != quiet_length) begin
+      fail($sformatf("splinter case at quiet ports: tlbi_done after %0d cycles, expected %0d as for a sweep from a+1",
+                     record.done - record.accepted, quiet_length));
+    end
     probe_miss(0, key_of(splinter));
     probe_miss(1, key_of(near_entry));
     probe_hit(0, other);

@@ -17,7 +17,7 @@ const
   SETS            : 2;
   LAG_LIMIT       : 1;
   FILL_WAIT_LIMIT : 2;
-  DONE_BOUND      : 11;
+  DONE_BOUND      : 12;
   AGE_NONE        : 6;
 
 -- ---------------------------------------------------------------- types
@@ -180,6 +180,9 @@ begin
   if criterion = KIND_ALL then
     return !clear_pulse;
   endif;
+  if first_open then
+    return false;
+  endif;
   return sweep_next > sweep_last & !sweep_read.valid & !sweep_match.valid & !sweep_clear.valid;
 end;
 
@@ -239,7 +242,7 @@ end;
 
 function sweep_wants() : boolean;
 begin
-  return open & criterion != KIND_ALL & sweep_next <= sweep_last;
+  return open & !first_open & criterion != KIND_ALL & sweep_next <= sweep_last;
 end;
 
 -- A lookup may go ahead of a waiting probe until the probe has been passed
@@ -590,11 +593,11 @@ begin
   -- engine
   if accept then
     criterion   := next_kind;
-    sweep_next  := (criterion = KIND_ALL) ? SETS : 0;
-    sweep_last  := (criterion = KIND_ADDRESS & !(FIX_M2 ? next_large : large_held)) ? 0 : SETS-1;
     clear_pulse := criterion = KIND_ALL;
-    lag         := 0;
     wait        := 0;
+    if !FIX_M2 then
+      sweep_last := (criterion = KIND_ADDRESS & !large_held) ? 0 : SETS-1;
+    endif;
 
     -- state that the invalidation makes stale
     for s : set_t do
@@ -659,6 +662,17 @@ begin
     undefine lag;
     clear_pulse := false;
     wait        := 0;
+  elsif first_open then
+    -- The sweep starts in a+1 from the criterion registers and the
+    -- large_held flag of that cycle, so a splinter written at the
+    -- acceptance edge is swept. Its first read comes in a+2 at the earliest.
+    sweep_next  := (criterion = KIND_ALL) ? SETS : 0;
+    if FIX_M2 then
+      sweep_last := (criterion = KIND_ADDRESS & !large_held) ? 0 : SETS-1;
+    endif;
+    lag         := 0;
+    clear_pulse := false;
+    wait        := wait + 1;
   elsif open then
     if slot = SLOT_SWEEP then
       sweep_next := sweep_next + 1;

@@ -73,14 +73,12 @@ module stlb_tlbi_engine
 
   // ---------------------------------------------------------------- kind decode
   // Reserved kinds clear everything, like ALL.
-  logic kind_whole;
   logic kind_address;
   logic kind_clear;
   logic address_q;
 
-  assign kind_whole   = (req_kind == TLBI_VMID) || (req_kind == TLBI_ASID) || (req_kind == TLBI_RANGE);
   assign kind_address = (req_kind == TLBI_ADDRESS);
-  assign kind_clear   = !kind_whole && !kind_address;
+  assign kind_clear   = (req_kind != TLBI_VMID) && (req_kind != TLBI_ASID) && (req_kind != TLBI_RANGE) && !kind_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,7 +118,7 @@ module stlb_tlbi_engine
   // ---------------------------------------------------------------- sweep of each bank
   // The pace is one set every 1.9 cycles, kept as 20 credits a cycle
   // against 38 a set. 128 sets then take 243 cycles, which with the start and
-  // the drain of 7 cycles ends a sweep by cycle 251 of the 256 allowed. At
+  // the drain of 8 cycles ends a sweep by cycle 252 of the 256 allowed. At
   // one set every 1.85 cycles the workload completed only 1.497 lookups a
   // cycle. A bank whose credit reaches one set is lagging and
   // takes priority over lookups and probes. The credit starts at one set so
@@ -131,6 +129,23 @@ module stlb_tlbi_engine
 
   logic [BANKS-1:0] sweeping;
   logic [BANKS-1:0] upgrade;
+  logic             first_open;
+  logic             start_whole;
+  logic             start_address;
+
+  // The sweep starts in the cycle after acceptance, from the criterion
+  // registers, because the request pins arrive too late in the cycle to
+  // reach the sweep registers of all four banks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_open <= 1'b0;
+    end else begin
+      first_open <= accept;
+    end
+  end
+
+  assign start_whole   = (tlbi_kind == TLBI_VMID) || (tlbi_kind == TLBI_ASID) || (tlbi_kind == TLBI_RANGE);
+  assign start_address = (tlbi_kind == TLBI_ADDRESS);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                          whole;
@@ -142,7 +157,7 @@ module stlb_tlbi_engine
     logic signed [CREDIT_BITS-1:0] credit_read;
     logic                          lag;
 
-    assign own_bank      = (req_vpn[1:0] == 2'(bank));
+    assign own_bank      = (tlbi_vpn[1:0] == 2'(bank));
     assign last_set      = !whole || (pointer == SET_BITS'(SETS - 1));
     assign credit_idle   = credit + CREDIT_BITS'(CYCLE_CREDIT);
     assign credit_read   = credit + CREDIT_BITS'(CYCLE_CREDIT - SET_CREDIT);
@@ -158,9 +173,9 @@ module stlb_tlbi_engine
       if (!rst_n) begin
         sweeping[bank] <= 1'b0;
         whole          <= 1'b0;
-      end else if (accept) begin
-        sweeping[bank] <= kind_whole || (kind_address && (large_held[bank] || own_bank));
-        whole          <= kind_whole || (kind_address && large_held[bank]);
+      end else if (first_open) begin
+        sweeping[bank] <= start_whole || (start_address && (large_held[bank] || own_bank));
+        whole          <= start_whole || (start_address && large_held[bank]);
       end else if (upgrade[bank]) begin
         sweeping[bank] <= 1'b1;
         whole          <= 1'b1;
@@ -170,8 +185,8 @@ module stlb_tlbi_engine
     end
 
     always_ff @(posedge clk) begin
-      if (accept) begin
-        pointer <= (kind_address && !large_held[bank]) ? req_vpn[SET_BITS+1:2] : '0;
+      if (first_open) begin
+        pointer <= (start_address && !large_held[bank]) ? tlbi_vpn[SET_BITS+1:2] : '0;
       end else if (upgrade[bank]) begin
         pointer <= '0;
       end else if (sweep_grant[bank]) begin
@@ -180,7 +195,7 @@ module stlb_tlbi_engine
     end
 
     always_ff @(posedge clk) begin
-      if (accept) begin
+      if (first_open) begin
         credit <= CREDIT_BITS'(SET_CREDIT);
         lag    <= 1'b1;
       end else if (sweep_grant[bank]) begin
@@ -247,15 +262,12 @@ module stlb_tlbi_engine
   // hit of the next cycle compares it, and unless its check cycle drops it
   // there, completion waits until the port drops it. Offers made after the
   // acceptance cycle come from later walks and never hold completion.
-  logic first_open;
   logic stale_offer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_open  <= 1'b0;
       stale_offer <= 1'b0;
     end else begin
-      first_open  <= accept;
       stale_offer <= ((first_open && offer_hit) || stale_offer) && !fill_drop;
     end
   end
