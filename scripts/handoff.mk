@@ -126,7 +126,7 @@ $(HANDOFF_TOP_COPIES) &: $(HANDOFF_STAMPS)/top.sha
 # The bank's views come from the script that wrote those the top was
 # built on, one corner a session. The slow session also writes the LEF.
 HANDOFF_BANK_INPUTS := $(HANDOFF_STAMPS)/bank.sha flow/stlb/bank_views.tcl flow/stlb/setup.tcl \
-                       flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc
+                       flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc constraints/stlb.func.sdc
 
 $(HANDOFF_BANK)/stlb_bank_ss.lib $(HANDOFF_BANK)/stlb_bank_ss.insertion $(HANDOFF_BANK)/stlb_bank.lef &: $(HANDOFF_BANK_INPUTS)
 	$(call run_stage,handoff_bank_ss,$(HANDOFF_LOGS),VIEWS_DIR=$(HANDOFF_BANK) VIEW_CORNER=SS \

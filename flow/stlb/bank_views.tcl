@@ -87,6 +87,85 @@ puts $handle [format "clk %.1f" [expr {$routed ? [register_mean_arrival clk defa
 close $handle
 puts "wrote $insertion_file: [exec cat $insertion_file]"
 
+# ---------------------------------------------------------------- budget view
+# A setup arc of s at an input puts its required time at the clock pin's
+# arrival plus the period, less s and the top's setup uncertainty. An arc
+# of the period less the uncertainty, the insertion and the budget holds
+# an input to the budget after the mean arrival at the bank's registers.
+# Looser arcs are raised to that value and tighter ones are kept. Scan
+# inputs keep their arcs, because the budget is one of functional mode and
+# shift mode times them against its own period.
+set budget_exempt {scan_en scan_in*}
+set sdc_text [read [set handle [open $sdc_func]]]
+close $handle
+if {![regexp -line {^set core_period\s+(\d+)} $sdc_text -> period] ||
+    ![regexp -line {^set_clock_uncertainty -setup\s+(\d+)} $sdc_text -> uncertainty]} {
+  error "$sdc_func gives no core period or setup uncertainty"
+}
+set floor [expr {$period - $uncertainty - [lindex [exec cat $insertion_file] 1] - $bank_input_budget}]
+
+set source [dict get $bank_libs $view_corner]
+set target [dict get $bank_budget_libs $view_corner]
+set handle [open $source]
+set lines  [split [read $handle] \n]
+close $handle
+
+set output {}
+set pin_name  ""
+set in_setup  0
+set in_values 0
+set raised    0
+set kept      0
+set arcs      0
+foreach line $lines {
+  if {[regexp {^\s*(timing|pin)\s*\(} $line]} {
+    set in_setup 0
+  }
+  regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name
+  set exempt 0
+  foreach pattern $budget_exempt {
+    if {[string match $pattern $pin_name]} {
+      set exempt 1
+    }
+  }
+  if {!$exempt && [regexp {timing_type\s*:\s*setup_rising} $line]} {
+    set in_setup 1
+    incr arcs
+  }
+  if {$in_setup && [regexp {values\s*\(} $line]} {
+    set in_values 1
+  }
+  if {$in_setup && $in_values} {
+    set edited ""
+    set rest   $line
+    while {[regexp -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $rest span]} {
+      lassign $span first last
+      set value [string range $rest $first $last]
+      append edited [string range $rest 0 [expr {$first - 1}]]
+      if {$value < $floor} {
+        append edited [format %.5f $floor]
+        incr raised
+      } else {
+        append edited $value
+        incr kept
+      }
+      set rest [string range $rest [expr {$last + 1}] end]
+    }
+    set line "$edited$rest"
+    if {[string match {*)*;*} $line]} {
+      set in_values 0
+    }
+  }
+  lappend output $line
+}
+if {!$arcs || !$raised && !$kept} {
+  error "$source has no setup arc to raise"
+}
+set handle [open $target w]
+puts -nonewline $handle [join $output \n]
+close $handle
+puts [format "wrote %s: %d setup arcs, %d values raised to %.1f ps, %d kept" $target $arcs $raised $floor $kept]
+
 if {$view_corner eq $corner} {
   write_abstract_lef -bloat_occupied_layers $bank_lef
   puts "wrote $bank_lef"

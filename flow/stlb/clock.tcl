@@ -15,7 +15,7 @@ source flow/stlb/setup.tcl
 set_thread_count $backend_threads
 open_stage_corners $build_dir/3_place.odb $repair_corners $flavours $macro_cells
 foreach corner $repair_corners {
-  read_liberty -corner $corner [dict get $bank_libs $corner]
+  read_liberty -corner $corner [dict get $bank_budget_libs $corner]
 }
 read_sdc_checked $sdc_func
 set_flow_rc $signal_layers $clock_layers
@@ -207,6 +207,56 @@ foreach iterm $bank_pins {
   set source [[[$block findInst $name] findITerm A] getNet]
   puts [format "%s fed from %s, %.1f ps through the feed at %s" [[$iterm getInst] getName] \
     [$source getName] [dict get $feeds $name] $balance_corner]
+}
+
+# ---------------------------------------------------------------- register tree delay
+# A feed loads its tap with a long wire, so a bank can end late even from
+# the earliest tap that the choice above saw. Such banks are fed from the
+# root net instead, and the registers' tree is then delayed by buffers
+# between the root net and its other loads until no bank is late. In the
+# first r11 trial the north banks ended 34 ps late at SS from the tree's
+# first taps.
+proc latest_bank {bank_pins bank_inside corner} {
+  set mean  [register_mean_arrival clk $corner]
+  set worst -1e9
+  foreach iterm $bank_pins {
+    set late [expr {[clock_arrival [get_pins [[$iterm getInst] getName]/clk] $corner] + $bank_inside - $mean}]
+    set worst [expr {max($worst, $late)}]
+  }
+  return $worst
+}
+
+set late [latest_bank $bank_pins $bank_inside $balance_corner]
+if {$late > $trim_tolerance} {
+  foreach iterm $bank_pins {
+    set input [[$block findInst clkbuf_bank_[[$iterm getInst] getName]] findITerm A]
+    if {[$input getNet] ne $root_net} {
+      $input disconnect
+      $input connect $root_net
+    }
+  }
+  estimate_parasitics -placement
+  set late [latest_bank $bank_pins $bank_inside $balance_corner]
+  puts [format "banks fed from the root net, latest %.1f ps after the registers' mean" $late]
+}
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+for {set step 1} {$late > $trim_tolerance && $step <= $root_delay_limit} {incr step} {
+  set delay [odb::dbInst_create $block $delay_master clkbuf_root_delay$step]
+  set net   [odb::dbNet_create $block clk_root_delay$step]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkbuf_bank_* [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$delay findITerm A] connect $root_net
+  [$delay findITerm Y] connect $net
+  $delay setLocation [$port_box xMin] [$port_box yMax]
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  set late [latest_bank $bank_pins $bank_inside $balance_corner]
+  puts [format "register tree delayed by %d buffers, latest bank %.1f ps after the registers' mean" $step $late]
 }
 
 # ---------------------------------------------------------------- feed trim

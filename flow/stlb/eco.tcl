@@ -16,7 +16,7 @@ set_thread_count $backend_threads
 file mkdir $report_dir
 open_stage_corners $build_dir/5_route.odb $repair_corners $flavours $macro_cells
 foreach corner $repair_corners {
-  read_liberty -corner $corner [dict get $bank_libs $corner]
+  read_liberty -corner $corner [dict get $bank_budget_libs $corner]
 }
 
 # ---------------------------------------------------------------- extracted parasitics

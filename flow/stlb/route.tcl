@@ -14,7 +14,7 @@ source flow/stlb/setup.tcl
 set_thread_count $backend_threads
 open_stage_corners $build_dir/4_cts.odb $repair_corners $flavours $macro_cells
 foreach corner $repair_corners {
-  read_liberty -corner $corner [dict get $bank_libs $corner]
+  read_liberty -corner $corner [dict get $bank_budget_libs $corner]
 }
 set ::clock_tree_built 1
 read_sdc_checked $sdc_func

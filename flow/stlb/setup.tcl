@@ -19,6 +19,16 @@ set bank_lef               $views_dir/stlb_bank.lef
 set bank_libs              [dict create SS $views_dir/stlb_bank_ss.lib FF $views_dir/stlb_bank_ff.lib \
                             TT $views_dir/stlb_bank_tt.lib]
 
+# The back-end stages time the bank inputs against the bank's input budget
+# (specification, section 13.3) through a copy of each view whose setup
+# arcs are raised to it. The bank's own arcs are looser, because its
+# input paths meet the budget with slack, so the top held them only to
+# those arcs and reached the pins up to 703 ps after the bank's registers
+# at SS (r10). Sign-off and the final reports read the views themselves.
+set bank_input_budget      620
+set bank_budget_libs       [dict create SS $views_dir/stlb_bank_ss.budget.lib FF $views_dir/stlb_bank_ff.budget.lib \
+                            TT $views_dir/stlb_bank_tt.budget.lib]
+
 # ---------------------------------------------------------------- synthesis
 set library_files {
   rtl/stlb_pkg.sv
@@ -150,6 +160,7 @@ set feed_margin            30
 set bank_balance_limit     30
 set trim_tolerance         8
 set trim_limit             12
+set root_delay_limit       8
 
 set setup_margin           20
 set hold_margin            10

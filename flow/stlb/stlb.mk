@@ -38,6 +38,7 @@ TOP_BANK_LEF := $(TOP_VIEWS)/stlb_bank.lef
 TOP_BANK_SS  := $(TOP_VIEWS)/stlb_bank_ss.lib
 TOP_BANK_FF  := $(TOP_VIEWS)/stlb_bank_ff.lib
 TOP_BANK_TT  := $(TOP_VIEWS)/stlb_bank_tt.lib
+TOP_BUDGET   := $(TOP_VIEWS)/stlb_bank_ss.budget.lib $(TOP_VIEWS)/stlb_bank_ff.budget.lib
 
 # ---------------------------------------------------------------- targets
 .PHONY: top-synth top-floorplan top-place top-power-sources bank-views top-clean
@@ -94,17 +95,17 @@ flow/stlb/power_sources.toml: $(TOP_STAMPS)/power_sources.sha
 # session also writes the abstract.
 $(TOP_STAMPS)/bank_views.sha: $(TOP_BANK_DB) FORCE
 	$(call content_stamp,$@,$< $(wildcard $(basename $(TOP_BANK_DB)).spef) $(TOP_COMMON) $(TOP_ORLIB) flow/lib/corners.tcl flow/lib/block_latency.tcl flow/stlb/bank_views.tcl \
-	  flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc,$(TOP_TOOLS))
+	  flow/stlb_bank/setup.tcl constraints/stlb_bank.func.sdc $(TOP_SDC),$(TOP_TOOLS))
 
-$(TOP_BANK_SS) $(TOP_BANK_LEF) $(TOP_VIEWS)/stlb_bank_ss.insertion &: $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_SS) $(TOP_BANK_LEF) $(TOP_VIEWS)/stlb_bank_ss.insertion $(TOP_VIEWS)/stlb_bank_ss.budget.lib &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_ss,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=SS BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
 
-$(TOP_BANK_FF) $(TOP_VIEWS)/stlb_bank_ff.insertion &: $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_FF) $(TOP_VIEWS)/stlb_bank_ff.insertion $(TOP_VIEWS)/stlb_bank_ff.budget.lib &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_ff,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=FF BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
 
-$(TOP_BANK_TT) $(TOP_VIEWS)/stlb_bank_tt.insertion &: $(TOP_STAMPS)/bank_views.sha
+$(TOP_BANK_TT) $(TOP_VIEWS)/stlb_bank_tt.insertion $(TOP_VIEWS)/stlb_bank_tt.budget.lib &: $(TOP_STAMPS)/bank_views.sha
 	$(call run_stage,bank_views_tt,$(TOP_LOGS),$(TOP_ENV) VIEW_CORNER=TT BANK_DB=$(TOP_BANK_DB) \
 	  $(TOP_OPENROAD) flow/stlb/bank_views.tcl)
 
@@ -118,7 +119,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-eco:   $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v
 
-$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) $(TOP_BANK_FF) \
+$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BUDGET) \
                      $(TOP_VIEWS)/stlb_bank_ss.insertion $(TOP_VIEWS)/stlb_bank_ff.insertion FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
 	  flow/stlb/clock.tcl,$(TOP_TOOLS))
@@ -127,7 +128,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call run_stage,4_cts,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/clock.tcl)
 
 # ---------------------------------------------------------------- routing
-$(TOP_STAMPS)/route.sha: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
+$(TOP_STAMPS)/route.sha: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BUDGET) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
 	  flow/lib/route.tcl flow/stlb/route.tcl,$(TOP_TOOLS))
 
@@ -135,7 +136,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	$(call run_stage,5_route,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/route.tcl)
 
 # ---------------------------------------------------------------- repair on the routed top
-$(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
+$(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BUDGET) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
 	  flow/lib/route.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/stlb/eco.tcl flow/stlb/corner_timing.tcl,$(TOP_TOOLS))
 
