@@ -107,6 +107,18 @@ clock_tree_synthesis \
 global_connect
 detailed_placement
 
+# The tree's double-spacing rule also lands on a port's own net where no
+# buffer stands at the port. At ring_clk, whose neighbours sit one track
+# away on the edge, the router then left an M7 spacing marker at the pin
+# (first r11 trial). Port nets are routed at the default rule.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "[$net getName]: default rule at the port"
+  }
+}
+
 # ---------------------------------------------------------------- far sinks
 # Registers left far from their leaf buffer saw a clock edge of 62 ps at
 # TT, over the 60 ps limit. Sinks farther than the radius get a copy of
