@@ -88,21 +88,36 @@ close $handle
 puts "wrote $insertion_file: [exec cat $insertion_file]"
 
 # ---------------------------------------------------------------- budget view
-# A setup arc of s at an input puts its required time at the clock pin's
-# arrival plus the period, less s and the top's setup uncertainty. An arc
-# of the period less the uncertainty, the insertion and the budget holds
-# an input to the budget after the mean arrival at the bank's registers.
-# Looser arcs are raised to that value and tighter ones are kept. Scan
-# inputs keep their arcs, because the budget is one of functional mode and
-# shift mode times them against its own period.
-set budget_exempt {scan_en scan_in*}
+# The top's repair sees the bank through its arcs, which are looser than
+# the port budgets wherever the bank has slack, so the budget view raises
+# them to the budgets (specification, section 13.3):
+#   - a setup arc of s puts an input's required time at the clock pin's
+#     arrival plus the period, less s and the setup uncertainty, so inputs
+#     get at least the period less the uncertainty, the insertion and the
+#     620 ps input budget;
+#   - each output gets the load at which its clock-to-output delay reaches
+#     the insertion and the 250 ps output budget as its max_capacitance;
+#   - at the slow corner each clock-to-output delay is raised to the period
+#     less the uncertainty and the 700 ps outside budget, plus the
+#     insertion, so that the top's own path from the pin gets no more.
+# Only the slow view raises outputs, because a later clock-to-output at the
+# fast corner would hide hold misses at the top. Scan ports keep their
+# arcs, because shift mode times them against its own period.
+set budget_exempt       {scan_en scan_in* scan_out*}
+set bank_output_budget  250
+set bank_outside_budget 700
+
 set sdc_text [read [set handle [open $sdc_func]]]
 close $handle
 if {![regexp -line {^set core_period\s+(\d+)} $sdc_text -> period] ||
     ![regexp -line {^set_clock_uncertainty -setup\s+(\d+)} $sdc_text -> uncertainty]} {
   error "$sdc_func gives no core period or setup uncertainty"
 }
-set floor [expr {$period - $uncertainty - [lindex [exec cat $insertion_file] 1] - $bank_input_budget}]
+set inside        [lindex [exec cat $insertion_file] 1]
+set input_floor   [expr {$period - $uncertainty - $inside - $bank_input_budget}]
+set output_limit  [expr {$inside + $bank_output_budget}]
+set output_floor  [expr {$period - $uncertainty + $inside - $bank_outside_budget}]
+set raise_outputs [expr {$view_corner eq $corner}]
 
 set source [dict get $bank_libs $view_corner]
 set target [dict get $bank_budget_libs $view_corner]
@@ -110,41 +125,112 @@ set handle [open $source]
 set lines  [split [read $handle] \n]
 close $handle
 
-set output {}
-set pin_name  ""
-set in_setup  0
-set in_values 0
-set raised    0
-set kept      0
-set arcs      0
-foreach line $lines {
-  if {[regexp {^\s*(timing|pin)\s*\(} $line]} {
-    set in_setup 0
+proc table_numbers {line} {
+  return [regexp -all -inline -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} [string range $line [string first ( $line] end]]
+}
+
+# Largest load of a one-dimensional delay table whose delay stays within
+# the limit, by linear interpolation, or the first load if none does.
+proc load_within {loads delays limit} {
+  if {[lindex $delays 0] > $limit} {
+    return [lindex $loads 0]
   }
-  regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name
-  set exempt 0
-  foreach pattern $budget_exempt {
-    if {[string match $pattern $pin_name]} {
-      set exempt 1
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set delay [lindex $delays $i]
+    if {$delay > $limit} {
+      set low_load  [lindex $loads [expr {$i - 1}]]
+      set low_delay [lindex $delays [expr {$i - 1}]]
+      return [expr {$low_load + ([lindex $loads $i] - $low_load) * ($limit - $low_delay) / ($delay - $low_delay)}]
     }
   }
-  if {!$exempt && [regexp {timing_type\s*:\s*setup_rising} $line]} {
-    set in_setup 1
-    incr arcs
+  return [lindex $loads end]
+}
+
+# The state of each line: its pin, the pin's direction, the timing type and
+# the table it stands in.
+proc line_state {line} {
+  upvar pin_name pin_name direction direction timing_type timing_type table table exempt exempt
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+    set direction   ""
+    set timing_type ""
+    set table       ""
+    set exempt      0
+    foreach pattern $::budget_exempt {
+      if {[string match $pattern $pin_name]} {
+        set exempt 1
+      }
+    }
   }
-  if {$in_setup && [regexp {values\s*\(} $line]} {
+  if {[regexp {^\s*timing\s*\(} $line]} {
+    set timing_type ""
+    set table       ""
+  }
+  regexp {direction\s*:\s*(\w+)} $line -> direction
+  regexp {timing_type\s*:\s*(\w+)} $line -> timing_type
+  regexp {^\s*(\w+)\s*\(\w*\)\s*\{} $line -> table
+}
+
+# first pass: each output's load limit
+set pin_name ""
+set direction ""
+set timing_type ""
+set table ""
+set exempt 0
+set limits {}
+foreach line $lines {
+  line_state $line
+  if {$exempt || $direction ne "output" || $timing_type ne "rising_edge" || $table ni {cell_rise cell_fall}} continue
+  if {[regexp {^\s*index_1\s*\(} $line]} {
+    set loads [table_numbers $line]
+  } elseif {[regexp {^\s*values\s*\(} $line]} {
+    set delays [table_numbers $line]
+    if {![string match {*)*;*} $line] || [llength $delays] != [llength $loads]} {
+      error "$source: $table of $pin_name is not a one-dimensional table on one line"
+    }
+    set load [load_within $loads $delays $output_limit]
+    if {![dict exists $limits $pin_name] || $load < [dict get $limits $pin_name]} {
+      dict set limits $pin_name $load
+    }
+  }
+}
+
+# second pass: the raised view
+set pin_name ""
+set direction ""
+set timing_type ""
+set table ""
+set exempt 0
+set output {}
+set in_values 0
+set setup_raised 0
+set output_raised 0
+set kept 0
+foreach line $lines {
+  line_state $line
+  set raise ""
+  if {!$exempt && $timing_type eq "setup_rising"} {
+    set raise $input_floor
+  } elseif {!$exempt && $raise_outputs && $direction eq "output" && $timing_type eq "rising_edge" &&
+            $table in {cell_rise cell_fall}} {
+    set raise $output_floor
+  }
+  if {$raise ne "" && [regexp {^\s*values\s*\(} $line]} {
     set in_values 1
   }
-  if {$in_setup && $in_values} {
+  if {$raise ne "" && $in_values} {
     set edited ""
     set rest   $line
     while {[regexp -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $rest span]} {
       lassign $span first last
       set value [string range $rest $first $last]
       append edited [string range $rest 0 [expr {$first - 1}]]
-      if {$value < $floor} {
-        append edited [format %.5f $floor]
-        incr raised
+      if {$value < $raise} {
+        append edited [format %.5f $raise]
+        if {$timing_type eq "setup_rising"} {
+          incr setup_raised
+        } else {
+          incr output_raised
+        }
       } else {
         append edited $value
         incr kept
@@ -152,19 +238,26 @@ foreach line $lines {
       set rest [string range $rest [expr {$last + 1}] end]
     }
     set line "$edited$rest"
-    if {[string match {*)*;*} $line]} {
-      set in_values 0
-    }
+  }
+  if {[string match {*)*;*} $line]} {
+    set in_values 0
   }
   lappend output $line
+  if {[regexp {direction\s*:\s*output} $line] && [dict exists $limits $pin_name]} {
+    regexp {^(\s*)} $line -> indent
+    lappend output [format "%smax_capacitance : %.4f;" $indent [dict get $limits $pin_name]]
+  }
 }
-if {!$arcs || !$raised && !$kept} {
-  error "$source has no setup arc to raise"
+if {!$setup_raised && !$kept || ![dict size $limits] || $raise_outputs && !$output_raised} {
+  error "$source has no arc to raise"
 }
 set handle [open $target w]
 puts -nonewline $handle [join $output \n]
 close $handle
-puts [format "wrote %s: %d setup arcs, %d values raised to %.1f ps, %d kept" $target $arcs $raised $floor $kept]
+set tightest [tcl::mathfunc::min {*}[dict values $limits]]
+puts [format "wrote %s: %d setup values raised to %.1f ps, %d clock-to-output values raised to %.1f ps, %d kept, %d outputs limited to %.1f to %.1f fF" \
+  $target $setup_raised $input_floor $output_raised $output_floor $kept [dict size $limits] $tightest \
+  [tcl::mathfunc::max {*}[dict values $limits]]]
 
 if {$view_corner eq $corner} {
   write_abstract_lef -bloat_occupied_layers $bank_lef
