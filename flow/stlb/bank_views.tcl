@@ -202,6 +202,7 @@ set table ""
 set exempt 0
 set output {}
 set in_values 0
+set tables 0
 set setup_raised 0
 set output_raised 0
 set kept 0
@@ -216,6 +217,7 @@ foreach line $lines {
   }
   if {$raise ne "" && [regexp {^\s*values\s*\(} $line]} {
     set in_values 1
+    incr tables
   }
   if {$raise ne "" && $in_values} {
     set edited ""
@@ -248,8 +250,8 @@ foreach line $lines {
     lappend output [format "%smax_capacitance : %.4f;" $indent [dict get $limits $pin_name]]
   }
 }
-if {!$setup_raised && !$kept || ![dict size $limits] || $raise_outputs && !$output_raised} {
-  error "$source has no arc to raise"
+if {!$tables || ![dict size $limits]} {
+  error "$source has no setup arc or clock-to-output table"
 }
 set handle [open $target w]
 puts -nonewline $handle [join $output \n]

@@ -50,6 +50,22 @@ detailed_placement
 global_route -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
+
+# Hold that the repair met can slip by a few ps once the design is routed
+# again (the L2 fill inputs reached -5.6 ps at FF in the second r11 run), so
+# hold is repaired once more on the new routes where it fell below the floor.
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::worst_slack -corner $corner -min}]]
+if {$hold_worst < $route_hold_floor} {
+  puts "hold $hold_worst ps after the second global route, repaired again"
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_case_analysis 0 [get_ports $scan_enable]
+  global_connect
+  detailed_placement
+  global_route -congestion_report_file $report_dir/5_1_grt_congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose -report_file_name $report_dir/5_1_grt_check_placement.txt
 report_corner_timing $report_dir/5_1_grt_timing.txt $repair_corners
 write_guides $build_dir/5_1_grt.guide
