@@ -1198,8 +1198,8 @@ showed the invalidation request pins reaching the sweep registers through
 the kind decode, 9.8 ps short at SS after three attempts in the flow, so the
 sweep starts a cycle later from the criterion registers (section 5.4,
 design review rows C3 to C3.5). The following table records the sizes that the synthesis and
-floorplan give, the top's from commit f18503c and the bank's from be37908,
-which that change leaves as they were.
+floorplan give, the top's from commit 4394526 (change C3) and the bank's
+from be37908, which neither change alters.
 
 =====================================  ======================================================
 Item                                   Value
@@ -1207,7 +1207,7 @@ Item                                   Value
 bank, synthesized cells                14,008 cells, 1,981.4 um2 (2,605 flops)
 bank, macros                           16 x ``fakeram7_128x64``, 5,778.4 um2
 bank, outline at 53% utilization       core 123.55 x 118.80 um (52.9%), die 125.28 x 120.96 um
-top, synthesized cells                 5,284 cells (1,571 flops, 9 clock gates), 4 banks
+top, synthesized cells                 5,318 cells (1,571 flops, 9 clock gates), 4 banks
 top, outline                           298.62 x 252.99 um
 top, width                             2 x 125.28 um banks and a 48.03 um spine
 top, height                            2 x 120.96 um banks, a 10.18 um channel, 0.38 and 0.51 um margins
