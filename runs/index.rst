@@ -136,3 +136,23 @@ given from global and detailed routing onwards.
      - 0 (router), top M4.W.3
      - bank 2,367, top 1,432
      - bank 15,856, top 10,465
+   * - r11a
+     - both
+     - GDS, sign-off and flat timing
+     - bank +44.5, top +59.1 (SS)
+     - 0
+     - bank +6.6, top +4.1 (FF)
+     - 0
+     - 1 (router), top M4.W.3
+     - bank 2,367, top 1,263
+     - bank 15,856, top 9,217
+   * - r11
+     - both
+     - GDS, release run (``make signoff``)
+     - bank +44.5, top +62.2 (SS)
+     - 0
+     - bank +6.6, top +5.4 (FF)
+     - 0
+     - 0 (router), top M4.W.3
+     - bank 2,367, top 1,268
+     - bank 15,856, top 9,285
