@@ -1,6 +1,6 @@
 # ============================================================================
 # formal.mk
-# Ring proofs and their bad inputs with SymbiYosys
+# Ring and drop-bit proofs, bad inputs, SymbiYosys
 # ============================================================================
 
 FORMAL_BUILD := build/formal
@@ -30,8 +30,11 @@ proofs:
 	$(call sby_run,ring_stale_ack,reach,PASS)
 	$(call sby_run,ring_result_error,func,PASS)
 	$(call sby_run,ring_result_error,reach,PASS)
+	$(call sby_run,bank_fill_drop,func,PASS)
+	$(call sby_run,bank_fill_drop,reach,PASS)
 
-# ---------------------------------------------------------------- free clocks, which must fail
+# ---------------------------------------------------------------- bad inputs, which must fail
 proofs-selftest:
 	$(call sby_run,ring_stale_ack,free,FAIL)
 	$(call sby_run,ring_result_error,free,FAIL)
+	$(call sby_run,bank_fill_drop,free,FAIL)

@@ -1,0 +1,17 @@
+// ============================================================================
+// bank_fill_drop_sram.sv
+// SRAM macro with free read data
+// ============================================================================
+
+// The read word is left undriven and made free in every step by the script,
+// so the proof holds for any macro content.
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+endmodule

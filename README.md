@@ -76,18 +76,21 @@ nested in a bank, `scripts/check_nested_drc.py` stands in
 Each own check is shown to fail on the bad inputs of `tests/cases` by
 `make checks-selftest`. Model checks of
 the register ring in `formal/` back its one coverage exclusion, and
-`make proofs-selftest` shows them failing with free clocks.
+`make proofs-selftest` shows them failing with free clocks. A proof of the
+bank's fill drop bit on the whole top (`formal/bank_fill_drop.sby`) shows
+the surviving mutants that change the bit equivalent to the design, and
+fails with `scan_en` free.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants at both levels, the ring proofs and their bad inputs, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
+| `make ci` | the landing checks: bench, coverage and mutants at both levels, the ring and drop-bit proofs and their bad inputs, the bank flow through placement with early sign-off and the floorplan rules, the top's synthesis with early sign-off |
 | `make bank-final` | the bank from synthesis to GDS (`build/stlb_bank`), with the slew ECO on the routed database (`make bank-eco`) |
 | `make bank-views` | the routed bank's abstract LEF and Liberty at SS, TT and FF, each in a session of its own, with the bank's mean clock insertion beside each |
 | `make top-final` | the top from synthesis to GDS on the bank's views (`build/stlb`), with slew and hold repair on the routed database (`make top-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks (hours; outside CI) |
-| `make proofs`, `make proofs-selftest` | the model checks of the register ring at the functional clocks (`formal/`), and their failure with free clocks |
+| `make proofs`, `make proofs-selftest` | the model checks of the register ring at the functional clocks and of the bank's fill drop bit (`formal/`), and their failure on bad inputs |
 | `make checks`, `make checks-selftest` | the own checks on the routed levels, and their bad inputs |
 | `make flat-timing`, `make nested-drc-check` | flat timing of both levels, and the DRC markers over the banks' SRAMs, from the sign-off run folders |
 | `make top-ir-steps` | the static drop that each layer and via step of the top's grid takes (specification, section 12) |
@@ -115,5 +118,5 @@ section 12).
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes with the pin tables, design review |
 | `runs/` | the table of runs, their records and `signoff.csv` |
-| `formal/` | SymbiYosys proofs of the register ring and the equivalence arguments of surviving mutants |
+| `formal/` | SymbiYosys proofs of the register ring and of the surviving mutants' equivalence |
 | `tests/cases/` | bad inputs that the own checks and proofs must reject |
