@@ -156,3 +156,13 @@ given from global and detailed routing onwards.
      - 0 (router), top M4.W.3
      - bank 2,367, top 1,268
      - bank 15,856, top 9,285
+   * - r12
+     - both
+     - GDS, ``make signoff`` from a clean checkout at 9618129
+     - bank +44.5, top +62.2 (SS)
+     - 0
+     - bank +6.6, top +5.4 (FF)
+     - 0
+     - 0 (router), top M4.W.3
+     - bank 2,367, top 1,268
+     - bank 15,856, top 9,285

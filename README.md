@@ -9,15 +9,16 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Routed top of release 1.1 on the four banks' abstracts, run r11](runs/img/r11_top_final.png)
+![Routed top of release 1.2 on the four banks' abstracts, run r12](runs/img/r12_top_final.png)
 
-This is release 1.1, built and checked by run r11 (`make signoff` at
-commit 1e6c961, the top's sign-off again at 6f2405a once the pending list
-named only what was still open, and `make handoff`; record in
-`runs/r11_closure.rst`). Release 1.0 (run r10) missed setup at the top and
-flat timing. The bank `stlb_bank` gives SIGNOFF PASS. The top `stlb` gives
-SIGNOFF OPEN with 28 checks passing and one open item, so the design is
-**not signed off**:
+This is release 1.2, built and checked by run r12: `make signoff` in a
+fresh clone at commit 9618129 with an empty build folder, then `make
+handoff` in the same clone (record in `runs/r12_release.rst`). Its
+figures equal those of run r11, which built release 1.1 with stages kept
+across commits. Release 1.0 (run r10) missed setup at the top and flat
+timing. The bank `stlb_bank` gives SIGNOFF PASS. The top `stlb` gives
+SIGNOFF OPEN with 27 checks passing, the lock check not applicable in the
+clone, and one open item, so the design is **not signed off**:
 
 * DRC rule M4.W.3 over the banks' SRAMs (5,465 markers), where the top's
   sign-off draws no SRAM black box inside a bank. It is a `tool:` row, with
@@ -25,34 +26,35 @@ SIGNOFF OPEN with 28 checks passing and one open item, so the design is
   the 64 SRAM outlines. The bank's own DRC passes.
 
 Flat timing across both levels passes at SS and FF in both modes, with
-every bank port budget met in all four contexts. The open item stands in `signoff/pending` with its figure and cause.
-Routing, LVS, slew, static drop, power, clocks, crossings, equivalence,
-bench, coverage, mutants and gate simulation pass at both levels.
+every bank port budget met in all four contexts. The open item stands in
+`signoff/pending` with its figure and cause. Routing, LVS, slew, static
+drop, power, clocks, crossings, equivalence, bench, coverage, mutants and
+gate simulation pass at both levels, and `signoff lock` passes.
 
 ## Targets and results
 
 The following table gives the specification's targets against what run
-r11 measured, unless another run is named.
+r12 measured, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +44.5 ps (SS), hold +6.6 ps (FF) | r11 |
-| Clock, top | same | setup +62.2 ps (SS), hold +5.4 ps (FF); flat: setup +56.5 ps (SS), hold +7.8 ps (FF) | r11 |
-| Lookup latency, uncontended | at most 7 cycles | 6 cycles | r11, `+test=workload` |
-| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,566 | r11, `+test=workload` |
-| Full sweep under that load | at most 256 cycles | 251 | r11, `+test=workload` |
+| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +44.5 ps (SS), hold +6.6 ps (FF) | r12 |
+| Clock, top | same | setup +62.2 ps (SS), hold +5.4 ps (FF); flat: setup +56.5 ps (SS), hold +7.8 ps (FF) | r12 |
+| Lookup latency, uncontended | at most 7 cycles | 6 cycles | r12, `+test=workload` |
+| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,566 | r12, `+test=workload` |
+| Full sweep under that load | at most 256 cycles | 251 | r12, `+test=workload` |
 | Bank starting utilization | 53% | 52.9% | r07 |
-| Outline, bank and top | at most 15,160 and 75,560 um2 | 15,154 and 75,548 um2 | r11 |
-| Channel between the banks of a side | at most 12 um | 10.18 um | r11 |
-| SLVT share of cells | at most 35% | 9.1% of 72,709 placed cells | r11, `make slvt-check` |
-| Bank clock insertion delay | mean 150 to 300 ps at SS, 80 to 200 ps at FF | 195 ps at SS alone; in place 162 ps at SS, 95 ps at FF | r11, flat timing |
-| Bank input budget | 620 ps after the mean arrival at SS | 551 to 585 ps | r11, flat timing |
-| Bank output budgets | 250 ps to the pin, 700 ps outside | 229 to 236 ps, 395 to 595 ps | r11, flat timing |
-| Static IR drop, bank | at most 1.0% | 0.47% | r11 |
-| Static IR drop, top | at most 2.0% | 1.63% (VDD), 1.06% (VSS) | r11 |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | r11 |
-| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 20 | r11 |
-| Size | about 92,000 cells, 64 macros | 4 x 15,856 + 9,285 = 72,709 cells placed, 64 macros | r11 |
+| Outline, bank and top | at most 15,160 and 75,560 um2 | 15,154 and 75,548 um2 | r12 |
+| Channel between the banks of a side | at most 12 um | 10.18 um | r12 |
+| SLVT share of cells | at most 35% | 9.1% of 72,709 placed cells | r12, `make slvt-check` |
+| Bank clock insertion delay | mean 150 to 300 ps at SS, 80 to 200 ps at FF | 195 ps at SS alone; in place 162 ps at SS, 95 ps at FF | r12, flat timing |
+| Bank input budget | 620 ps after the mean arrival at SS | 551 to 585 ps | r12, flat timing |
+| Bank output budgets | 250 ps to the pin, 700 ps outside | 229 to 236 ps, 395 to 595 ps | r12, flat timing |
+| Static IR drop, bank | at most 1.0% | 0.47% | r12 |
+| Static IR drop, top | at most 2.0% | 1.63% (VDD), 1.06% (VSS) | r12 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | r12 |
+| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 20, every survivor proved equivalent (`formal/`) | r12 |
+| Size | about 92,000 cells, 64 macros | 4 x 15,856 + 9,285 = 72,709 cells placed, 64 macros | r12 |
 
 The SRAM paths rest on a typical-only timing view with a 10% derate, so
 their slack is an estimate. One coverage exclusion, a branch of the ring
@@ -95,14 +97,15 @@ fails with `scan_en` free.
 | `make flat-timing`, `make nested-drc-check` | flat timing of both levels, and the DRC markers over the banks' SRAMs, from the sign-off run folders |
 | `make top-ir-steps` | the static drop that each layer and via step of the top's grid takes (specification, section 12) |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
-| `make handoff HANDOFF_BANK_RUN=r11 HANDOFF_TOP_RUN=r11` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view; release 1.1's views come from run r11 |
+| `make handoff HANDOFF_BANK_RUN=r12 HANDOFF_TOP_RUN=r12` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest and a read-back of every view; release 1.2's views come from run r12 |
 | `make pin-tables`, `make pin-order-check` | the pin tables in `doc/pins` from the final databases, and the placed banks' spine order against them |
 
-The test command is `make ci`. The hand-off views of release 1.1 are
+The test command is `make ci`. The hand-off views of release 1.2 are
 rebuilt from a clean checkout by `make signoff` followed by
-`make handoff HANDOFF_BANK_RUN=r11 HANDOFF_TOP_RUN=r11`. In run r11 the
-bank took 36 minutes to GDS, the top 64 minutes, the two sign-off runs 10
-and 14 minutes, and the hand-off 4 minutes (`doc/integration.rst`,
+`make handoff HANDOFF_BANK_RUN=r12 HANDOFF_TOP_RUN=r12`. In run r12 the
+bank took 32 minutes to GDS, the top 67 minutes with the bank's views, the
+two sign-off runs 10 and 12 minutes, the whole `make signoff` 1 hour 56
+minutes, and the hand-off 4 minutes (`doc/integration.rst`,
 section 12).
 
 ## Contents
