@@ -92,8 +92,11 @@ and ``make nested-drc-check`` finds all 6,904 marker edges of the 156
 window reports over one of the 64 SRAM outlines. The top's DRC draws the
 bank's via landings on those pins without the SRAM black box that the
 bank's own DRC sets around them, and the bank's DRC passes. The rule was
-also run again alone on the r11 database with signoff 1.6d, with the same
-count. The item stays a ``tool:`` row in ``signoff/pending``.
+also run again alone on the r11 database with signoff 1.6d, and on the r12
+database with a trial configuration, not committed, that names the kit's
+LEF under the top's ``fakeram7_128x64`` entry. Both gave the same 5,465
+markers. With the merge fix of r09 these are three different attempts, and
+the item stays a ``tool:`` row in ``signoff/pending``.
 
 Not checked
 -----------
