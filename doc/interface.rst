@@ -479,11 +479,6 @@ its output register. The ports are listed in the following table.
      - 2
      - ``clk``
      - criterion regime, static while open
-   * - ``rsp_valid``
-     - out
-     - 1
-     - ``clk``
-     - lookup response valid, 4 cycles after the lookup was at the pins, not used by the top
    * - ``rsp_hit``
      - out
      - 1
@@ -592,6 +587,18 @@ walk that is in progress when an invalidation is accepted, unless that
 walk's fill is already offered, and must hold an offered fill until it is
 accepted.
 
+While ``CONTROL[1]`` is set, every fill is accepted as above and dropped in
+its check cycle t+1, so it writes nothing and ``walk_fill_ready`` is high
+again in t+2. The ring registers perform a write to ``CONTROL`` in one
+``clk`` cycle w, between the arrival of the request's last byte and the
+departure of the response's first byte. A fill accepted in w or later is
+dropped when that write sets the bit and handled as above when it clears
+it. A fill accepted before w keeps the outcome of the bit's earlier value,
+including a fill that is still in the buffer or in a bank. The cycle w is
+not visible at the ports, so a testbench that checks fills accepted in that
+interval takes w from the ring registers' access strobe. The core reset
+clears the bit, and a ring reset alone leaves it set.
+
 3.4 Invalidations
 -----------------
 
@@ -644,9 +651,9 @@ unknown until the first transfer leaves.
 The top presents at most one request to each bank in each cycle, and a cycle
 in which ``req_valid`` is high is that bank's slot t. The rules are:
 
-1. ``OP_LOOKUP`` at t gives ``rsp_valid`` and the result at the bank's pins
-   in cycle t + 4. Probes and sweeps give no response. The top does not use
-   ``rsp_valid``, because each lookup port follows its own lookups.
+1. ``OP_LOOKUP`` at t gives the result at the bank's pins in cycle t + 4.
+   Probes and sweeps give no response. The bank has no response valid
+   output, because each lookup port follows its own lookups.
 2. ``OP_PROBE`` at t chooses the way (matching key, else the lowest-numbered
    invalid way, else the pseudo-LRU victim) and writes that way's tag and
    data macros and its valid bit at the edge that ends t + 3, in the write
@@ -782,7 +789,7 @@ reset. They are listed in the following table.
      - ``CONTROL``
      - RW
      - 0x00
-     - [0] lookup disable (all lookups return a miss), [7:1] read 0 and ignored on write
+     - [0] lookup disable (all lookups return a miss), [1] fill disable (every accepted fill is dropped, section 3.3), [7:2] read 0 and ignored on write
    * - 0x05
      - ``SCRATCH``
      - RW

@@ -121,7 +121,8 @@ section 5.6 counts the added register.
 
 Each port follows its own lookups from the grant to C5 in a four-stage shift
 register of bank flags and ``id``, and takes its response from the bank that
-the flag names. The bank's ``rsp_valid`` output is not used by the top.
+the flag names. The bank therefore has no response valid output: a flop
+and a pin that nothing reads would serve nothing.
 
 4 Fills
 =======
@@ -269,6 +270,37 @@ fill is already offered. An offered fill is held, with its fields unchanged,
 until it is accepted. This rule is specified for the walker, because a walk
 that read the page table before the invalidation could otherwise offer a
 stale fill after ``tlbi_done``.
+
+4.7 Fill disable
+----------------
+
+``CONTROL[1]`` disables fills, so that software can hold the TLB's content
+fixed while the walker keeps running. The bit is added to the routed top by
+ECO 1 (section 16.3). While it reads 1, the fill port accepts fills as
+before and drops every accepted fill in its check cycle, as if the fill
+matched an open invalidation. A dropped fill takes no bank slot and writes
+no entry, valid bit, pseudo-LRU row or ``large_held`` flag, and
+``walk_fill_ready`` is high again in the cycle after the check cycle. The
+port therefore accepts one fill every two cycles while the bit is set.
+Lookups and invalidations are not changed, and neither are the completion
+conditions of section 5.6, because a dropped fill meets condition 3 in its
+check cycle and the offer hit that condition 4 reads does not include the
+bit.
+
+The ring registers perform a write to ``CONTROL`` in one ``clk`` cycle w,
+the access cycle, and the bit holds the new value from cycle w+1. A fill
+accepted in cycle t is dropped by the bit when the bit reads 1 in its check
+cycle t+1. After a write that sets the bit, the first fill dropped is
+therefore the one accepted in w, if any. A fill accepted before w has
+passed its check cycle by w+1 and is written as before (unless it matches
+an invalidation), whether it waits in the buffer, is offered or has its
+probe or write in a bank. After a write that clears the bit, a fill accepted
+before w is still dropped, and the first fill written is the one accepted in
+w or later.
+
+The core reset clears the bit with the other ring registers. A ring reset
+alone leaves it as it is, so fills stay dropped after a ring reset while the
+bit is set.
 
 5 Invalidation
 ==============
@@ -1197,7 +1229,9 @@ which missed setup, so the offer is registered and compared a cycle later
 showed the invalidation request pins reaching the sweep registers through
 the kind decode, 9.8 ps short at SS after three attempts in the flow, so the
 sweep starts a cycle later from the criterion registers (section 5.4,
-design review rows C3 to C3.5). The following table records the sizes that the synthesis and
+design review rows C3 to C3.5). A mutant that inverted the bank's response
+valid flop survived because nothing read that output, so the flop and its
+pin were removed from the bank (section 3). The following table records the sizes that the synthesis and
 floorplan give, the top's from commit 4394526 (change C3) and the bank's
 from be37908, which neither change alters.
 
@@ -1212,3 +1246,82 @@ top, outline                           298.62 x 252.99 um
 top, width                             2 x 125.28 um banks and a 48.03 um spine
 top, height                            2 x 120.96 um banks, a 10.18 um channel, 0.38 and 0.51 um margins
 =====================================  ======================================================
+
+16 Spare cells and ECOs
+=======================
+
+16.1 Clusters
+-------------
+
+Both levels carry spare cells, so that a functional change after tape-out
+can be made in metal alone. The spares come in clusters, each of which can
+take an ECO of a couple of flops and a dozen gates on its own. A cluster
+holds the cells of the following table, in the first flavour (RVT).
+
+==========  ============  =====  ===========
+Kind        Master        Count  Area (um2)
+==========  ============  =====  ===========
+``tie``     ``TIELOx1``   1      0.044
+``flop``    ``SDFHx1``    2      0.729
+``nand2``   ``NAND2x1``   3      0.262
+``nor2``    ``NOR2x1``    3      0.262
+``inv``     ``INVx1``     4      0.175
+``xor2``    ``XOR2x1``    1      0.175
+``aoi21``   ``AOI21x1``   1      0.117
+``oai21``   ``OAI21x1``   1      0.117
+``buf``     ``BUFx2``     1      0.073
+total                     17     1.954
+==========  ============  =====  ===========
+
+Every spare is named ``spare_<cluster>_<kind>_<n>``, with clusters
+``c00`` upwards, and scripts find the spares by that rule alone. The
+cluster's tie cell drives every input of its gates and the D, SI and SE
+pins of its flops, and no output is connected. Gates and tie nets are kept
+from repair (dont_touch), and the flops are left free, because the tree
+builder stops on a flop that may not be touched. The flops are scan flops
+with their scan pins tied, so a flop taken by an ECO can join a chain by
+metal alone. Each flop clock pin joins the root net of its clock ahead of
+any clock gate, so the tree builds the spares into ungated branches and an
+ECO that uses a flop leaves the tree as it is.
+
+The clusters are inserted after global placement and repair, legalized with
+the other cells and then fixed, ahead of the clock tree. The floorplan
+check holds each level to the counts of section 16.2, to the naming rule,
+to the ties and clocks above and to a tie net span of 10 um at most, and it
+requires every logic cell of the level to lie within 30 um (in x plus y,
+centre to centre) of a spare of each kind.
+
+16.2 Number and places
+----------------------
+
+The bank's logic lies in the strip along the spine edge and in the two
+channels between its macro columns, with a little in the bands above and
+below the columns (section 11.2). Eight clusters stand down the middle of
+each channel, 15 um apart, with the end ones in the bands, and two columns
+of six stand in the strip, at a quarter and three quarters of its width.
+The top's logic lies in the spine, with the lookup ports at its north end,
+the arbiter and the engine in the middle and the walker, invalidation, ring
+and L2 fill input ports at its south end (section 11.1). Two columns of
+eight clusters stand down the spine, 12 um in from each side and 31.6 um
+apart, so that each interface group has clusters beside it. The south pair
+sits by the ring node, and each of its second flops is clocked by
+``ring_clk``, because the ring node's own logic is in that domain.
+
+The count follows from the customary allowance of 2 to 3% of the standard
+cell area, as the following table shows for run r13.
+
+================================  ===========  ===========
+Item                              Bank         Top
+================================  ===========  ===========
+clusters                          28           16
+spare cells                       476          272
+spare area                        54.7 um2     31.3 um2
+placed standard cell area         2,297 um2    see run r13
+share of standard cell area       2.4%         see run r13
+farthest logic cell from a kind   see run r13  see run r13
+================================  ===========  ===========
+
+In the bank the spares raise the starting utilization from 52.9% to 53.3%,
+which leaves its floorplan as it is. With 28 clusters, the reach of 30 um
+holds for every cell in the bands as well, whose farthest corner is 27 um
+from the nearest channel cluster before legalization.

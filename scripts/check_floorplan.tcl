@@ -31,6 +31,27 @@ set top_spine_least    30.6
 set hold_buffers       5
 set hold_buffer_cell   BUFx2_ASAP7_75t_R
 
+# Spare clusters of each level, the cells of one cluster by kind and
+# master, the top's clusters whose second flop is on ring_clk, and the
+# distance from every logic cell to a spare of each kind, centre to
+# centre and in x plus y.
+set bank_spare_clusters 28
+set top_spare_clusters  16
+set top_ring_clusters   {c00 c01}
+set spare_mix {
+  tie   TIELOx1  1
+  flop  SDFHx1   2
+  nand2 NAND2x1  3
+  nor2  NOR2x1   3
+  inv   INVx1    4
+  xor2  XOR2x1   1
+  aoi21 AOI21x1  1
+  oai21 OAI21x1  1
+  buf   BUFx2    1
+}
+set spare_reach         30.0
+set spare_tie_reach     10.0
+
 # ---------------------------------------------------------------- tolerances
 # A bank may stand a row and a grid step in from its die corner, and the
 # pin field may be off centre by the rounding of its slots to the track
@@ -352,6 +373,7 @@ proc collect_flops {} {
     if {[$master isBlock] || ![$master isSequential]} continue
     set name [$master getName]
     if {[string match ICG* $name]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDF* $name]} {
       dict set ::scan_flops $inst 1
     } else {
@@ -935,6 +957,187 @@ proc check_top_scan {block} {
   check_all_chained
 }
 
+# ---------------------------------------------------------------- spare cells
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The clock port behind a flop's clock pin, through buffers alone. A clock
+# gate on the way makes the branch gated and returns "gated".
+proc ungated_root {iterm} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return gated
+    }
+    if {![is_buffer $master] || [is_inverter $master]} {
+      return ""
+    }
+    set next ""
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        set next $other
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc check_spares {block clusters ring_clusters} {
+  set masters {}
+  set per_cluster {}
+  foreach {kind base count} $::spare_mix {
+    dict set masters $kind $base
+    dict set per_cluster $kind $count
+  }
+
+  # Names, masters and placement status
+  set found {}
+  set by_kind {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
+      fail "spare $name breaks the naming rule spare_<cluster>_<kind>_<n>"
+      continue
+    }
+    if {![dict exists $masters $kind]} {
+      fail "spare $name is of kind $kind, which the specification does not plan"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match "[dict get $masters $kind]_ASAP7_75t_*" $master]} {
+      fail "spare $name is a $master, planned [dict get $masters $kind]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "spare $name is [$inst getPlacementStatus], not fixed"
+    }
+    dict lappend found $cluster [list $kind $index $inst]
+    dict lappend by_kind $kind [centre $inst]
+    if {$kind eq "tie"} {
+      dict set ties $cluster $inst
+    }
+  }
+
+  # Clusters and counts by kind
+  if {[dict size $found] != $clusters} {
+    fail "[dict size $found] spare clusters, planned $clusters"
+  }
+  foreach {kind base count} $::spare_mix {
+    set planned [expr {$clusters * $count}]
+    set have [expr {[dict exists $by_kind $kind] ? [llength [dict get $by_kind $kind]] : 0}]
+    if {$have != $planned} {
+      fail "$have spare $kind cells, planned $planned"
+    }
+  }
+
+  # Ties, open outputs and flop clocks
+  set roots {}
+  dict for {cluster cells} $found {
+    if {![dict exists $ties $cluster]} {
+      fail "spare cluster $cluster has no tie cell"
+      continue
+    }
+    set tie [dict get $ties $cluster]
+    set tie_net [output_net $tie]
+    if {$tie_net eq "NULL"} {
+      fail "spare tie [$tie getName] drives no net"
+      continue
+    }
+    set box [$tie_net getTermBBox]
+    set span [expr {[microns [$box dx]] + [microns [$box dy]]}]
+    if {$span > $::spare_tie_reach} {
+      fail "spare tie net [$tie_net getName] spans [format %.1f $span] um, allowed $::spare_tie_reach"
+    }
+    foreach cell $cells {
+      lassign $cell kind index inst
+      if {$kind eq "tie"} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$kind eq "flop" && $pin eq "CLK"} {
+          set root [ungated_root $iterm]
+          set planned [expr {$cluster in $ring_clusters && $index == 1 ? "ring_clk" : "clk"}]
+          if {$root eq "gated"} {
+            fail "spare [$inst getName] is clocked behind a clock gate, planned an ungated branch of $planned"
+          } elseif {$root ne $planned} {
+            fail "spare [$inst getName] is clocked from '$root', planned $planned"
+          }
+          dict incr roots $root
+        } elseif {[$iterm isInputSignal]} {
+          if {$net ne $tie_net} {
+            fail "spare [$inst getName]/$pin is not tied by its cluster's tie"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spare [$inst getName]/$pin drives [$net getName]"
+        }
+      }
+    }
+  }
+  pass "[dict size $found] spare clusters, flops by clock: [join [lmap {root count} $roots {format "%s %d" $root $count}] {, }]"
+
+  # Reach from every logic cell to a spare of each kind
+  set reach [expr {$::spare_reach * $::dbu}]
+  set worst {}
+  foreach kind [dict keys $by_kind] {
+    dict set worst $kind 0
+  }
+  set logic 0
+  set beyond {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[string match spare_* [$inst getName]]} continue
+    incr logic
+    lassign [centre $inst] x y
+    dict for {kind points} $by_kind {
+      set nearest Inf
+      foreach point $points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > [dict get $worst $kind]} {
+        dict set worst $kind $nearest
+      }
+      if {$nearest > $reach && ![dict exists $beyond $kind]} {
+        dict set beyond $kind "[$inst getName] at [format %.1f [microns $nearest]] um"
+      }
+    }
+  }
+  dict for {kind first} $beyond {
+    fail "no $kind spare within $::spare_reach um of every logic cell, first $first"
+  }
+  set farthest [lmap {kind distance} $worst {format "%s %.1f" $kind [microns $distance]}]
+  pass "$logic logic cells, farthest spare by kind (um): [join $farthest {, }]"
+}
+
 # ---------------------------------------------------------------- main
 proc main {} {
   foreach name {CHECK_LEVEL CHECK_DB} {
@@ -964,12 +1167,14 @@ proc main {} {
     check_bank_pins $block
     check_layer_settings $::level $::bank_top_layer {signal_layers clock_layers}
     check_bank_scan $block
+    check_spares $block $::bank_spare_clusters {}
   } else {
     check_top_banks $block
     check_top_pins $block
     check_layer_settings $::level $::top_signal_layer {pin_layers_vertical pin_layers_horizontal}
     check_top_supply_layers $block
     check_top_scan $block
+    check_spares $block $::top_spare_clusters $::top_ring_clusters
   }
 }
 

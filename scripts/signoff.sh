@@ -7,6 +7,22 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# ---------------------------------------------------------------- tools
+# Every tool that a later step calls is asked for first, so that a missing
+# one stops the run before its first stage and is named.
+tools=(signoff make openroad sta yosys sby yices-smt2 iverilog vvp verilator klayout xvfb-run sha256sum patch)
+missing=()
+for tool in "${tools[@]}"; do
+  command -v "$tool" >/dev/null || missing+=("$tool")
+done
+if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7" ]; then
+  missing+=("FLOW_HOME with platforms/asap7")
+fi
+if [ "${#missing[@]}" -gt 0 ]; then
+  echo "signoff: missing ${missing[*]}; see the README's tools"
+  exit 127
+fi
+
 out=build/signoff_all
 mkdir -p "$out"
 rm -f "$out"/*.status "$out"/*.log

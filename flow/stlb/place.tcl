@@ -8,6 +8,7 @@ source flow/lib/rc.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source scripts/scan_stitch.tcl
+source flow/lib/spares.tcl
 source flow/stlb/setup.tcl
 
 set_thread_count $threads
@@ -55,8 +56,27 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -sequence "sizeup,swap,buffer"
 repair_design -slew_margin $slew_margin
 
+# ---------------------------------------------------------------- spare cells
+# The clusters go in after global placement, stitching and repair, count
+# their x from the spine's west edge, are legalized with the rest and are
+# then fixed, ahead of the clock tree.
+set block [ord::get_db_block]
+set spine_west 0
+dict for {name place} $bank_instances {
+  if {[lindex $place 0] eq "west"} {
+    set spine_west [expr {max($spine_west, [[[$block findInst $name] getBBox] xMax])}]
+  }
+}
+set spine_west [expr {double($spine_west) / [$block getDbUnitsPerMicron]}]
+set placed_clusters [lmap cluster $spare_clusters {
+  lassign $cluster name x y clocks
+  list $name [expr {$spine_west + $x}] $y $clocks
+}]
+spares::insert $placed_clusters $spare_mix $spare_tag $report_dir/place_spares.txt
+
 # ---------------------------------------------------------------- legal placement
 detailed_placement
+spares::fix
 check_placement -verbose
 check_macros 0
 

@@ -135,6 +135,36 @@ set sync_first_stage       {*stage1*}
 set scan_column            4.0
 set worst_paths            10
 
+# ---------------------------------------------------------------- spare cells
+# Clusters for metal-only changes (specification, section 16): two columns
+# of eight down the spine, x in um from the spine's west edge and y in um
+# from the die's south edge. The south pair sits by the walker, ring and
+# invalidation ports and gives each of its second flops to ring_clk, the
+# middle rows serve the arbiter and the engine, and the north pair the
+# lookup ports.
+set spare_tag              R
+set spare_mix {
+  tie   TIELOx1  1
+  flop  SDFHx1   2
+  nand2 NAND2x1  3
+  nor2  NOR2x1   3
+  inv   INVx1    4
+  xor2  XOR2x1   1
+  aoi21 AOI21x1  1
+  oai21 OAI21x1  1
+  buf   BUFx2    1
+}
+set spare_clusters {}
+set spare_number 0
+foreach y {15.8 47.4 79.1 110.7 142.3 173.9 205.6 237.2} {
+  foreach x {12.0 36.0} {
+    set clocks [expr {$spare_number < 2 ? {clk ring_clk} : {clk clk}}]
+    lappend spare_clusters [list [format c%02d $spare_number] $x $y $clocks]
+    incr spare_number
+  }
+}
+unset spare_number clocks
+
 # ---------------------------------------------------------------- back end
 set backend_threads        8
 set repair_corners         {SS FF}

@@ -77,7 +77,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 # The layout picture is drawn without a display.
 $(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_floorplan.odb $(TOP_BANK_SS) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_SDC) \
-	  flow/stlb/place.tcl scripts/scan_stitch.tcl,$(TOP_TOOLS))
+	  flow/stlb/place.tcl scripts/scan_stitch.tcl flow/lib/spares.tcl,$(TOP_TOOLS))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(call run_stage,3_place,$(TOP_LOGS),$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/stlb/place.tcl)

@@ -7,6 +7,7 @@ source flow/lib/platform.tcl
 source flow/lib/rc.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 source flow/stlb_bank/setup.tcl
 
 set_thread_count $threads
@@ -52,9 +53,15 @@ proc set_reserves_soft {soft} {
   return [llength $boxes]
 }
 
+# ---------------------------------------------------------------- spare cells
+# The clusters go in after global placement and repair, are legalized with
+# the rest and are then fixed, ahead of the clock tree.
+spares::insert $spare_clusters $spare_mix $spare_tag $report_dir/3_place_spares.txt
+
 set_reserves_soft 0
 detailed_placement
 optimize_mirroring
+spares::fix
 check_placement -verbose -report_file_name $report_dir/3_place_check_placement.txt
 set_reserves_soft 1
 
@@ -87,7 +94,7 @@ read_sdc_checked $sdc_shift
 unset_case_analysis [get_ports $scan_enable]
 set scan_enables {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_enables [sta::find_pin [$inst getName]/SE]
   }
 }

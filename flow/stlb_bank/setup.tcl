@@ -68,6 +68,42 @@ set macro_row_halo       0.540
 set hold_reserve         2.160
 set tap_distance         25
 
+# ---------------------------------------------------------------- spare cells
+# Clusters for metal-only changes (specification, section 16): nine down
+# the middle of each logic channel, three of them level with the gaps
+# between stacked macros where logic also lies, and two columns of five in
+# the spine strip, at the um of their centre. Every flop is clocked from
+# the root clk net.
+set spare_tag            R
+set spare_mix {
+  tie   TIELOx1  1
+  flop  SDFHx1   2
+  nand2 NAND2x1  3
+  nor2  NOR2x1   3
+  inv   INVx1    4
+  xor2  XOR2x1   1
+  aoi21 AOI21x1  1
+  oai21 OAI21x1  1
+  buf   BUFx2    1
+}
+set spare_clusters {}
+set spare_rows_channel {7.0 21.0 35.6 47.5 59.4 71.3 83.2 97.5 112.0}
+set spare_rows_strip   {12.0 36.0 60.0 84.0 108.0}
+set spare_number 0
+foreach x {25.64 75.26} {
+  foreach y $spare_rows_channel {
+    lappend spare_clusters [list [format c%02d $spare_number] $x $y {clk clk}]
+    incr spare_number
+  }
+}
+foreach x {106.2 118.3} {
+  foreach y $spare_rows_strip {
+    lappend spare_clusters [list [format c%02d $spare_number] $x $y {clk clk}]
+    incr spare_number
+  }
+}
+unset spare_number
+
 # ---------------------------------------------------------------- pins
 # Every pin is on the spine edge (east in R0) and keeps its height when the
 # bank is mirrored, so R0 and MY instances meet the spine in one order.
@@ -78,7 +114,7 @@ set pin_m6_offset        0.196
 set pin_group_gap        1
 set pin_strap_clearance  0.100
 set pin_groups {
-  response     {rsp_valid rsp_hit rsp_error rsp_global rsp_size rsp_attr rsp_ppn large_held}
+  response     {rsp_hit rsp_error rsp_global rsp_size rsp_attr rsp_ppn large_held}
   request      {req_valid req_op req_set req_tag req_asid req_vmid req_regime req_global req_ppn req_attr req_size}
   clock_test   {clk rst_n bank_index scan_en scan_in scan_out}
   invalidation {tlbi_open tlbi_clear_all tlbi_kind tlbi_vpn tlbi_last_vpn tlbi_asid tlbi_vmid tlbi_regime}

@@ -63,7 +63,7 @@ $(BANK_BUILD)/3_1_gpl.odb: $(BANK_STAMPS)/gpl.sha
 # ---------------------------------------------------------------- detailed placement
 $(BANK_STAMPS)/place.sha: $(BANK_BUILD)/3_1_gpl.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_SDC) \
-	  flow/stlb_bank/place.tcl,$(BANK_TOOLS))
+	  flow/stlb_bank/place.tcl flow/lib/spares.tcl,$(BANK_TOOLS))
 
 $(BANK_BUILD)/3_place.odb: $(BANK_STAMPS)/place.sha
 	$(call run_stage,3_place,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/place.tcl)

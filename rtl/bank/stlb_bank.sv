@@ -42,7 +42,6 @@ module stlb_bank
   input  logic [REGIME_BITS-1:0]      tlbi_regime,
 
   // ---------------------------------------------------------------- lookup response
-  output logic                        rsp_valid,
   output logic                        rsp_hit,
   output logic                        rsp_error,
   output logic [PPN_BITS-1:0]         rsp_ppn,
@@ -291,7 +290,6 @@ module stlb_bank
     .hit_ways         (hit_ways),
     .lookup_hit       (lookup_hit),
     .lookup_error     (lookup_error),
-    .rsp_valid        (rsp_valid),
     .rsp_hit          (rsp_hit),
     .rsp_error        (rsp_error),
     .rsp_ppn          (rsp_ppn),

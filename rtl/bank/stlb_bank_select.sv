@@ -30,7 +30,6 @@ module stlb_bank_select
   output logic                        lookup_error,
 
   // ---------------------------------------------------------------- output register
-  output logic                        rsp_valid,
   output logic                        rsp_hit,
   output logic                        rsp_error,
   output logic [PPN_BITS-1:0]         rsp_ppn,
@@ -141,11 +140,9 @@ module stlb_bank_select
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
       rsp_hit   <= 1'b0;
       rsp_error <= 1'b0;
     end else begin
-      rsp_valid <= c4_lookup;
       rsp_hit   <= lookup_hit;
       rsp_error <= lookup_error;
     end

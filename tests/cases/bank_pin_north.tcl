@@ -1,9 +1,9 @@
 # level:  stlb_bank
 # input:  placed
-# expect: pin rsp_valid is on M5
-# The pin rsp_valid is moved to the north edge on M5.
+# expect: pin rsp_hit is on M5
+# The pin rsp_hit is moved to the north edge on M5.
 set block [ord::get_db_block]
-set bterm [$block findBTerm rsp_valid]
+set bterm [$block findBTerm rsp_hit]
 foreach bpin [$bterm getBPins] {
   odb::dbBPin_destroy $bpin
 }
