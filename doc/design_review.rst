@@ -9,7 +9,12 @@ those findings. Rows M hold the counterexamples of the Murphi cycle model
 architecture with the case that forced each, and rows C2.1 to C2.7 and C3.1
 to C3.5 the findings of design reviews of changes C2 and C3, in which a is
 the acceptance cycle and d the ``tlbi_done`` cycle. Rows G hold the findings of a review of the
-power grid of specification section 12, as changed after run r08. Every finding that its failing case showed is
+power grid of specification section 12, as changed after run r08. Rows E
+hold the findings of a review of the fill disable (``CONTROL[1]``,
+specification section 4.7) that ECO 1 adds, worked from the requirements
+and the changed specification alone, in which w is the ring write's access
+cycle. Rows E10 to E18 are cases that the review worked without a fault,
+kept with the test that covers each. Every finding that its failing case showed is
 listed in the following table with its severity, its fix and the testbench
 run or script that covers it.
 
@@ -407,3 +412,129 @@ run or script that covers it.
      - The table now says that each run's figures are at its own worst
        point, and gives the M6 row as a sheet figure of the bank's straps.
      - text of specification section 12.3
+   * - E1
+     - A fill that matches no invalidation, accepted while the bit is set,
+       is dropped, but interface 3.4 item 4 and case 11 still said that
+       such a fill is written, as did specification 5.6 for a matching
+       fill accepted after ``tlbi_done``.
+     - serious
+     - Interface 3.4 now says that in its rules and in section 6 a fill
+       that the bit drops counts as dropped, never as written.
+       Specification 4.5 and 5.6 name the bit.
+     - ``+test=fill_disable``
+   * - E2
+     - A ring write that sets the bit and overlaps the end of a core reset
+       returns its normal response, while case 19 and section 5.1 said
+       that the registers then hold their reset values.
+     - serious
+     - Case 19 now separates an access that overlaps the start of the
+       reset from one that overlaps its end, which either returns the
+       error and changes nothing or returns its normal response and takes
+       effect. Section 5.1 item 4 refers to it.
+     - ``+test=fill_disable`` (write after the core reset)
+   * - E3
+     - The access cycle w was said not to be visible at the ports, and the
+       text pointed to an internal strobe that no port table names.
+     - moderate
+     - Interface 3.3 and case 25 now give a port rule: among the fills
+       accepted between the edge that samples the request's last byte and
+       the edge that launches the response's first byte the outcome
+       switches once. The access strobe is named as the design's.
+     - ``+test=fill_disable``
+   * - E4
+     - The first ring access after a core reset has no stated outcome when
+       its first byte arrives just after the readies rise.
+     - moderate
+     - None. The node's view of the core's ready crosses two
+       synchronizers, so the interval in which such an access may return
+       the error is not fixed by the ports. Case 19 allows the error, and
+       a master sends the access again.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - E5
+     - A ring reset during a write that clears the bit can leave the bit
+       clear, while the text said that a ring reset leaves the bit set.
+     - minor
+     - Specification 4.7 and interface 3.3 now say that a ring reset does
+       not change the bit except that a write in progress may or may not
+       take effect, which a read tells.
+     - ``+test=fill_disable`` (ring reset with the bit set)
+   * - E6
+     - Specification 4.7 cited a section on ECO 1 that did not exist.
+     - minor
+     - Section 16.3 describes ECO 1.
+     - text of the specification
+   * - E7
+     - A fill accepted in w-1 that matches an open invalidation is dropped
+       in w, so the first fill dropped after a write that sets the bit is
+       not always the one accepted in w.
+     - minor
+     - Specification 4.7 now speaks of the first fill dropped by the bit,
+       and of the first fill that the bit lets through.
+     - ``+test=fill_disable``
+   * - E8
+     - While the bit is set and the walker offers fills, a fill is always
+       in progress, so no lookup latency could be checked, though a
+       dropped fill never reaches a bank.
+     - minor
+     - Interface 3.2 and 3.4 now count a dropped fill as in progress only
+       up to its check cycle.
+     - ``+test=fill_disable``
+   * - E9
+     - The collision table had no case for a write to ``CONTROL`` against
+       fills in flight.
+     - minor
+     - Case 25 added.
+     - ``+test=fill_disable``
+   * - E10
+     - Set in w, fill accepted in w: dropped in w+1, ready in w+2, no
+       slot, no state change.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E11
+     - Set in w, fill accepted in w-1, or waiting, offered, probing or
+       writing in w: written.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E12
+     - Cleared in w, fill accepted in w-1: dropped in w. Fill accepted in
+       w: written.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E13
+     - Bit set, walker streaming: one fill accepted every two cycles.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E14
+     - Bit set, invalidation open with a matching fill offered in a and
+       not accepted: the flag of completion condition 4 is set and cleared
+       by that fill's drop, and ``tlbi_done`` comes as without the bit.
+     - none
+     - None needed.
+     - ``+test=fill_disable``, ``+test=tlbi_race``
+   * - E15
+     - Core reset with the bit set: ``CONTROL`` reads 0x00 after it, and a
+       fill in the first ready cycle is written.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E16
+     - Ring reset alone with the bit set: the bit stays 1 and fills are
+       still dropped.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E17
+     - Write of 0x03, 0xFF and 0xFC: replies 0x03, 0x03 and 0x00.
+     - none
+     - None needed.
+     - ``+test=fill_disable``
+   * - E18
+     - A dropped fill never reaches a bank, so forwarding and the sweep's
+       way skip are unaffected.
+     - none
+     - None needed.
+     - ``+test=fill_disable``

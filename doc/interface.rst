@@ -545,7 +545,8 @@ have no fixed order between them.
 A request accepted in cycle n (its C0) has ``rsp_valid`` in cycle n + 6 when
 it is uncontended, for all banks. A lookup is uncontended when no fill and
 no invalidation is in progress and the other port sends no request to the
-same bank. Requests of the other port to other banks do not change the
+same bank. A fill dropped at the port is in progress only up to its check
+cycle, and it takes no bank slot. Requests of the other port to other banks do not change the
 latency. A contended lookup waits for its bank's slot, and its latency is
 then longer and not fixed.
 
@@ -589,15 +590,19 @@ accepted.
 
 While ``CONTROL[1]`` is set, every fill is accepted as above and dropped in
 its check cycle t+1, so it writes nothing and ``walk_fill_ready`` is high
-again in t+2. The ring registers perform a write to ``CONTROL`` in one
-``clk`` cycle w, between the arrival of the request's last byte and the
-departure of the response's first byte. A fill accepted in w or later is
-dropped when that write sets the bit and handled as above when it clears
-it. A fill accepted before w keeps the outcome of the bit's earlier value,
-including a fill that is still in the buffer or in a bank. The cycle w is
-not visible at the ports, so a testbench that checks fills accepted in that
-interval takes w from the ring registers' access strobe. The core reset
-clears the bit, and a ring reset alone leaves it set.
+again in t+2. A dropped fill takes no bank slot. The ring registers perform
+a write to ``CONTROL`` in one ``clk`` cycle w, after the ``ring_clk`` edge
+that samples the request's last byte and before the edge that launches the
+response's first byte. A fill accepted in w or later is dropped when that
+write sets the bit and handled as above when it clears it. A fill accepted
+before w keeps the outcome of the bit's earlier value, including a fill
+that is still in the buffer or in a bank. At the ports the outcome
+therefore switches once among the fills accepted between those two edges,
+and fills outside that interval get the old and the new outcome. The design
+names w by its ring registers' access strobe, from which a testbench can
+take it. The core reset clears the bit. A ring reset alone does not change
+it, except that a write to ``CONTROL`` in progress may or may not take
+effect (section 5.2), which a read of ``CONTROL`` then tells.
 
 3.4 Invalidations
 -----------------
@@ -606,7 +611,9 @@ An invalidation is accepted in cycle a and is then open. ``tlbi_req_ready``
 is low from cycle a + 1 through the cycle of ``tlbi_done`` and is high again
 in the cycle after ``tlbi_done``, unless a core reset intervenes. Each
 accepted invalidation gets one ``tlbi_done`` pulse. The following
-guarantees hold, with "matching" as in the specification, section 5.1:
+guarantees hold, with "matching" as in the specification, section 5.1. In
+them, and in section 6, a fill that ``CONTROL[1]`` drops counts as dropped,
+never as written, and as a fill in progress only up to its check cycle.
 
 1. No response in the ``tlbi_done`` cycle or later hits a matching entry
    that was written before cycle a, or whose fill was accepted in or before
@@ -821,7 +828,8 @@ A core reset alone (``rst_n`` low) is seen at the ports as follows:
    ``tlbi_done``.
 4. After the reset all lookups miss (all valid bits are clear), the
    ``large_held`` flags are clear and the ring registers hold their reset
-   values.
+   values, unless a ring write that overlaps the end of the reset returns
+   its normal response (section 6, case 19).
 5. A request in the first cycle in which a ready is high again is accepted
    and handled normally.
 6. An L2 fill transfer that enters in the cycle in which ``rst_n`` falls or
@@ -992,8 +1000,10 @@ are cycles at the ports.
      - ring access during a core reset
      - The access returns error 1 and data 0 and changes no register (section
        5.1, item 7). A response is always sent. An access that overlaps the
-       start or end of the core reset returns either its normal response or
-       that error, and afterwards the registers hold their reset values.
+       start of the core reset returns either its normal response or that
+       error, and afterwards the registers hold their reset values. An
+       access that overlaps its end returns either that error and changes
+       no register, or its normal response and takes effect.
    * - 20
      - ring reset during a ring access
      - The packet is dropped and gets no response. A write may or may not take
@@ -1020,3 +1030,10 @@ are cycles at the ports.
      - Each domain behaves as for its reset alone. A ring access sent
        after the ring reset, while the core reset is still active, returns
        error 1 and data 0.
+   * - 25
+     - ring write to ``CONTROL`` against fills in flight
+     - The change of ``CONTROL[1]`` decides fills by their check cycle. Among
+       the fills accepted between the edge that samples the request's last
+       byte and the edge that launches the response's first byte the
+       outcome switches once. A fill already past its check cycle keeps its
+       outcome (section 3.3).

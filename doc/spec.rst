@@ -241,7 +241,8 @@ A fill is compared with the open invalidation (``tlbi_match`` on the fill's
 fields) in two places. The fill port compares it once, in its check cycle,
 from the offer register, and drops it there when it matches (section 4.1).
 A fill accepted in cycle c is therefore dropped at the port exactly when an
-invalidation that it matches is open in c or in c+1. The bank compares it
+invalidation that it matches is open in c or in c+1, or when ``CONTROL[1]``
+reads 1 in c+1 (section 4.7). The bank compares it
 against a registered copy of the criterion pins, loaded in every cycle, in
 its probe slot t and in slot t+1, and a match sets a drop bit that the fill
 keeps. This covers a fill that is past its check cycle when the
@@ -290,17 +291,18 @@ bit.
 The ring registers perform a write to ``CONTROL`` in one ``clk`` cycle w,
 the access cycle, and the bit holds the new value from cycle w+1. A fill
 accepted in cycle t is dropped by the bit when the bit reads 1 in its check
-cycle t+1. After a write that sets the bit, the first fill dropped is
-therefore the one accepted in w, if any. A fill accepted before w has
+cycle t+1. After a write that sets the bit, the first fill dropped by the
+bit is therefore the one accepted in w, if any. A fill accepted before w has
 passed its check cycle by w+1 and is written as before (unless it matches
 an invalidation), whether it waits in the buffer, is offered or has its
 probe or write in a bank. After a write that clears the bit, a fill accepted
-before w is still dropped, and the first fill written is the one accepted in
-w or later.
+before w is still dropped, and the first fill that the bit lets through is
+the one accepted in w or later.
 
 The core reset clears the bit with the other ring registers. A ring reset
-alone leaves it as it is, so fills stay dropped after a ring reset while the
-bit is set.
+alone does not change it, so fills stay dropped after a ring reset while the
+bit is set, except that a write to ``CONTROL`` in progress at the ring
+reset may or may not take effect.
 
 5 Invalidation
 ==============
@@ -462,7 +464,7 @@ flag is set only in a+1, and the wider window of the offer hit (section
 A matching fill first offered after cycle a comes from a walk that started
 after acceptance, and it never delays completion. It is dropped when it is
 accepted in or before the ``tlbi_done`` cycle (section 4.5), and written
-when it is accepted later, which is correct because its walk read the page
+when it is accepted later and ``CONTROL[1]`` reads 0 in its check cycle, which is correct because its walk read the page
 table after the invalidation was accepted. Fills offered after cycle a that
 do not match delay completion only through the address upgrade of section
 5.3. No stream of
@@ -1325,3 +1327,41 @@ In the bank the spares raise the starting utilization from 52.9% to 53.3%,
 which leaves its floorplan as it is. With 28 clusters, the reach of 30 um
 holds for every cell in the bands as well, whose farthest corner is 27 um
 from the nearest channel cluster before legalization.
+
+16.3 ECO 1
+----------
+
+ECO 1 adds the fill disable of section 4.7 to the routed top without a new
+base layer. The base, with its RTL and scripts, stays as it is, so that make
+rebuilds its database, and the change lives in ``eco/eco1``. The RTL and
+testbench changes are patches that make applies to a copy of the sources.
+The patched RTL is synthesized by the top's own script, and that netlist is
+the reference of the ECO's equivalence check. The ECO stage opens the base's
+final database with its extracted parasitics, wires spare cells and
+reroutes the nets that gain or lose a pin. No cell is added, removed or
+moved.
+
+Synthesis keeps register names but not the names of the nets between them,
+so the stage taps the base netlist at nets found by function. Each net is
+given as a function of named registers and is searched for in the fan-in
+cone of a named register's D pin, and the stage stops if one is not found.
+The following table lists the registers whose next state changes, with K
+standing for ``checking`` and ``CONTROL[1]`` both set.
+
+=============================  =================================================  ==========================
+Register                       Next state after ECO 1                             Taps
+=============================  =================================================  ==========================
+``CONTROL[1]`` (spare flop)    core reset clear, else the write data on a write   write strobe, data bit 1,
+                               to ``CONTROL``, else held                          core reset copy
+``result_data[1]``             as before, or the bit's next value on an access    access, address decode
+                               to ``CONTROL``
+``u_fill_port.offered``        as before, and cleared when K                      its D net
+``u_tlbi_engine.old_held``     as before, and cleared when K                      its D net
+``u_tlbi_engine.stale_offer``  as before, and cleared when K                      its D net
+``walk_fill_ready``            as before, or set when K outside the ready reset    ready reset
+=============================  =================================================  ==========================
+
+The last four rows are the loads of the fill port's drop signal, to which
+K is added. The offer hit itself is not changed, because the engine reads it
+for completion. The gates come from the nearest free spares of their kind,
+and the run record lists each spare taken with its distance to its pins.

@@ -22,7 +22,7 @@ HANDOFF_ENV      := HANDOFF_DIR=$(HANDOFF)
 # The sources are the final stage's files. They are hashed, never made
 # here, so that a hand-off never starts a flow stage.
 HANDOFF_BANK_DB  ?= $(BANK_BUILD)/6_final.odb
-HANDOFF_TOP_DB   ?= $(TOP_BUILD)/6_final.odb
+HANDOFF_TOP_DB   ?= build/eco1/6_final.odb
 HANDOFF_BANK_SRC  = $(foreach suffix,odb gds v spef,$(basename $(HANDOFF_BANK_DB)).$(suffix))
 HANDOFF_TOP_SRC   = $(foreach suffix,odb gds v spef,$(basename $(HANDOFF_TOP_DB)).$(suffix))
 
@@ -58,7 +58,8 @@ HANDOFF_VIEWS := \
   $(foreach c,$(HANDOFF_CORNERS),stlb/stlb_$(call corner_tag,$(c)).lib:scripts/handoff_top_views.tcl) \
   $(foreach c,$(HANDOFF_CORNERS),stlb/stlb_$(call corner_tag,$(c)).insertion:scripts/handoff_top_views.tcl) \
   $(foreach c,$(HANDOFF_CORNERS),stlb/stlb.$(c).spef:flow/stlb/finish.tcl) \
-  $(foreach m,$(HANDOFF_MODES),stlb/stlb.$(m).sdc:scripts/handoff_sdc.tcl)
+  $(foreach m,$(HANDOFF_MODES),stlb/stlb.$(m).sdc:scripts/handoff_sdc.tcl) \
+  spares.csv:scripts/spare_list.tcl
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view)))))
 
@@ -174,6 +175,16 @@ $(HANDOFF_TOP)/stlb.%.sdc: $(HANDOFF_STAMPS)/top.sha scripts/handoff_sdc.tcl con
 $(HANDOFF_TOP)/stlb_flat.v: $(HANDOFF_TOP)/stlb.v $(HANDOFF_BANK)/stlb_bank.v scripts/handoff_flat_netlist.tcl
 	$(call run_stage,handoff_flat_netlist,$(HANDOFF_LOGS),$(HANDOFF_ENV) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_flat_netlist.tcl)
+	$(call handoff_nonempty,$@)
+
+# ---------------------------------------------------------------- spare cells
+$(HANDOFF)/spares.csv: $(HANDOFF_STAMPS)/bank.sha $(HANDOFF_STAMPS)/top.sha scripts/spare_list.tcl
+	$(call run_stage,handoff_spares_bank,$(HANDOFF_LOGS),SPARE_DB=$(HANDOFF_BANK_DB) SPARE_LEVEL=stlb_bank \
+	  SPARE_OUT=$@.bank $(HANDOFF_OPENROAD) scripts/spare_list.tcl)
+	$(call run_stage,handoff_spares_top,$(HANDOFF_LOGS),SPARE_DB=$(HANDOFF_TOP_DB) SPARE_LEVEL=stlb \
+	  SPARE_OUT=$@.top $(HANDOFF_OPENROAD) scripts/spare_list.tcl)
+	@{ echo "level,instance,master,x_um,y_um,orientation,state"; cat $@.bank $@.top; } > $@
+	@rm -f $@.bank $@.top
 	$(call handoff_nonempty,$@)
 
 # ---------------------------------------------------------------- manifest
