@@ -439,7 +439,7 @@ run or script that covers it.
      - Interface 3.3 and case 25 now give a port rule: among the fills
        accepted between the edge that samples the request's last byte and
        the edge that launches the response's first byte the outcome
-       switches once. The access strobe is named as the design's.
+       switches once.
      - ``+test=fill_disable``
    * - E4
      - The first ring access after a core reset has no stated outcome when

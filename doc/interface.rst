@@ -598,9 +598,8 @@ write sets the bit and handled as above when it clears it. A fill accepted
 before w keeps the outcome of the bit's earlier value, including a fill
 that is still in the buffer or in a bank. At the ports the outcome
 therefore switches once among the fills accepted between those two edges,
-and fills outside that interval get the old and the new outcome. The design
-names w by its ring registers' access strobe, from which a testbench can
-take it. The core reset clears the bit. A ring reset alone does not change
+and fills outside that interval get the old and the new outcome. The core
+reset clears the bit. A ring reset alone does not change
 it, except that a write to ``CONTROL`` in progress may or may not take
 effect (section 5.2), which a read of ``CONTROL`` then tells.
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # formal.mk
-# Ring and drop-bit proofs, bad inputs, SymbiYosys
+# Ring and bank proofs, bad inputs, SymbiYosys
 # ============================================================================
 
 FORMAL_BUILD := build/formal
@@ -20,7 +20,7 @@ define sby_run
 	seconds=$$(( $$(date +%s) - start )); \
 	verdict=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$(1)_$(2)/status 2>/dev/null); \
 	verdict=$${verdict:-ERROR}; \
-	printf '%-18s %-6s %4d s  %-5s expected %s\n' $(1) $(2) $$seconds $$verdict $(3) | tee -a $(FORMAL_BUILD)/run_times.txt; \
+	printf '%-20s %-6s %4d s  %-5s expected %s\n' $(1) $(2) $$seconds $$verdict $(3) | tee -a $(FORMAL_BUILD)/run_times.txt; \
 	[ "$$verdict" = $(3) ] || { tail -n 20 $(FORMAL_BUILD)/$(1)_$(2).log; exit 1; }
 endef
 
@@ -32,9 +32,14 @@ proofs:
 	$(call sby_run,ring_result_error,reach,PASS)
 	$(call sby_run,bank_fill_drop,func,PASS)
 	$(call sby_run,bank_fill_drop,reach,PASS)
+	$(call sby_run,bank_sweep_valid,func,PASS)
+	$(call sby_run,bank_sweep_valid,reach,PASS)
+	$(call sby_run,bank_reset_response,func,PASS)
+	$(call sby_run,bank_reset_response,reach,PASS)
 
 # ---------------------------------------------------------------- bad inputs, which must fail
 proofs-selftest:
 	$(call sby_run,ring_stale_ack,free,FAIL)
 	$(call sby_run,ring_result_error,free,FAIL)
 	$(call sby_run,bank_fill_drop,free,FAIL)
+	$(call sby_run,bank_sweep_valid,free,FAIL)

@@ -11,7 +11,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early)
+steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early eco1_function)
 
 # ---------------------------------------------------------------- step runner
 # Each step keeps its log, its exit status and its wall time. signoff exits
@@ -64,6 +64,15 @@ step top_synth views_then_synth
 step top_early signoff run signoff/stlb.toml -j 4 --early build/stlb/1_synth.v
 
 wait
+
+# ---------------------------------------------------------------- ECO 1 function
+# The patched copy's bench, coverage and mutants, with every core once the
+# base's runs are over.
+eco1_function() {
+  make eco1-sources && signoff run signoff/stlb_eco1.toml -j 15 \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
+}
+step eco1_function eco1_function
 
 # ---------------------------------------------------------------- summary
 # A step with no status never finished, and counts as failed.

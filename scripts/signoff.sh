@@ -53,7 +53,7 @@ wait
 # The ECO starts from the base top's final database, and its sign-off runs
 # once the base top's has finished, beside the own checks.
 step top_signoff signoff run signoff/stlb.toml -j 7 --record &
-step eco1_build make eco1-synth eco1-final
+step eco1_build make eco1-synth eco1-final eco1-sources
 wait
 step eco1_signoff signoff run signoff/stlb_eco1.toml -j 9 --record &
 

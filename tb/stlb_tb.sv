@@ -1926,6 +1926,9 @@ module stlb_tb;
       foreach (PLRU_SETS[index]) plru_trial(bank, PLRU_SETS[index], 2);
     end
 
+    // every row of bank 0
+    plru_rows(0);
+
     // the rows return to 0 at a core reset
     core_reset_pulse(20);
     while (!rst_n) @(negedge clk);
@@ -2184,6 +2187,66 @@ module stlb_tb;
       expect_hit(round % 2, entry);
       settle(10);
       row = plru_touch(row, victim);
+    end
+  endtask
+
+  // Every row of one bank. Fills in way order leave each row at 0, whatever
+  // it held before, and hits in an order of the set's own then move it. Eight
+  // more fills to a set take each way once as the victim, so every node bit
+  // of every row is followed at 0 and at 1.
+  task automatic plru_rows(int bank);
+    translation_t held    [SETS][WAYS_EXPECTED];
+    translation_t entries [SETS];
+    logic [6:0]   rows    [SETS];
+    int           victims [SETS];
+    int           way;
+
+    clear_all();
+
+    // fill in way order
+    for (way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        held[set][way] = random_entry(bank, set);
+        fill(held[set][way]);
+      end
+      settle(2);
+    end
+    foreach (rows[set]) rows[set] = '0;
+
+    // A set's hits all go through one port, which keeps their order at the bank.
+    for (int set = 0; set < SETS; set++) begin
+      for (int step = 0; step <= set % 4; step++) begin
+        way = (5 * set + 3 * step) % WAYS_EXPECTED;
+        expect_hit(set % 2, held[set][way]);
+        rows[set] = plru_touch(rows[set], way);
+      end
+    end
+    settle(2);
+
+    // one fill per set and round, then the predicted victim must miss
+    for (int round = 0; round < WAYS_EXPECTED; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        victims[set] = plru_victim(rows[set]);
+        rows[set]    = plru_touch(rows[set], victims[set]);
+        entries[set] = random_entry(bank, set);
+        fill(entries[set]);
+      end
+      settle(2);
+      for (int set = 0; set < SETS; set++) expect_miss(set % 2, key_of(held[set][victims[set]]));
+      settle(2);
+      for (int set = 0; set < SETS; set++) begin
+        model.resolve(key_of(held[set][victims[set]]), 1'b0, cycle);
+        held[set][victims[set]] = entries[set];
+      end
+    end
+
+    // only the entries of the eight rounds remain
+    for (int set = 0; set < SETS; set++) begin
+      for (way = 0; way < WAYS_EXPECTED; way++) expect_hit(set % 2, held[set][way]);
+    end
+    settle(2);
+    for (int set = 0; set < SETS; set++) begin
+      for (way = 0; way < WAYS_EXPECTED; way++) model.resolve(key_of(held[set][way]), 1'b1, cycle);
     end
   endtask
 

@@ -27,9 +27,23 @@ eco1-clean:
 	rm -rf $(ECO1_BUILD)
 
 # ---------------------------------------------------------------- patched sources
-# The frozen sources are copied and the patches applied to the copy, which
-# then holds rtl/, tb/ and model/ as the project does, with links to the
-# flow and constraints for its synthesis.
+# The frozen sources are copied and the patches applied to the copy. The
+# RTL tree, with links to the flow and constraints, is synthesized. The
+# full copy holds rtl/, tb/ and model/ as the project does, with the
+# design description that sign-off reads.
+ECO1_RTL_TREE := $(ECO1_BUILD)/rtl_tree
+
+$(ECO1_STAMPS)/rtl.sha: FORCE
+	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv rtl/*/*.sv)) eco/eco1/rtl.patch eco/eco1/eco1.mk,patch)
+
+$(ECO1_RTL_TREE)/patched: $(ECO1_STAMPS)/rtl.sha
+	rm -rf $(ECO1_RTL_TREE)
+	mkdir -p $(ECO1_RTL_TREE)
+	cp -r rtl $(ECO1_RTL_TREE)/
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_RTL_TREE)/
+	patch -d $(ECO1_RTL_TREE) -p0 --no-backup-if-mismatch < eco/eco1/rtl.patch
+	touch $@
+
 $(ECO1_STAMPS)/sources.sha: FORCE
 	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.sv)) $(ECO1_PATCHES) \
 	  design.json eco/eco1/design_json.py eco/eco1/eco1.mk,patch)
@@ -38,7 +52,6 @@ $(ECO1_SOURCES)/patched: $(ECO1_STAMPS)/sources.sha
 	rm -rf $(ECO1_SOURCES)
 	mkdir -p $(ECO1_SOURCES)
 	cp -r rtl tb model $(ECO1_SOURCES)/
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_SOURCES)/
 	for file in $(ECO1_PATCHES); do patch -d $(ECO1_SOURCES) -p0 --no-backup-if-mismatch < $$file || exit 1; done
 	python3 eco/eco1/design_json.py design.json $(ECO1_SOURCES) $(ECO1_SOURCES)/design.json
 	touch $@
@@ -46,11 +59,12 @@ $(ECO1_SOURCES)/patched: $(ECO1_STAMPS)/sources.sha
 # ---------------------------------------------------------------- resynthesis
 # The patched RTL is synthesized by the top's own script, in the copy, on
 # the bank's slow view. Its netlist is what the ECO'd top must equal.
-$(ECO1_STAMPS)/synth.sha: $(ECO1_SOURCES)/patched $(TOP_BANK_SS) FORCE
-	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) flow/lib/synth.tcl flow/stlb/synth.tcl,$(TOP_TOOLS))
+$(ECO1_STAMPS)/synth.sha: $(ECO1_RTL_TREE)/patched $(TOP_BANK_SS) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE %/patched,$^) $(sort $(wildcard $(ECO1_RTL_TREE)/rtl/*.sv $(ECO1_RTL_TREE)/rtl/*/*.sv)) \
+	  $(TOP_COMMON) flow/lib/synth.tcl flow/stlb/synth.tcl,$(TOP_TOOLS))
 
 $(ECO1_BUILD)/1_synth.v: $(ECO1_STAMPS)/synth.sha
-	$(call run_stage,1_synth,$(ECO1_LOGS),(cd $(ECO1_SOURCES) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) \
+	$(call run_stage,1_synth,$(ECO1_LOGS),(cd $(ECO1_RTL_TREE) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) \
 	  VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) $(TOP_YOSYS) flow/stlb/synth.tcl))
 
 # ---------------------------------------------------------------- nets by function

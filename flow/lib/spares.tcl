@@ -153,3 +153,66 @@ proc spares::fix {} {
   puts "spares: $count cells fixed"
   return $count
 }
+
+# ---------------------------------------------------------------- flops and the clock tree
+# The tree builder is kept from the spare flops, which would pull its
+# clusters into the channels and bands and skew the port registers. Their
+# clock pins leave the root net before the tree is built and are then
+# joined to the nearest leaf net of the ungated tree of their clock.
+proc spares::clock_port {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc spares::unhook_flops {} {
+  set unhooked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set port [spares::clock_port [$iterm getNet]]
+    if {$port eq ""} {
+      error "spares: [$inst getName] is not on the root net of a clock port"
+    }
+    $iterm disconnect
+    lappend unhooked $iterm $port
+  }
+  puts "spares: [expr {[llength $unhooked] / 2}] flops off the clock nets until the tree is built"
+  return $unhooked
+}
+
+proc spares::hook_flops {unhooked} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![drives_flops $output]} continue
+    set port [spares::clock_port [[$inst findITerm A] getNet]]
+    if {$port ne ""} {
+      dict lappend leaves $port $inst
+    }
+  }
+  foreach {iterm port} $unhooked {
+    if {![dict exists $leaves $port]} {
+      error "spares: the tree of $port has no ungated leaf"
+    }
+    set leaf [nearest_instance [dict get $leaves $port] [pin_centre $iterm]]
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  puts "spares: [expr {[llength $unhooked] / 2}] flops on the nearest ungated leaves"
+}

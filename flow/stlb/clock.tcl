@@ -10,6 +10,7 @@ source flow/lib/report.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/block_latency.tcl
+source flow/lib/spares.tcl
 source flow/stlb/setup.tcl
 
 set_thread_count $backend_threads
@@ -96,6 +97,8 @@ foreach name [dict keys $bank_instances] {
   lappend bank_pins $iterm
 }
 
+set spare_flops [spares::unhook_flops]
+
 # ---------------------------------------------------------------- tree
 repair_clock_inverters
 clock_tree_synthesis \
@@ -118,6 +121,8 @@ foreach bterm [$block getBTerms] {
     puts "[$net getName]: default rule at the port"
   }
 }
+
+spares::hook_flops $spare_flops
 
 # ---------------------------------------------------------------- far sinks
 # Registers left far from their leaf buffer saw a clock edge of 62 ps at

@@ -122,7 +122,7 @@ top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_fina
 $(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_BANK_SS) $(TOP_BANK_FF) $(TOP_BUDGET) \
                      $(TOP_VIEWS)/stlb_bank_ss.insertion $(TOP_VIEWS)/stlb_bank_ff.insertion FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
-	  flow/stlb/clock.tcl,$(TOP_TOOLS))
+	  flow/stlb/clock.tcl flow/lib/spares.tcl,$(TOP_TOOLS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call run_stage,4_cts,$(TOP_LOGS),$(TOP_ENV) $(TOP_OPENROAD_BACKEND) flow/stlb/clock.tcl)

@@ -9,6 +9,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/spares.tcl
 source flow/stlb_bank/setup.tcl
 
 set_thread_count 8
@@ -38,6 +39,8 @@ foreach sram $srams {
   }
   $iterm disconnect
 }
+
+set spare_flops [spares::unhook_flops]
 
 # ---------------------------------------------------------------- tree
 # Trees are built from the clock port and below the clock gates of the
@@ -122,6 +125,8 @@ foreach sram $srams {
   $buffer setLocation {*}[pin_centre $iterm]
   $buffer setPlacementStatus PLACED
 }
+
+spares::hook_flops $spare_flops
 
 # ---------------------------------------------------------------- far sinks
 # The tree builder leaves some of the scattered ungated registers up to

@@ -94,7 +94,7 @@ bank-final: $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_
 
 $(BANK_STAMPS)/cts.sha: $(BANK_BUILD)/3_place.odb FORCE
 	$(call content_stamp,$@,$< $(BANK_COMMON) $(BANK_ORLIB) $(BANK_BACKEND) $(BANK_SDC) \
-	  flow/stlb_bank/clock.tcl,$(BANK_TOOLS))
+	  flow/stlb_bank/clock.tcl flow/lib/spares.tcl,$(BANK_TOOLS))
 
 $(BANK_BUILD)/4_cts.odb: $(BANK_STAMPS)/cts.sha
 	$(call run_stage,4_cts,$(BANK_LOGS),$(BANK_ENV) $(OPENROAD) -no_init -exit flow/stlb_bank/clock.tcl)

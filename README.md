@@ -64,9 +64,14 @@ node that the register ring's clocks never reach, rests on the proof
 ## Tools
 
 The project needs the `signoff` command (the sign-off of every level; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, SymbiYosys (`sby`), Verilator,
-Icarus Verilog, KLayout, and, for `make model` only, the Debian package
-`rumur`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+SIGNOFF PASS is signed off), OpenROAD with OpenSTA (`sta`), Yosys with
+read_slang, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog,
+KLayout, GNU patch, the Debian packages `xvfb` and `xauth` (the layout
+pictures are drawn under `xvfb-run`), and, for `make model` only, the
+Debian package `rumur`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`. `make signoff` asks for each tool that it
+calls before its first stage and stops, naming the missing ones, if any is
+absent.
 
 The project's own scripts cover what the command does not judge: flat
 timing across both levels (`scripts/flat_timing.tcl`), a scan flush through
