@@ -6,7 +6,7 @@
 """Usage: design_json.py BASE.json SOURCES OUT.json
 
 The ECO's design is the base's, read from the patched copy in SOURCES, with
-the fill disable test added to the bench.
+the fill disable test in the bench.
 """
 
 import json
@@ -24,7 +24,10 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = design["bench"].get("inc", []) + [f"{sources}/tb"]
-design["bench"]["plusargs"].append("+test=fill_disable")
+# The bench holds twelve runs at most, so the fill disable run, which runs
+# the ring test first, takes the ring run's place.
+runs = design["bench"]["plusargs"]
+runs[runs.index("+test=ring")] = "+test=fill_disable"
 design["model"] = moved(design["model"])
 
 with open(out_path, "w") as handle:

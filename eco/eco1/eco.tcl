@@ -344,7 +344,10 @@ check_supplies {VDD VSS}
 save_stage $build_dir/5_eco.odb
 
 # ---------------------------------------------------------------- timing
+# The SDC finds the ring crossings from the netlist, so it is read again
+# for the new register's data pin.
 write_extracted_spef $build_dir/5_eco_after.spef
+read_sdc_checked $sdc_func
 read_corner_spef $build_dir/5_eco_after.spef $repair_corners
 report_electrical $report_dir/5_eco_after.txt
 report_corner_timing $report_dir/5_eco_timing.txt $repair_corners
