@@ -17,10 +17,13 @@ gds   = "build/eco1/6_final.gds"
 # ---------------------------------------------------------------- metal-only change
 # Spare cells and wires only, on the base's final database.
 
+# The change and the router's repairs around it take M1 to M6 and the vias
+# up to V5. M7 and above, with their vias, must not change.
 [frozen]
 start  = "build/stlb/6_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 wires spare cells placed in the base and reroutes only the nets that gain or lose a pin"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 1 wires spare cells placed in the base and reroutes the nets that gain or lose a pin"
 
 [[goal]]
 figure = "cells_added"
