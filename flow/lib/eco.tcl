@@ -94,7 +94,11 @@ proc access_fault_nets {log} {
   set block [ord::get_db_block]
   set nets {}
   foreach line [lsearch -all -inline [split $log \n] {*DRT-1231*}] {
-    foreach word [regsub -all {[(),;:'"]} $line { }] {
+    # The words are split on spaces, not read as a list, so that the
+    # escaped brackets of a bus bit's instance name stay as the database
+    # has them.
+    foreach word [split [regsub -all {[(),;:'"]} $line { }] " "] {
+      if {$word eq ""} continue
       set word [string trimright $word .]
       set net [$block findNet $word]
       if {$net eq "NULL" && [string first / $word] > 0} {
