@@ -66,10 +66,10 @@ step top_early signoff run signoff/stlb.toml -j 4 --early build/stlb/1_synth.v
 wait
 
 # ---------------------------------------------------------------- ECO 1 function
-# The patched copy's bench, coverage and mutants, with every core once the
-# base's runs are over.
+# The proof of the patched ring registers, then the patched copy's bench,
+# coverage and mutants, with every core once the base's runs are over.
 eco1_function() {
-  make eco1-sources && signoff run signoff/stlb_eco1.toml -j 15 \
+  make eco1-sources eco1-proofs && signoff run signoff/stlb_eco1.toml -j 15 \
     --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
 }
 step eco1_function eco1_function

@@ -94,3 +94,19 @@ $(ECO1_STAMPS)/final.sha: $(ECO1_BUILD)/5_eco.odb $(TOP_BANK_LEF) $(TOP_BANK_SS)
 $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.gds $(ECO1_BUILD)/6_final.v &: $(ECO1_STAMPS)/final.sha
 	$(call run_stage,6_final,$(ECO1_LOGS),$(ECO1_ENV) BANK_GDS=$(TOP_BANK_GDS) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD_BACKEND) flow/stlb/finish.tcl)
+
+# ---------------------------------------------------------------- proof on the patched ring registers
+# The proof that shows the ring registers' surviving mutant equivalent is
+# run again on the patched file, which the ECO changes.
+.PHONY: eco1-proofs
+
+eco1-proofs: $(ECO1_SOURCES)/patched
+	@mkdir -p $(ECO1_BUILD)/formal
+	sed 's|^rtl/top/stlb_ring_regs.sv$$|$(ECO1_SOURCES)/rtl/top/stlb_ring_regs.sv|' formal/ring_result_error.sby \
+	  > $(ECO1_BUILD)/formal/ring_result_error.sby
+	grep -q '^$(ECO1_SOURCES)/rtl/top/stlb_ring_regs.sv$$' $(ECO1_BUILD)/formal/ring_result_error.sby
+	$(SBY) -f -d $(ECO1_BUILD)/formal/ring_result_error_func $(ECO1_BUILD)/formal/ring_result_error.sby func \
+	  > $(ECO1_BUILD)/formal/ring_result_error_func.log 2>&1; \
+	verdict=$$(cut -d' ' -f1 $(ECO1_BUILD)/formal/ring_result_error_func/status 2>/dev/null); \
+	echo "ring_result_error on the patched ring registers: $${verdict:-ERROR}, expected PASS"; \
+	[ "$$verdict" = PASS ]
