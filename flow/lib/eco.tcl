@@ -84,7 +84,7 @@ proc eco_route_details {drc_file iterations {attempts 3}} {
     foreach net $nets {
       release_wire $net
     }
-    puts "eco: DRT-1231 on [join [lmap net $nets {[$net getName]}] {, }], wires removed, routing again"
+    puts "eco: DRT-1231 on [join [lmap net $nets {$net getName}] {, }], wires removed, routing again"
   }
 }
 
