@@ -1282,9 +1282,11 @@ pins of its flops, and no output is connected. Gates and tie nets are kept
 from repair (dont_touch), and the flops are left free, because the tree
 builder stops on a flop that may not be touched. The flops are scan flops
 with their scan pins tied, so a flop taken by an ECO can join a chain by
-metal alone. Each flop clock pin joins the root net of its clock ahead of
-any clock gate, so the tree builds the spares into ungated branches and an
-ECO that uses a flop leaves the tree as it is.
+metal alone. The flops are kept out of the tree builder, which would pull
+its clusters towards them and skew the bank's port registers (run r13).
+Their clock pins leave the clock net before the tree is built and then join
+the nearest leaf net of the ungated tree of their clock, so an ECO that
+uses a flop leaves the tree as it is.
 
 The clusters are inserted after global placement and repair, legalized with
 the other cells and then fixed, ahead of the clock tree. The floorplan
@@ -1298,9 +1300,10 @@ centre to centre) of a spare of each kind.
 
 The bank's logic lies in the strip along the spine edge and in the two
 channels between its macro columns, with a little in the bands above and
-below the columns (section 11.2). Eight clusters stand down the middle of
-each channel, 15 um apart, with the end ones in the bands, and two columns
-of six stand in the strip, at a quarter and three quarters of its width.
+below the columns (section 11.2). Nine clusters stand down the middle of
+each channel, three of them level with the gaps between stacked macros and
+the end ones in the bands, and two columns of five stand in the strip, at a
+quarter and three quarters of its width.
 The top's logic lies in the spine, with the lookup ports at its north end,
 the arbiter and the engine in the middle and the walker, invalidation, ring
 and L2 fill input ports at its south end (section 11.1). Two columns of
@@ -1310,7 +1313,7 @@ sits by the ring node, and each of its second flops is clocked by
 ``ring_clk``, because the ring node's own logic is in that domain.
 
 The count follows from the customary allowance of 2 to 3% of the standard
-cell area, as the following table shows for run r13.
+cell area, as the following table shows for the placed levels of run r13.
 
 ================================  ===========  ===========
 Item                              Bank         Top
@@ -1318,15 +1321,18 @@ Item                              Bank         Top
 clusters                          28           16
 spare cells                       476          272
 spare area                        54.7 um2     31.3 um2
-placed standard cell area         2,297 um2    see run r13
-share of standard cell area       2.4%         see run r13
-farthest logic cell from a kind   see run r13  see run r13
+placed standard cell area         2,297 um2    1,032 um2
+share of standard cell area       2.4%         3.0%
+farthest logic cell from a kind   29.3 um      27.9 um
 ================================  ===========  ===========
 
-In the bank the spares raise the starting utilization from 52.9% to 53.3%,
-which leaves its floorplan as it is. With 28 clusters, the reach of 30 um
-holds for every cell in the bands as well, whose farthest corner is 27 um
-from the nearest channel cluster before legalization.
+In the bank the spares add 54.7 um2 to the 1,978 um2 of the starting
+utilization (section 13.2), which raises it from 52.9% to 53.3% and leaves
+the floorplan as it is. The top's share is the higher, because its two
+columns must reach both sides of the spine over its whole height. Nine
+clusters stand in each bank channel rather than eight, because the placer
+also puts logic into the 2.16 um gaps between stacked macros, and with an
+even pitch of eight such cells lay up to 31.9 um from a spare (run r13).
 
 16.3 ECO 1
 ----------
