@@ -58,6 +58,19 @@ proc eco_release_nets {snapshot} {
   return [dict size $touched]
 }
 
+# Every signal net loses its wires, and the router draws them all again on
+# their guides.
+proc eco_release_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    release_wire $net
+    incr count
+  }
+  puts "eco: all $count signal nets to route again"
+  return $count
+}
+
 proc release_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -34,7 +34,12 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 eco_legalize $snapshot
-eco_release_nets $snapshot
+
+# Rerouting only the repaired nets stopped the router on a pin without an
+# access point (DRT-1231), and its retry left 74 spacing markers between
+# clock nets and the rails (first attempts of r14). Every signal net is
+# drawn again on its guides instead, as in the route stage.
+eco_release_all
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
 # ---------------------------------------------------------------- detailed route
