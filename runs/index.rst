@@ -166,3 +166,13 @@ given from global and detailed routing onwards.
      - 0 (router), top M4.W.3
      - bank 2,367, top 1,268
      - bank 15,856, top 9,285
+   * - r13
+     - both
+     - GDS, trials of ECO 1 on the placed and routed top; bank sign-off FAIL (port register skew)
+     - bank +53.2, top +19.5 after ECO 1 (SS)
+     - 0
+     - bank +9.2, top +9.0 after ECO 1 (FF)
+     - 0
+     - 0 (router)
+     - bank 2,465, top 1,438 after ECO 1
+     - bank 16,931, top 11,175 after ECO 1
