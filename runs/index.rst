@@ -176,3 +176,13 @@ given from global and detailed routing onwards.
      - 0 (router)
      - bank 2,465, top 1,438 after ECO 1
      - bank 16,931, top 11,175 after ECO 1
+   * - r14
+     - both
+     - GDS, clean-checkout ``make signoff`` with ECO 1; bank PASS, tops FAIL (hold, markers, one M7 via)
+     - bank +34.9, top +34.5, ECO'd top +33.2 (SS)
+     - 0
+     - bank +4.9, top -3.2, ECO'd top -3.1 (FF)
+     - 0
+     - bank 0, top 2 (router), ECO'd top 0; M4.W.3 3,893
+     - bank 2,448, top 1,314
+     - bank 16,706, top 9,575

@@ -33,7 +33,7 @@ layout.read(gds)
 # ---------------------------------------------------------------- SRAM outlines
 width = height = None
 sram_name = None
-for line in open(lef):
+for line in open(lef, encoding="utf-8"):
     match = re.match(r"MACRO\s+(\S+)\s*$", line)
     if match and sram_name is None:
         sram_name = match.group(1)
@@ -61,7 +61,7 @@ if not reports:
 
 counts = {name: [0, 0] for name in rule_names}
 for report in reports:
-    text = open(report).read()
+    text = open(report, encoding="utf-8").read()
     for item in re.findall(r"<item>(.*?)</item>", text, re.S):
         category = re.search(r"<category>'([^']*)'</category>", item)
         if category is None or category.group(1) not in counts:

@@ -255,7 +255,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports $scan_enable]
   set scan_enables {}
   foreach instance [sta::network_leaf_instances] {
-    if {[string match SDF* [[$instance cell] name]] && ![string match spare_* [$instance name]]} {
+    if {[string match SDF* [[$instance cell] name]] && ![string match spare_* [get_name $instance]]} {
       lappend scan_enables [sta::find_pin [get_full_name $instance]/SE]
     }
   }

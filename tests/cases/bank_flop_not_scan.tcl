@@ -4,7 +4,7 @@
 # One scan flop is rebuilt as the plain flop that synthesis maps to.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} continue
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R" || [string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} {
