@@ -9,27 +9,32 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Routed top of release 1.2 on the four banks' abstracts, run r12](runs/img/r12_top_final.png)
+![Routed top after ECO 1 on the four banks' abstracts, run r14](runs/img/r14_top_final.png)
 
-This is release 1.2, built and checked by run r12: `make signoff` in a
-fresh clone at commit 9618129 with an empty build folder, then `make
-handoff` in the same clone (record in `runs/r12_release.rst`). Its
-figures equal those of run r11, which built release 1.1 with stages kept
-across commits. Release 1.0 (run r10) missed setup at the top and flat
-timing. The bank `stlb_bank` gives SIGNOFF PASS. The top `stlb` gives
-SIGNOFF OPEN with 27 checks passing, the lock check not applicable in the
-clone, and one open item, so the design is **not signed off**:
+Release 1.2 (run r12, commit 9618129) is the state of record. Work towards
+release 1.3 adds spare clusters to both levels (specification, section 16),
+removes the bank's unused response valid output and makes ECO 1, the
+``CONTROL[1]`` fill disable (specification, section 4.7), as a metal-only
+change of the routed top (`eco/eco1`, `signoff/stlb_eco1.toml`). Run r14,
+`make signoff` in a clean worktree beside the project with `lock` inside
+it (record in `runs/r14_release.rst`), gave:
 
-* DRC rule M4.W.3 over the banks' SRAMs (5,465 markers), where the top's
-  sign-off draws no SRAM black box inside a bank. It is a `tool:` row, with
-  `make nested-drc-check` standing in, which finds every marker over one of
-  the 64 SRAM outlines. The bank's own DRC passes.
+* `stlb_bank`: SIGNOFF PASS, 28 checks, setup +34.9 ps at SS and hold
+  +4.9 ps at FF.
+* `stlb` (base): SIGNOFF FAIL on hold (-3.2 ps at FF on six L2 fill
+  inputs) and on two M3 router markers, with DRC rule M4.W.3 open as a
+  `tool:` row (3,893 markers, all over SRAMs, `make nested-drc-check`
+  standing in).
+* `stlb_eco1`: SIGNOFF FAIL on the same hold miss and on one via redrawn on
+  M7, which the frozen check holds unchanged. ECO 1 took 21 spares, added,
+  removed and moved no cell, is equivalent to the resynthesized patched
+  RTL and removed the base's router markers.
+* Flat timing fails at SS (bank sink spread +79.5 ps against 70 ps, one
+  bank output at 253.9 ps against 250 ps) and passes at FF.
 
-Flat timing across both levels passes at SS and FF in both modes, with
-every bank port budget met in all four contexts. The open item stands in
-`signoff/pending` with its figure and cause. Routing, LVS, slew, static
-drop, power, clocks, crossings, equivalence, bench, coverage, mutants and
-gate simulation pass at both levels, and `signoff lock` passes.
+The design is **not signed off**, and release 1.3 is not reached. Each miss
+stands in `signoff/pending` with its figure and next step. The table below
+gives release 1.2's figures.
 
 ## Targets and results
 
