@@ -63,7 +63,11 @@ markers.
 The bank's DRC ran with the default draw and seeds 21 to 24
 (``scripts/drc_windows.py``): 36, 35, 36, 36 and 35 windows of 169, 75
 distinct together, with no judged marker. The four extra draws of the top
-were not run, and neither was the hand-off read-back before this record.
+were not run. ``make checks-selftest`` caught every bad input, the five
+spare cases among them. ``make handoff HANDOFF_BANK_RUN=r14
+HANDOFF_TOP_RUN=r14`` wrote 32 views from the bank and the ECO'd top, the
+spare table among them (476 bank spares, 272 top spares of which 20 drive a
+load), and the read-back passed.
 
 Every miss stands in ``signoff/pending`` with its figure and next step, so
 release 1.3 is not reached: the base top misses hold by 3.2 ps and has two
