@@ -1284,9 +1284,14 @@ builder stops on a flop that may not be touched. The flops are scan flops
 with their scan pins tied, so a flop taken by an ECO can join a chain by
 metal alone. The flops are kept out of the tree builder, which would pull
 its clusters towards them and skew the bank's port registers (run r13).
-Their clock pins leave the clock net before the tree is built and then join
-the nearest leaf net of the ungated tree of their clock, so an ECO that
-uses a flop leaves the tree as it is.
+Their clock pins leave the clock net before the tree is built. Afterwards
+they get a branch of their own at a leaf's depth, on the ungated tree of
+their clock: the clusters of one column (centres within 10 um in x) share a
+column buffer, fed from the net two levels above the nearest ungated leaf,
+and each cluster has a buffer of its own below it, so an ECO that uses a
+flop leaves the tree as it is. Joined to the nearest leaf net instead (run
+r14), the bank's spare flops in the west channel, far from any ungated
+leaf, were the latest sinks of the bank, up to 80 ps after the mean at SS.
 
 The clusters are inserted after global placement and repair, legalized with
 the other cells and then fixed, ahead of the clock tree. The floorplan

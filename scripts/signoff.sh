@@ -64,10 +64,14 @@ step eco1_signoff signoff run signoff/stlb_eco1.toml -j 9 --record &
 # sign-off run folders, so they come last.
 step checks make checks eco1-checks
 wait
+# Four further DRC draws of the bank and of the released top, beside the
+# checks that read the sign-off folders.
+step drc_draws bash scripts/drc_draws.sh &
 step flat_timing make flat-timing
 step eco1_flat_timing make eco1-flat-timing
 step nested_drc make nested-drc-check eco1-nested-drc-check
 step checks_selftest make checks-selftest
+wait
 
 # ---------------------------------------------------------------- summary
 failed=0

@@ -71,6 +71,27 @@ proc eco_release_all {} {
   return $count
 }
 
+# The signal nets named at the markers of a router report lose their
+# wires, so that the next route draws them afresh.
+proc eco_release_marker_nets {drc_file} {
+  set block [ord::get_db_block]
+  set handle [open $drc_file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $drc_file names net $name, which the design lacks"
+    }
+    if {[$net getSigType] in {POWER GROUND} || $name in $names} continue
+    release_wire $net
+    lappend names $name
+  }
+  puts "eco: [llength $names] nets at the markers of $drc_file to route again: [join $names {, }]"
+  return [llength $names]
+}
+
 proc release_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -157,8 +157,16 @@ proc spares::fix {} {
 # ---------------------------------------------------------------- flops and the clock tree
 # The tree builder is kept from the spare flops, which would pull its
 # clusters into the channels and bands and skew the port registers. Their
-# clock pins leave the root net before the tree is built and are then
-# joined to the nearest leaf net of the ungated tree of their clock.
+# clock pins leave the root net before the tree is built. Afterwards they
+# get a branch of their own at a leaf's depth: the clusters of one column
+# (centres within 10 um in x) and one clock share a column buffer, fed
+# from the net two levels above the nearest ungated leaf, and each cluster
+# has a buffer of its own below it. Both are the leaf buffers' master.
+# Joined to the nearest leaf net instead (run r14), the bank's channel
+# clusters hung on long leaf wires and were the latest sinks, up to 80 ps
+# after the mean at SS, which broke the sink spread of flat timing. Fed
+# from the leaf's own input net, they came out later still, since the
+# ungated leaves lie far from the west channel.
 proc spares::clock_port {net} {
   for {set step 0} {$step < 64} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -197,8 +205,9 @@ proc spares::unhook_flops {} {
 }
 
 proc spares::hook_flops {unhooked} {
+  set block [ord::get_db_block]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![drives_flops $output]} continue
@@ -207,12 +216,82 @@ proc spares::hook_flops {unhooked} {
       dict lappend leaves $port $inst
     }
   }
+  # Flops grouped by cluster and clock port, clusters by column and port
+  set groups {}
   foreach {iterm port} $unhooked {
     if {![dict exists $leaves $port]} {
       error "spares: the tree of $port has no ungated leaf"
     }
-    set leaf [nearest_instance [dict get $leaves $port] [pin_centre $iterm]]
-    $iterm connect [[$leaf findITerm Y] getNet]
+    if {![regexp {^(spare_c[0-9]+)_flop_} [[$iterm getInst] getName] -> cluster]} {
+      error "spares: [[$iterm getInst] getName] does not follow the naming rule"
+    }
+    dict lappend groups [list $cluster $port] $iterm
   }
-  puts "spares: [expr {[llength $unhooked] / 2}] flops on the nearest ungated leaves"
+  set column_width [expr {10 * [$block getDbUnitsPerMicron]}]
+  set columns {}
+  dict for {key iterms} $groups {
+    lassign $key cluster port
+    set centre [spares::centre [lmap iterm $iterms {pin_centre $iterm}]]
+    dict set centres $key $centre
+    set found ""
+    foreach column [dict keys $columns] {
+      lassign $column column_port column_x
+      if {$column_port eq $port && abs($column_x - [lindex $centre 0]) <= $column_width} {
+        set found $column
+        break
+      }
+    }
+    if {$found eq ""} {
+      set found [list $port [lindex $centre 0]]
+    }
+    dict lappend columns $found $key
+  }
+  set index 0
+  dict for {column keys} $columns {
+    lassign $column port
+    set centre [spares::centre [lmap key $keys {dict get $centres $key}]]
+    set leaf   [nearest_instance [dict get $leaves $port] $centre]
+    set feed   [spares::feed_above [[$leaf findITerm A] getNet]]
+    set column_net [spares::clock_buffer clkbuf_spare_col[incr index]_$port [$leaf getMaster] $feed $centre]
+    foreach key $keys {
+      lassign $key cluster
+      set net [spares::clock_buffer clkbuf_${cluster}_$port [$leaf getMaster] $column_net \
+                 [dict get $centres $key]]
+      foreach iterm [dict get $groups $key] {
+        $iterm connect $net
+      }
+    }
+  }
+  puts "spares: [expr {[llength $unhooked] / 2}] flops on [dict size $groups] cluster buffers under [dict size $columns] column buffers"
+}
+
+proc spares::centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+               [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+# The net that feeds the buffer driving this one, or the net itself where
+# a port drives it.
+proc spares::feed_above {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return $net
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+# A clock buffer of the given master at a point, fed from a net; its
+# output net is returned.
+proc spares::clock_buffer {name master feed point} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  return $net
 }

@@ -96,7 +96,13 @@ puts "wrote $insertion_file: [exec cat $insertion_file]"
 #     get at least the period less the uncertainty, the insertion and the
 #     620 ps input budget;
 #   - each output gets the load at which its clock-to-output delay reaches
-#     the insertion and the 250 ps output budget as its max_capacitance;
+#     the insertion and the 250 ps output budget, less a 20 ps allowance,
+#     as its max_capacitance. Flat timing of run r14 read the outputs
+#     16 ps later than the view's arcs at the same load (large_held:
+#     253.9 ps at u_bank_sw with 8.3 fF, where the view gives 237.3 ps;
+#     236.4 ps at u_bank_nw with 2.5 fF, where it gives 220.8 ps), so
+#     u_bank_sw failed the budget with its load within the limit drawn at
+#     the full budget. The cause of the gap is not established;
 #   - at the slow corner each clock-to-output delay is raised to the period
 #     less the uncertainty and the 700 ps outside budget, plus the
 #     insertion, so that the top's own path from the pin gets no more.
@@ -105,6 +111,7 @@ puts "wrote $insertion_file: [exec cat $insertion_file]"
 # arcs, because shift mode times them against its own period.
 set budget_exempt       {scan_en scan_in* scan_out*}
 set bank_output_budget  250
+set bank_output_allowance 20
 set bank_outside_budget 700
 
 set sdc_text [read [set handle [open $sdc_func]]]
@@ -115,7 +122,7 @@ if {![regexp -line {^set core_period\s+(\d+)} $sdc_text -> period] ||
 }
 set inside        [lindex [exec cat $insertion_file] 1]
 set input_floor   [expr {$period - $uncertainty - $inside - $bank_input_budget}]
-set output_limit  [expr {$inside + $bank_output_budget}]
+set output_limit  [expr {$inside + $bank_output_budget - $bank_output_allowance}]
 set output_floor  [expr {$period - $uncertainty + $inside - $bank_outside_budget}]
 set raise_outputs [expr {$view_corner eq $corner}]
 

@@ -54,37 +54,78 @@ report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_di
 # itself, OpenSTA passes no edge through a clock gate whose SE is held at
 # 1, and the gated registers would go untimed. The setup margin keeps hold
 # buffers off the ports' setup budgets.
-set snapshot [eco_snapshot]
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable]
-eco_legalize $snapshot
-eco_release_nets $snapshot
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+#
+# The first round repairs slew, setup and hold; each later one hold alone,
+# on the parasitics extracted after the round before. In run r14 the one
+# round repaired hold to +12.0 ps, but after its own route and extraction
+# hold read -2.8 ps at FF on l2_fill_in_data inputs (sign-off: -3.2 ps),
+# and the route left 2 M3 spacing markers. A further round follows while
+# hold at FF lies below the floor or a marker is left, at most
+# eco_extra_rounds times. Its route also works on the markers left.
+proc eco_round {round full {marker_file ""}} {
+  global report_dir eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin setup_margin \
+    hold_buffer_percent scan_enable route_iterations flavours
+  set suffix [expr {$round == 1 ? "" : "_$round"}]
+  set snapshot [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  if {$full} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  }
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_case_analysis 0 [get_ports $scan_enable]
+  eco_legalize $snapshot
+  eco_release_nets $snapshot
+  if {$marker_file ne ""} {
+    eco_release_marker_nets $marker_file
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion$suffix.rpt
 
-# ---------------------------------------------------------------- detailed route
-eco_route_details $report_dir/5_eco_drc.rpt $route_iterations
-check_antennas_clean $report_dir/5_eco_antennas.txt
+  set markers [eco_route_details $report_dir/5_eco_drc$suffix.rpt $route_iterations]
+  check_antennas_clean $report_dir/5_eco_antennas$suffix.txt
+  place_fillers $flavours $report_dir/5_eco_check_placement$suffix.txt
+  if {![design_is_routed]} {
+    error "the top has unrouted nets after ECO round $round"
+  }
+  return $markers
+}
+
+# Each round's database is saved and extracted in a session of its own,
+# since extraction in this one would drop the router's patches from the
+# database that the next round routes and the stage saves.
+proc eco_extract {round} {
+  global build_dir repair_corners backend_threads
+  set spef $build_dir/5_eco_after.spef
+  save_stage $build_dir/5_eco_round.odb
+  extract_apart $build_dir/5_eco_round.odb $spef flow/stlb/setup.tcl $backend_threads \
+    $build_dir/logs/5_eco_extract_$round.log
+  read_corner_spef $spef $repair_corners
+  set hold [sta::worst_slack -corner FF -min]
+  puts [format "eco round %d: hold at FF %.1f ps after extraction" $round $hold]
+  return $hold
+}
+
+set markers [eco_round 1 1]
+set hold    [eco_extract 1]
+set marker_file $report_dir/5_eco_drc.rpt
+for {set round 2} {$round <= $eco_extra_rounds + 1} {incr round} {
+  if {$hold >= $eco_hold_floor && $markers == 0} break
+  puts [format "eco round %d: hold at FF %.1f ps (floor %.1f), %d markers" $round $hold $eco_hold_floor $markers]
+  set markers [eco_round $round 0 [expr {$markers ? $marker_file : ""}]]
+  set marker_file $report_dir/5_eco_drc_$round.rpt
+  set hold    [eco_extract $round]
+}
 report_cell_summary $report_dir/5_eco_cells.txt eco
 
-# ---------------------------------------------------------------- fill
-place_fillers $flavours $report_dir/5_eco_check_placement.txt
-
 # ---------------------------------------------------------------- after
-if {![design_is_routed]} {
-  error "the top has unrouted nets after the ECO"
-}
 check_macros 0
 check_supplies {VDD VSS}
 save_stage $build_dir/5_eco.odb
+file delete $build_dir/5_eco_round.odb
 
-write_extracted_spef $build_dir/5_eco_after.spef
-read_corner_spef $build_dir/5_eco_after.spef $repair_corners
 report_electrical $report_dir/5_eco_after.txt
 report_corner_timing $report_dir/5_eco_timing.txt $repair_corners
 report_shift_hold $build_dir/5_eco.odb $build_dir/5_eco_after.spef $report_dir/5_eco_shift_after.txt
