@@ -10,6 +10,7 @@ source flow/lib/report.tcl
 source flow/lib/corners.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
+source flow/lib/held_wires.tcl
 source flow/stlb/setup.tcl
 
 set base_dir    $::env(ECO_BASE_DIR)
@@ -329,11 +330,22 @@ close $handle
 puts "eco: [dict size $used] spares taken, [dict size $touched] nets touched"
 
 # ---------------------------------------------------------------- route
+# The frozen layers of signoff/stlb_eco1.toml (V6 and up) are held: every
+# untouched net's wire on M7 to M9 and the vias up to them is kept aside
+# and put back after the route where the router redrew it (run r14: one
+# VIA67 of a clock net). A wire that would then add markers stays as the
+# router drew it, and the report names it.
+set held_layers {M7 M8 M9}
 dict for {name net} $touched {
   release_wire $net
 }
+set held [eco_hold_wires $touched $held_layers]
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 eco_route_details $report_dir/5_eco_drc.rpt $route_iterations
+set kept [eco_restore_wires $held $held_layers $report_dir/5_eco_held_wires.txt]
+if {[llength $kept]} {
+  puts "eco: the router's wires stay on [join $kept {, }], which change the held layers"
+}
 check_antennas_clean $report_dir/5_eco_antennas.txt
 
 if {![design_is_routed]} {

@@ -78,7 +78,7 @@ $(ECO1_BUILD)/nets.tcl: $(ECO1_STAMPS)/nets.sha
 # ---------------------------------------------------------------- metal-only stage
 $(ECO1_STAMPS)/eco.sha: $(ECO1_BASE) $(ECO1_BUILD)/nets.tcl $(TOP_BANK_SS) $(TOP_BANK_FF) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_COMMON) $(TOP_ORLIB) $(TOP_BACKEND) $(TOP_SDC) \
-	  flow/lib/route.tcl flow/lib/eco.tcl eco/eco1/eco.tcl,$(TOP_TOOLS))
+	  flow/lib/route.tcl flow/lib/eco.tcl flow/lib/held_wires.tcl eco/eco1/eco.tcl,$(TOP_TOOLS))
 
 $(ECO1_BUILD)/5_eco.odb: $(ECO1_STAMPS)/eco.sha
 	$(call run_stage,5_eco,$(ECO1_LOGS),$(ECO1_ENV) ECO_BASE_DIR=$(TOP_BUILD) ECO_NETS=$(ECO1_BUILD)/nets.tcl \

@@ -55,24 +55,26 @@ report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_di
 # 1, and the gated registers would go untimed. The setup margin keeps hold
 # buffers off the ports' setup budgets.
 #
-# The first round repairs slew, setup and hold; each later one hold alone,
-# on the parasitics extracted after the round before. In run r14 the one
-# round repaired hold to +12.0 ps, but after its own route and extraction
+# Each round repairs slew, setup and hold on the parasitics extracted after
+# the round before. A round's repair sees its own new nets without
+# parasitics, so its figures hold only after its route and extraction. In
+# run r14 the one round repaired hold to +12.0 ps, but after its route
 # hold read -2.8 ps at FF on l2_fill_in_data inputs (sign-off: -3.2 ps),
-# and the route left 2 M3 spacing markers. A further round follows while
-# hold at FF lies below the floor or a marker is left, at most
-# eco_extra_rounds times. Its route also works on the markers left.
-proc eco_round {round full {marker_file ""}} {
+# and the route left 2 M3 spacing markers. In run r15 a second round of
+# hold alone met hold (+11.0 ps), but a buffer of the first round's slew
+# repair left setup at -11.3 ps at SS on scan_out[3] (sign-off: -8.6 ps).
+# A further round follows while setup at SS is negative, hold at FF lies
+# below the floor or a marker is left, at most eco_extra_rounds times. Its
+# route also works on the markers left.
+proc eco_round {round {marker_file ""}} {
   global report_dir eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin setup_margin \
     hold_buffer_percent scan_enable route_iterations flavours
   set suffix [expr {$round == 1 ? "" : "_$round"}]
   set snapshot [eco_snapshot]
   remove_fillers
   global_route -start_incremental
-  if {$full} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   unset_case_analysis [get_ports $scan_enable]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
@@ -103,20 +105,22 @@ proc eco_extract {round} {
   extract_apart $build_dir/5_eco_round.odb $spef flow/stlb/setup.tcl $backend_threads \
     $build_dir/logs/5_eco_extract_$round.log
   read_corner_spef $spef $repair_corners
-  set hold [sta::worst_slack -corner FF -min]
-  puts [format "eco round %d: hold at FF %.1f ps after extraction" $round $hold]
-  return $hold
+  set setup [sta::worst_slack -corner SS -max]
+  set hold  [sta::worst_slack -corner FF -min]
+  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps after extraction" $round $setup $hold]
+  return [list $setup $hold]
 }
 
-set markers [eco_round 1 1]
-set hold    [eco_extract 1]
+set markers [eco_round 1]
+lassign [eco_extract 1] setup hold
 set marker_file $report_dir/5_eco_drc.rpt
 for {set round 2} {$round <= $eco_extra_rounds + 1} {incr round} {
-  if {$hold >= $eco_hold_floor && $markers == 0} break
-  puts [format "eco round %d: hold at FF %.1f ps (floor %.1f), %d markers" $round $hold $eco_hold_floor $markers]
-  set markers [eco_round $round 0 [expr {$markers ? $marker_file : ""}]]
+  if {$setup >= 0 && $hold >= $eco_hold_floor && $markers == 0} break
+  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps (floor %.1f), %d markers" \
+          $round $setup $hold $eco_hold_floor $markers]
+  set markers [eco_round $round [expr {$markers ? $marker_file : ""}]]
   set marker_file $report_dir/5_eco_drc_$round.rpt
-  set hold    [eco_extract $round]
+  lassign [eco_extract $round] setup hold
 }
 report_cell_summary $report_dir/5_eco_cells.txt eco
 
