@@ -186,3 +186,13 @@ given from global and detailed routing onwards.
      - bank 0, top 2 (router), ECO'd top 0; M4.W.3 3,893
      - bank 2,448, top 1,314
      - bank 16,706, top 9,575
+   * - r15
+     - both
+     - GDS, clean-checkout ``make signoff``; bank PASS, tops FAIL (setup at scan_out[3], ECO'd top three V6 vias), flat timing PASS
+     - bank +39.7, top -8.6, ECO'd top -9.3 (SS)
+     - top -8.6
+     - bank +1.3, top +8.9, ECO'd top +8.8 (FF)
+     - 0
+     - 0 (router); M4.W.3 4,592
+     - bank 2,451, top 1,299
+     - bank 16,706, top 9,278
