@@ -63,9 +63,12 @@ report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_di
 # and the route left 2 M3 spacing markers. In run r15 a second round of
 # hold alone met hold (+11.0 ps), but a buffer of the first round's slew
 # repair left setup at -11.3 ps at SS on scan_out[3] (sign-off: -8.6 ps).
-# A further round follows while setup at SS is negative, hold at FF lies
-# below the floor or a marker is left, at most eco_extra_rounds times. Its
-# route also works on the markers left.
+# In run r16 the second round met setup and hold, but a buffer of its own
+# slew repair drove a 341.9 ps edge at SS against the 320 ps limit. A
+# further round follows while setup at SS is negative, hold at FF lies
+# below the floor, a slew or capacitance limit is missed or a marker is
+# left, at most eco_extra_rounds times. Its route also works on the
+# markers left.
 proc eco_round {round {marker_file ""}} {
   global report_dir eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin setup_margin \
     hold_buffer_percent scan_enable route_iterations flavours
@@ -107,20 +110,22 @@ proc eco_extract {round} {
   read_corner_spef $spef $repair_corners
   set setup [sta::worst_slack -corner SS -max]
   set hold  [sta::worst_slack -corner FF -min]
-  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps after extraction" $round $setup $hold]
-  return [list $setup $hold]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps, %d slew and capacitance misses after extraction" \
+          $round $setup $hold $electrical]
+  return [list $setup $hold $electrical]
 }
 
 set markers [eco_round 1]
-lassign [eco_extract 1] setup hold
+lassign [eco_extract 1] setup hold electrical
 set marker_file $report_dir/5_eco_drc.rpt
 for {set round 2} {$round <= $eco_extra_rounds + 1} {incr round} {
-  if {$setup >= 0 && $hold >= $eco_hold_floor && $markers == 0} break
-  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps (floor %.1f), %d markers" \
-          $round $setup $hold $eco_hold_floor $markers]
+  if {$setup >= 0 && $hold >= $eco_hold_floor && $electrical == 0 && $markers == 0} break
+  puts [format "eco round %d: setup at SS %.1f ps, hold at FF %.1f ps (floor %.1f), %d slew and capacitance misses, %d markers" \
+          $round $setup $hold $eco_hold_floor $electrical $markers]
   set markers [eco_round $round [expr {$markers ? $marker_file : ""}]]
   set marker_file $report_dir/5_eco_drc_$round.rpt
-  lassign [eco_extract $round] setup hold
+  lassign [eco_extract $round] setup hold electrical
 }
 report_cell_summary $report_dir/5_eco_cells.txt eco
 
