@@ -196,3 +196,13 @@ given from global and detailed routing onwards.
      - 0 (router); M4.W.3 4,592
      - bank 2,451, top 1,299
      - bank 16,706, top 9,278
+   * - r16
+     - both
+     - GDS, ``make signoff`` from the top's ECO stage on r15's bank and route; bank PASS, tops FAIL (one slew pin; ECO'd top one VIA67 of its own net), flat timing PASS
+     - bank +39.7, top +11.0 (SS)
+     - 0
+     - bank +1.3, top +6.8 (FF)
+     - 0
+     - 0 (router); M4.W.3 4,410
+     - bank 2,451, top 1,304
+     - bank 16,706, top 9,344

@@ -9,32 +9,38 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Routed top after ECO 1 on the four banks' abstracts, run r14](runs/img/r14_top_final.png)
+![Routed top after ECO 1 on the four banks' abstracts, run r16](runs/img/r16_top_final.png)
 
 Release 1.2 (run r12, commit 9618129) is the state of record. Work towards
 release 1.3 adds spare clusters to both levels (specification, section 16),
 removes the bank's unused response valid output and makes ECO 1, the
 ``CONTROL[1]`` fill disable (specification, section 4.7), as a metal-only
-change of the routed top (`eco/eco1`, `signoff/stlb_eco1.toml`). Run r14,
-`make signoff` in a clean worktree beside the project with `lock` inside
-it (record in `runs/r14_release.rst`), gave:
+change of the routed top (`eco/eco1`, `signoff/stlb_eco1.toml`). ECO 1
+takes 21 spares of the routed top and adds, removes, resizes and moves no
+cell. Run r16 (record in `runs/r16_release.rst`) ran `make signoff` in a
+git worktree beside the project at commit 8e39c7b, with `lock` inside the
+sign-off runs. It reused the bank and the top up to routing from run r15
+(commit 80cc3c8, clean worktree, empty build folder), whose inputs the
+make stamps found unchanged, and rebuilt the top from its ECO stage on. It
+gave:
 
-* `stlb_bank`: SIGNOFF PASS, 28 checks, setup +34.9 ps at SS and hold
-  +4.9 ps at FF.
-* `stlb` (base): SIGNOFF FAIL on hold (-3.2 ps at FF on six L2 fill
-  inputs) and on two M3 router markers, with DRC rule M4.W.3 open as a
-  `tool:` row (3,893 markers, all over SRAMs, `make nested-drc-check`
-  standing in).
-* `stlb_eco1`: SIGNOFF FAIL on the same hold miss and on one via redrawn on
-  M7, which the frozen check holds unchanged. ECO 1 took 21 spares, added,
-  removed and moved no cell, is equivalent to the resynthesized patched
-  RTL and removed the base's router markers.
-* Flat timing fails at SS (bank sink spread +79.5 ps against 70 ps, one
-  bank output at 253.9 ps against 250 ps) and passes at FF.
+* `stlb_bank`: SIGNOFF PASS, 28 checks, setup +39.7 ps at SS and hold
+  +1.3 ps at FF.
+* `stlb` (base): SIGNOFF FAIL on one slew limit: a buffer of the ECO
+  stage's last slew repair drives a 341.9 ps edge at SS against 320 ps.
+  Setup (+11.0 ps at SS), hold (+6.8 ps at FF), routing (0 markers), LVS,
+  drop and the other checks pass. DRC rule M4.W.3 is open as a `tool:`
+  row (4,410 markers, all over SRAMs, `make nested-drc-check` standing
+  in).
+* `stlb_eco1`: setup +8.4 ps and hold +7.6 ps; SIGNOFF FAIL on the same slew pin and on the frozen layers
+  V6 and M7, where ECO 1's own net `eco1_fill_disable_n` took a VIA67. The
+  wires of every net that it did not touch are held and came out unchanged
+  on M7 to M9.
+* Flat timing passes at SS and FF in both modes on both tops.
 
 The design is **not signed off**, and release 1.3 is not reached. Each miss
 stands in `signoff/pending` with its figure and next step. The table below
-gives release 1.2's figures.
+gives release 1.2's figures, and `runs/r16_release.rst` those of run r16.
 
 ## Targets and results
 
