@@ -224,7 +224,8 @@ set eco_setup_margin       10
 # own. In the r09 evaluation an L2 fill input repaired to a 5 ps margin
 # missed hold in shift mode at FF by 0.2 ps.
 set eco_hold_margin        12
-# Further hold-only rounds of the ECO stage, while hold at FF after a
-# round's extraction lies below the floor or its route left a marker.
+# Further rounds of the ECO stage, while after a round's extraction setup
+# at SS is negative, hold at FF lies below the floor, a slew or capacitance
+# limit is missed or its route left a marker.
 set eco_hold_floor         3.0
 set eco_extra_rounds       2
