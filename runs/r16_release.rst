@@ -8,7 +8,7 @@ r16 Top ECO rounds with setup, ECO 1 with held wires, from r15
 ==================================================================
 
 ``make signoff`` ran in a git worktree beside the project at commit
-8e39c7b, with ``lock`` inside the sign-off runs, from 18:21 to about 20:40.
+8e39c7b, with ``lock`` inside the sign-off runs, from 18:21 to 20:30.
 Its build folder started as a copy of run r15's bank, bank views and top
 (r15: commit 80cc3c8, clean worktree, empty build folder). The make stamps
 hash every input of a stage, and found the bank and the top up to routing
@@ -34,7 +34,7 @@ flat_timing        0       87 s       PASS, base top
 eco1_flat_timing   0       89 s       PASS, ECO'd top
 nested_drc         0       18 s       PASS on both tops
 checks_selftest    0       353 s      every bad input caught
-drc_draws          -       -          bank done (below); the top's draws had not ended when this record was written
+drc_draws          0       1,880 s    bank and ECO'd top draws, seeds 21 to 24
 =================  ======  =========  ===================================================
 
 ``make handoff HANDOFF_BANK_RUN=r16 HANDOFF_TOP_RUN=r16`` wrote 32 views
@@ -81,10 +81,12 @@ Flat timing passes in all four sessions of both tops. On the ECO'd top:
 setup +39.3 ps at SS, hold +7.6 ps at FF, bank sink spread -21.5 to
 +44.1 ps (limit 70 ps), bank outputs 228.1 to 240.8 ps (limit 250 ps).
 
-DRC draws of the bank (default and seeds 21 to 24): 36, 35, 36, 36 and 35
-windows of 169, 75 distinct, with no judged marker. The top's signoff
-draw covers 156 of 780 windows with M4.W.3 alone judged (4,410 markers),
-which ``make nested-drc-check`` places over SRAM outlines.
+DRC draws (``scripts/drc_windows.py``), the sign-off run's draw and seeds
+21 to 24. Bank: 36, 35, 36, 36 and 35 windows of 169, 75 distinct, with no
+judged marker. ECO'd top: 156, 154, 155, 152 and 156 windows of 780, 418
+distinct, with M4.W.3 alone judged (4,410, 4,288, 4,633, 6,015 and 5,576
+markers). ``make nested-drc-check`` places the markers of the sign-off
+run's draw over SRAM outlines; it was not run on the seed draws.
 
 The top layouts are in ``runs/img/r16_top_base_final.png`` and
 ``runs/img/r16_top_final.png``.
