@@ -18,7 +18,6 @@ all: bank-place top-place
 include flow/lib/flow.mk
 include flow/stlb_bank/stlb_bank.mk
 include flow/stlb/stlb.mk
-include eco/eco1/eco1.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk

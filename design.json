@@ -64,7 +64,7 @@
       "+test=tlbi_race",
       "+test=parity",
       "+test=core_reset",
-      "+test=ring",
+      "+test=fill_disable",
       "+test=ring_reset",
       "+test=l2_pipe",
       "+test=sweep_fills",

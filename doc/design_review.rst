@@ -5,16 +5,20 @@ Hexastyle-STLB design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through the plan later. Rows R and S hold
 those findings. Rows M hold the counterexamples of the Murphi cycle model
-(specification, section 14). Rows C1 to C3 hold later changes of the
-architecture with the case that forced each, and rows C2.1 to C2.7 and C3.1
-to C3.5 the findings of design reviews of changes C2 and C3, in which a is
-the acceptance cycle and d the ``tlbi_done`` cycle. Rows G hold the findings of a review of the
-power grid of specification section 12, as changed after run r08. Rows E
-hold the findings of a review of the fill disable (``CONTROL[1]``,
-specification section 4.7) that ECO 1 adds, worked from the requirements
-and the changed specification alone, in which w is the ring write's access
-cycle. Rows E10 to E18 are cases that the review worked without a fault,
-kept with the test that covers each. Every finding that its failing case showed is
+(specification, section 14). Rows C1 to C6 hold later changes of the
+architecture with the case that forced each, and rows C2.1 to C2.7, C3.1 to
+C3.5, C4.1 to C4.6, C5.1 to C5.7 and C6.1 to C6.7 the findings of design
+reviews of changes C2 to C6, in which a is the acceptance cycle and d the
+``tlbi_done`` cycle. The review of changes C4 to C6 was worked from the
+requirements and the changed specification alone, and its rows C4.4 to C4.6,
+C5.3 to C5.7 and C6.4 to C6.7 are cases worked without a fault, kept with the
+test that covers each. Rows G hold the findings of a review of the power grid
+of specification section 12, as changed after run r08. Rows E hold the
+findings of a review of the fill disable (``CONTROL[1]``, specification
+section 4.7), first made as ECO 1, worked from the requirements and the
+changed specification alone, in which w is the ring write's access cycle.
+Rows E10 to E18 are cases that the review worked without a fault, kept with
+the test that covers each. Every finding that its failing case showed is
 listed in the following table with its severity, its fix and the testbench
 run or script that covers it.
 
@@ -352,6 +356,233 @@ run or script that covers it.
      - minor
      - Section 15 records C3 with the run that showed the miss.
      - text of specification section 15
+   * - C4
+     - With ``WAYS`` set to 6 or 7 at the top, the banks kept their own
+       default of eight ways, so the design held 4,096 entries while
+       ``CONFIG[3:0]`` read 6 or 7.
+     - moderate
+     - The top passes its ``WAYS`` to its four banks (specification section
+       1), so the banks, the pseudo-LRU tree of section 4.2 and
+       ``CONFIG[3:0]`` use one value.
+     - ``scripts/bench_ways.sh``
+   * - C4.1
+     - Section 1 did not say where ``WAYS`` is set. A top built at 6 ways
+       over a bank partition hardened at 8 simulates six ways in its RTL
+       and reads 0x46 in ``CONFIG``, while its layout holds eight ways in
+       each bank.
+     - moderate
+     - Section 1 now says that the top's ``WAYS`` sets the ways of its four
+       banks and that the bank partition must be hardened with the same
+       value.
+     - ``scripts/bench_ways.sh`` (RTL only)
+   * - C4.2
+     - The reset column of ``CONFIG`` gave 0x48, while its content gave 0x46
+       and 0x47 at 6 and 7 ways.
+     - minor
+     - The reset value reads 0x40 + ``WAYS``.
+     - ``+test=basic``, ``scripts/bench_ways.sh``
+   * - C4.3
+     - Section 15 listed the RTL changes after the freeze without C4.
+     - minor
+     - Section 15 names it.
+     - text of specification section 15
+   * - C4.4
+     - ``WAYS`` = 7: node 6 reads 0 and points at way 6, so way 7 is never
+       the victim. The root points away from the half of the way accessed
+       last, and neither half is empty.
+     - none
+     - None needed.
+     - ``scripts/bench_ways.sh``
+   * - C4.5
+     - ``WAYS`` = 6: nodes 2 and 6 read 0, so the upper half offers ways 4
+       and 5 only, and ways 6 and 7 are never the victim. Ways 4 and 5 are
+       victims about twice as often as ways 0 to 3, which no requirement
+       limits.
+     - none
+     - None needed.
+     - ``scripts/bench_ways.sh``
+   * - C4.6
+     - A lookup in slot t+1 hits way X of the set whose probe in t writes
+       way V, and its row update lands after the write. For every row and
+       every X and V at 6, 7 and 8 ways, the next victim is neither X nor V
+       nor an absent way, as interface section 3.3 states.
+     - none
+     - None needed.
+     - ``+test=fill_order``, ``scripts/bench_ways.sh``
+   * - C5
+     - An address request swept one bank, and non-matching splinter fills
+       went to the three other banks at a+100, a+300 and a+500. The watch of
+       ``large_held`` up to d-1 started a sweep of each bank in turn, and
+       ``tlbi_done`` came 719 cycles after acceptance against the bound of
+       256.
+     - serious
+     - The engine reads the flags in a+1 and watches them in a+2 and a+3
+       only. A flag that rises there comes from a splinter probed in a-2 or
+       a-1, which no compare saw. A fill probed in a or later is compared in
+       the bank and dropped if it matches, so later rises are ignored. An
+       upgraded request completes by a+255 (specification section 8). Rows
+       C2.7, C3.3 and C3.4 describe the earlier watch.
+     - ``+test=tlbi_race``, ``+test=workload``
+   * - C5.1
+     - A 2 MB splinter in bank 1 is removed by an ASID invalidation, and an
+       address request in bank 0 follows with no fill in progress. Interface
+       section 3.4 gave ``tlbi_done`` in a+9 because no bank holds a
+       splinter, but bank 1's ``large_held`` (``STATUS[2]``) is still set,
+       so bank 1 sweeps and ``tlbi_done`` comes near a+252.
+     - moderate
+     - Interface section 3.4 states the cases by the flag, and it and the
+       bank port table say that the flag stays set, also after its
+       splinters are evicted or removed, until an invalidate-all or a core
+       reset.
+     - ``+test=tlbi_kinds``, with an address request after an ASID request
+       has removed every splinter
+   * - C5.2
+     - The watch in a+2 and a+3 relies on ``large_held`` rising at the edge
+       that ends t+3 of a probe in t, but the bank slot rules gave no edge.
+       A bank that raised it one cycle later would meet them and let a
+       matching splinter probed in a-1 escape the watch.
+     - minor
+     - Interface section 3.6, item 6 gives the edge.
+     - ``+test=tlbi_race`` (splinters written at the edges that end a+1 and
+       a+2)
+   * - C5.3
+     - A splinter probed in a-3 is written at the acceptance edge and seen
+       in a+1, and one probed in a-2 or a-1 is written at the edge that ends
+       a+1 or a+2 and seen in a+2 or a+3. Its bank sweeps all sets, matching
+       or not, and a matching one is cleared before ``tlbi_done``. One probed
+       in a or a+1 is compared with the open criterion in a+1 or a+2 and
+       dropped if it matches. Otherwise its flag rises in a+4 or a+5 and is
+       ignored, and its entry cannot match.
+     - none
+     - None needed.
+     - ``+test=tlbi_race``
+   * - C5.4
+     - Invalidate-all accepted in a and a splinter probed in a-1: the write
+       and the clear meet on the edge that ends a+2, and the clear wins for
+       the valid bit and for ``large_held``. A lookup in slot a gets the
+       forwarded entry and responds in a+5, before ``tlbi_done`` in a+7. A
+       later address request reads one set.
+     - none
+     - None needed.
+     - ``+test=tlbi_race``
+   * - C5.5
+     - A lookup of a matching splinter at the bank pins from a+1 on, before
+       its bank's sweep has cleared it, copies the open criterion, and the
+       hit way's size selects the page match, so it misses. A lookup at the
+       pins in a or earlier may hit, and responds before ``tlbi_done``.
+     - none
+     - None needed.
+     - ``+test=tlbi_race``, ``+test=tlbi_kinds``
+   * - C5.6
+     - The bound was recomputed over every placement of fill write slots (at
+       least 3 cycles apart) with the sweep reading only when behind pace.
+       The 128th read comes by a+245 for a full sweep and by a+248 for the
+       address's bank upgraded in a+3, with its first read due in a+5, so
+       ``tlbi_done`` comes by a+252 and a+255.
+     - none
+     - None needed. The margin on an upgraded request is one cycle, as
+       section 8 states.
+     - ``+test=workload`` (full sweep), ``+test=tlbi_race`` (upgraded
+       request)
+   * - C5.7
+     - Two address requests back to back, the second accepted in a' = d+1.
+       A fill probed in d-1 or d is compared with the first request only,
+       and if it is written, at the edge that ends a'+1 or a'+2, the second
+       request's watch sees its flag. A flag raised after the first
+       request's watch is read by the second in a'+1.
+     - none
+     - None needed.
+     - ``+test=tlbi_race``
+   * - C6
+     - A core reset of about one ``clk`` cycle during a ring write. The node
+       saw ``core_ready`` low and answered error 1, while the ring registers,
+       out of reset again, took the request and performed the write.
+     - serious
+     - After a core reset the ring registers stay unarmed, with
+       ``core_ready`` low, until the synchronized request has been low for
+       15 ``clk`` cycles, longer than the 11.2 cycles in which a request
+       raised on the node's stale view can arrive (specification section
+       9.3). The interval of row E4 now has a bound at the ports.
+     - ``+test=core_reset``, ``formal/ring_abort_agrees.sby``
+   * - C6.1
+     - A reset of one ``clk`` cycle comes while the node waits for the
+       acknowledge with its request high, before the access cycle. The
+       released registers stay unarmed while the request is high. The node
+       sees ``core_ready`` low up to 2 ``ring_clk`` cycles later and drops
+       the request, which reaches the registers up to 4 ``clk`` cycles
+       after that, so the 15 quiet cycles end about 31 ns after the rise,
+       not by the 19th ``clk`` edge (21.1 ns). Whether an access 6
+       ``ring_clk`` cycles after the rise, just after the error response,
+       is handled normally then rests on abort timing that no document
+       gives.
+     - moderate
+     - Section 9.3 starts the quiet cycles at the drop of a request held
+       through the reset, and interface section 5.1, item 7 counts the 6
+       ``ring_clk`` cycles from the later of the rise and the last byte of
+       the response to an access in progress while ``rst_n`` was low.
+     - ``+test=core_reset``, with an access 6 ``ring_clk`` cycles after
+       such an error response
+   * - C6.2
+     - A reset of one ``clk`` cycle while the response of a write to
+       ``SCRATCH`` is on ``ring_out``. The write was performed before the
+       reset, which clears it, so the response is normal and ``SCRATCH``
+       reads 0x00. The access overlaps both the start and the end of the
+       reset, and case 19 allowed a normal response at the end only with
+       the write in effect. An access that starts after the rise overlapped
+       nothing that the case named.
+     - minor
+     - Case 19 gives its second outcome to an access that starts after the
+       fall and ends after the rise, or starts after the rise but before the
+       bound of section 5.1, item 7, and item 4 refers to the case.
+     - ``+test=core_reset``
+   * - C6.3
+     - A reset of one ``clk`` cycle reaches the ring registers just after
+       they perform a write and raise the acknowledge, and clears the
+       acknowledge before the node sees it. The node answers the error, so
+       an access was performed whose response carries the error, against
+       section 9.3, though the reset restores the register.
+     - minor
+     - Section 9.3 now says that no access is performed after the reset
+       whose response carries the error.
+     - ``formal/ring_abort_agrees.sby``
+   * - C6.4
+     - A reset of one ``clk`` cycle before the first byte, with that byte
+       less than 6 ``ring_clk`` cycles after the rise, between bytes or in
+       START: the node samples ``core_ready`` low and answers the error
+       without a request, or raises a request on its stale view that
+       reaches the unarmed registers, is never served, and is then
+       answered with the error. No register changes.
+     - none
+     - None needed.
+     - ``formal/ring_abort_agrees.sby``, ``+test=core_reset``
+   * - C6.5
+     - A reset of one ``clk`` cycle in RELEASE or during the response: the
+       access was performed before the reset, its normal response is sent
+       and the reset restores the register. The request is low, so the
+       registers are armed about 21 ns after the rise.
+     - none
+     - None needed.
+     - ``+test=core_reset``
+   * - C6.6
+     - No access in progress: the registers are armed by the 19th ``clk``
+       edge after the rise, or the 20th if the reset synchronizer resolves
+       late (22.2 ns). A first byte taken at the 6th ``ring_clk`` edge after
+       the rise has ``core_ready`` sampled at the 7th, at least 24 ns after
+       the rise, and is handled normally. At the 5th edge the sample can
+       come 20 ns after the rise, and either outcome of case 19 follows.
+     - none
+     - None needed.
+     - ``+test=core_reset``
+   * - C6.7
+     - Ring reset alone: the node's request falls, the registers stay armed
+       and end the handshake, and a write in progress may or may not take
+       effect. With a core reset as well, the request is low from the ring
+       reset on, so the quiet cycles run from the core's release, and an
+       access after the bounds of interface sections 5.1 and 5.2 is handled
+       normally.
+     - none
+     - None needed.
+     - ``+test=ring_reset``, ``+test=core_reset``
    * - G1
      - The top's analysis draws each bank's current at one point at its
        centre, so the bank's M6 straps near that point carry the whole

@@ -256,7 +256,7 @@ The invalidation port is listed in the following table.
      - in
      - 36
      - ``clk``
-     - last VPN of a range, inclusive, used by kind 4 only
+     - last VPN of a range, inclusive, not below ``tlbi_req_vpn``, used by kind 4 only
    * - ``tlbi_req_asid``
      - in
      - 16
@@ -513,7 +513,7 @@ its output register. The ports are listed in the following table.
      - out
      - 1
      - ``clk``
-     - the bank holds a splinter of a page larger than 4 KB
+     - set by the write of a splinter of a page larger than 4 KB, cleared only by ``tlbi_clear_all`` and reset
 
 The bank's pin budgets and clock insertion delay are given in the
 specification, section 13.3.
@@ -543,12 +543,13 @@ order of its requests. The two ports are independent, and their responses
 have no fixed order between them.
 
 A request accepted in cycle n (its C0) has ``rsp_valid`` in cycle n + 6 when
-it is uncontended, for all banks. A lookup is uncontended when no fill and
-no invalidation is in progress and the other port sends no request to the
-same bank. A fill dropped at the port is in progress only up to its check
-cycle, and it takes no bank slot. Requests of the other port to other banks do not change the
-latency. A contended lookup waits for its bank's slot, and its latency is
-then longer and not fixed.
+it is uncontended, for all banks. A lookup is uncontended when, from its
+acceptance to its response, no fill and no invalidation is in progress, no
+older request of its port waits for a slot, and the other port asks for no
+slot of the same bank in the lookup's C1. A fill dropped at the port is in
+progress only up to its check cycle, and it takes no bank slot. Requests of
+the other port to other banks do not change the latency. A contended lookup
+waits for its bank's slot, and its latency is then longer and not fixed.
 
 The response has ``hit`` 1 when an entry of the request's VPN is valid, has
 the request's regime and VMID and is global or has the request's ASID, and
@@ -569,10 +570,11 @@ the earliest otherwise, so the port accepts at most one fill every two
 cycles, and one every three cycles while the fills are written. An accepted fill that is not dropped writes one 4 KB entry into bank
 VPN[1:0], set VPN[8:2]. It replaces the entry of the same key if one is
 present (the entry that a lookup with the fill's VPN, ASID, VMID and regime
-would hit), else it takes a free way, else it evicts one entry of that set.
-The evicted entry is chosen by pseudo-LRU, which the testbench must not
-predict, except that it is not the entry written or hit last in that set. A
-fill into a set with a free way evicts nothing.
+would hit, whether or not an open invalidation filters that lookup), else it
+takes a free way, else it evicts one entry of that set. The evicted entry is
+the pseudo-LRU victim of the specification, section 4.2, so it is never the
+entry written or hit last in that set. A fill into a set with a free way
+evicts nothing.
 
 A fill that is not dropped is seen by each lookup accepted in or after the
 first cycle in which ``walk_fill_ready`` is high after the fill's acceptance.
@@ -590,18 +592,17 @@ accepted.
 
 While ``CONTROL[1]`` is set, every fill is accepted as above and dropped in
 its check cycle t+1, so it writes nothing and ``walk_fill_ready`` is high
-again in t+2. A dropped fill takes no bank slot. The ring registers perform
-a write to ``CONTROL`` in one ``clk`` cycle w, after the ``ring_clk`` edge
-that samples the request's last byte and before the edge that launches the
-response's first byte. A fill accepted in w or later is dropped when that
-write sets the bit and handled as above when it clears it. A fill accepted
-before w keeps the outcome of the bit's earlier value, including a fill
-that is still in the buffer or in a bank. At the ports the outcome
-therefore switches once among the fills accepted between those two edges,
-and fills outside that interval get the old and the new outcome. The core
-reset clears the bit. A ring reset alone does not change
-it, except that a write to ``CONTROL`` in progress may or may not take
-effect (section 5.2), which a read of ``CONTROL`` then tells.
+again in t+2. A dropped fill takes no bank slot. A write to ``CONTROL`` is
+performed in one ``clk`` cycle w, the access cycle of section 4.2. A fill
+accepted in w or later is dropped when that write sets the bit and handled
+as above when it clears it. A fill accepted before w keeps the outcome of
+the bit's earlier value, including a fill that is still in the buffer or in
+a bank. At the ports the outcome therefore switches once among the fills
+accepted between the two ``ring_clk`` edges that bound w, and fills outside
+that interval get the old and the new outcome. The core reset clears the
+bit. A ring reset alone does not change it, except that a write to
+``CONTROL`` in progress may or may not take effect (section 5.2), which a
+read of ``CONTROL`` then tells.
 
 3.4 Invalidations
 -----------------
@@ -622,25 +623,28 @@ never as written, and as a fill in progress only up to its check cycle.
    ``tlbi_done`` cycle, is never written. A matching fill that is offered in
    cycle a and not accepted then is accepted before the ``tlbi_done`` cycle.
 4. A fill accepted in or after cycle a that does not match is written as if
-   no invalidation were open and does not delay ``tlbi_done``. The one
-   exception is a fill with a size other than 0 that is written during an
-   address request at or before the edge that ends cycle d-2, where d is the
-   ``tlbi_done`` cycle. Its bank then sweeps all sets, and ``tlbi_done``
-   waits for that sweep.
+   no invalidation were open and does not delay ``tlbi_done``.
 
 Of the fills that match, only one offered in cycle a and not accepted then
 delays ``tlbi_done``, until it has been dropped. A matching fill first
 offered after cycle a never delays it, and it is written when it is
 accepted after the ``tlbi_done`` cycle. Such a fill comes from a walk that
-started after cycle a (section 3.3). With no fill in progress at acceptance
-and none offered in cycle a, ``tlbi_done`` comes 7 cycles after acceptance
-for kind 0 (and 5 to 7), and 9 cycles after acceptance for an address
-request while no bank holds a splinter of a large page in cycle a+1
-(``STATUS[4:1]`` all 0 then) and none is written up to the edge that ends
-cycle d-2. VMID, ASID and range requests, and address requests
-while any bank holds a large-page splinter, sweep all sets. Under the workload
-of the specification, section 8, such a sweep completes within 256 cycles of
-acceptance, and about 252 in the design.
+started after cycle a (section 3.3).
+
+VMID, ASID and range requests sweep all sets of every bank. An address
+request reads the one set of its address, except that each bank whose
+``large_held`` flag is set at or before the edge that ends cycle a+2 sweeps
+all of its sets, whether its splinters match or not. The flag is set by the
+write of a splinter of a large page (size other than 0) and stays set, even
+after its splinters are evicted or removed, until an invalidate-all or a
+core reset. A splinter written later does not make its bank sweep. With no
+fill in progress at acceptance and none offered in cycle a, ``tlbi_done``
+comes 7 cycles after acceptance for kind 0 (and 5 to 7), and 9 cycles after
+acceptance for an address request while no flag is set in cycle a+1
+(``STATUS[4:1]`` all 0 then). Under the workload of the specification,
+section 8, every invalidation completes within 256 cycles of acceptance. In
+the design a full sweep completes by cycle a+252, and an address request
+with a splinter written at the edge that ends a+1 or a+2 by cycle a+255.
 
 3.5 L2 fill bus
 ---------------
@@ -682,9 +686,10 @@ in which ``req_valid`` is high is that bank's slot t. The rules are:
    the copy returns a miss.
 6. A ``tlbi_clear_all`` pulse at t clears all valid flops and
    ``large_held`` at the edge that ends t + 1, and a lookup at t already
-   sees the cleared bits. Where the clear and a fill's valid bit meet on one
-   edge, the clear wins. ``large_held`` is set by the write of a fill with a
-   size other than 0.
+   sees the cleared bits. Where the clear and a fill's write meet on one
+   edge, the clear wins, for the valid bit and for ``large_held``.
+   ``large_held`` is set at the edge that ends t + 3 by a probe at t whose
+   fill has a size other than 0 and is not dropped.
 7. More than one matching way, or a matching way with a tag or data parity
    error, returns a miss with ``rsp_error`` and clears those ways. Both
    parities are checked in each way. The error takes precedence over the
@@ -740,14 +745,18 @@ A request with a hop count other than 0 is forwarded with the count less 1,
 and a response packet is forwarded unchanged. A forwarded byte leaves on
 ``ring_out`` one ``ring_clk`` cycle after it arrived.
 
-A request with hop count 0 is consumed. The node performs the access in the
+A request with hop count 0 is consumed. The node hands the access to the
 ``clk`` domain through a four-phase handshake and then sends its response.
-The response starts within 16 ``ring_clk`` cycles of the request's last byte,
-and in the design its first byte leaves 9 ``ring_clk`` cycles after the last
-byte of the request arrived.
-Only one request may be outstanding on the ring at a time. Bytes that arrive
-while the node holds a consumed request are discarded, and the node takes a
-new request whose first byte arrives after the last byte of its response has
+The node performs each access, read or write, in one ``clk`` cycle (the
+access cycle) between the ``ring_clk`` edge that samples the request's last
+byte and the edge that launches the response's first byte. The response
+starts within 16 ``ring_clk`` cycles of the request's last byte. In the
+design its first byte leaves 9 ``ring_clk`` cycles after the last byte of
+the request arrived when the core performs the access, and 3 to 9 cycles
+after it when the access is answered with the core-reset error. Only one
+request may be outstanding on the ring at a time. Bytes that arrive while
+the node holds a consumed request are discarded, and the node takes a new
+request whose first byte arrives after the last byte of its response has
 left ``ring_out``.
 
 A read returns error 0 and the register's value. A write returns error 0 and
@@ -779,8 +788,8 @@ reset. They are listed in the following table.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 0x48
-     - [7:4] banks (4), [3:0] ``WAYS`` (0x46 at 6 ways, 0x47 at 7)
+     - 0x40 + ``WAYS``
+     - [7:4] banks (4), [3:0] ``WAYS``
    * - 0x02
      - ``STATUS``
      - RO
@@ -790,7 +799,7 @@ reset. They are listed in the following table.
      - ``ERRORS``
      - RW, write clears
      - 0x00
-     - count of lookup responses with ``error`` set on either port, saturating at 255, cleared by a write of any value
+     - count of lookup responses with ``error`` set on either port, counted at the end of the response's ``rsp_valid`` cycle, saturating at 255, cleared by a write of any value
    * - 0x04
      - ``CONTROL``
      - RW
@@ -827,8 +836,8 @@ A core reset alone (``rst_n`` low) is seen at the ports as follows:
    ``tlbi_done``.
 4. After the reset all lookups miss (all valid bits are clear), the
    ``large_held`` flags are clear and the ring registers hold their reset
-   values, unless a ring write that overlaps the end of the reset returns
-   its normal response (section 6, case 19).
+   values, except for a ring write that takes effect under section 6,
+   case 19.
 5. A request in the first cycle in which a ready is high again is accepted
    and handled normally.
 6. An L2 fill transfer that enters in the cycle in which ``rst_n`` falls or
@@ -842,7 +851,10 @@ A core reset alone (``rst_n`` low) is seen at the ports as follows:
    ``l2_fill_out_data`` may change while the pipe is in reset.
 7. The ring keeps forwarding packets. An access whose first byte arrives at
    least 8 ``clk`` cycles after ``rst_n`` falls and whose response has left
-   ``ring_out`` before ``rst_n`` rises returns error 1 and data 0.
+   ``ring_out`` before ``rst_n`` rises returns error 1 and data 0. A ring
+   access whose first byte arrives 6 ``ring_clk`` cycles or more after both
+   the rise of ``rst_n`` and the last byte of the response to any access in
+   progress while ``rst_n`` was low is handled normally.
 
 5.2 Ring reset
 --------------
@@ -953,8 +965,7 @@ are cycles at the ports.
        offered after cycle a does not delay ``tlbi_done``, and when it is
        accepted after the ``tlbi_done`` cycle it is written. A fill that
        does not match is written normally and does not delay
-       ``tlbi_done``, except a splinter of a large page written during an
-       address request up to the edge that ends d-2 (section 3.4).
+       ``tlbi_done``.
    * - 12
      - fill and sweep on one set
      - A way written between the sweep's read and its clear is not cleared by
@@ -1001,8 +1012,10 @@ are cycles at the ports.
        5.1, item 7). A response is always sent. An access that overlaps the
        start of the core reset returns either its normal response or that
        error, and afterwards the registers hold their reset values. An
-       access that overlaps its end returns either that error and changes
-       no register, or its normal response and takes effect.
+       access that starts after ``rst_n`` falls and ends after it rises, or
+       starts after the rise but earlier than section 5.1, item 7 requires
+       for normal handling, returns either that error and changes no
+       register, or its normal response and takes effect.
    * - 20
      - ring reset during a ring access
      - The packet is dropped and gets no response. A write may or may not take

@@ -22,8 +22,9 @@ four times (``u_bank_nw``, ``u_bank_ne``, ``u_bank_sw``, ``u_bank_se``, with
 valid bits and pseudo-LRU state in flops, as the first-level TLB of the
 reference data cache with first-level TLB does with ``dtlb_valids``.
 
-The parameter ``WAYS`` (default 8) sets the ways per bank. Values from 6 to 8
-are accepted, and the entry count (4 x 128 x ``WAYS``) and macro count
+The top's parameter ``WAYS`` (default 8) sets the ways of its four banks,
+and the bank partition must be hardened with the same value. Values from 6
+to 8 are accepted, and the entry count (4 x 128 x ``WAYS``) and macro count
 (8 x ``WAYS``) follow it. Elaboration stops for any other value, because a
 generate branch then instantiates the undefined module
 ``stlb_ways_out_of_range``. As placed, the design holds about 64,700 cells
@@ -184,8 +185,8 @@ in slot t) reads the set like a lookup and chooses the way. The choice is, in
 order:
 
 1. the way that a lookup with the fill's key would hit (VPN, ASID, VMID and
-   regime, with the stored global bit), which keeps a key from being held
-   twice,
+   regime, with the stored global bit), whether or not an open invalidation
+   filters that lookup, which keeps a key from being held twice,
 2. else the lowest-numbered invalid way,
 3. else the pseudo-LRU victim of the set.
 
@@ -211,8 +212,10 @@ invalidate-all leaves the rows as they are. A row is updated, in slot order,
 by every fill write and by every lookup that hits in the bank. A lookup that
 is filtered or in error does not update it. A lookup while ``CONTROL[0]``
 disables lookups reads the bank as usual and updates the row when it would
-have hit. With fewer than eight ways the nodes whose
-upper branch holds no way read as 0, so an absent way is never the victim.
+have hit. The probe chooses from the valid and pseudo-LRU rows as updated
+at the edge that ends t+2, which hold the updates of every earlier slot of
+the bank. With fewer than eight ways the nodes whose upper branch holds no
+way read as 0, so an absent way is never the victim.
 
 4.3 Forwarding
 --------------
@@ -259,8 +262,8 @@ invalidation that is open in slot t or t+1 drops the fill. Any other
 invalidation first shows at the bank pins in the write slot t+2 or later.
 That slot carries no request, so its first sweep read in the bank comes in
 slot t+3 or later and reads the written way. Its ``tlbi_clear_all`` clears
-at the edge that ends t+3 or later, and where that clear and the fill's valid
-bit meet on one edge, the clear wins.
+at the edge that ends t+3 or later, and where that clear and the fill's write
+meet on one edge, the clear wins, for the valid bit and for ``large_held``.
 
 4.6 Walker rule
 ---------------
@@ -276,11 +279,10 @@ stale fill after ``tlbi_done``.
 ----------------
 
 ``CONTROL[1]`` disables fills, so that software can hold the TLB's content
-fixed while the walker keeps running. The bit is added to the routed top by
-ECO 1 (section 16.3). While it reads 1, the fill port accepts fills as
-before and drops every accepted fill in its check cycle, as if the fill
-matched an open invalidation. A dropped fill takes no bank slot and writes
-no entry, valid bit, pseudo-LRU row or ``large_held`` flag, and
+fixed while the walker keeps running. While it reads 1, the fill port still
+accepts fills and drops every accepted fill in its check cycle, as if the
+fill matched an open invalidation. A dropped fill takes no bank slot and
+writes no entry, valid bit, pseudo-LRU row or ``large_held`` flag, and
 ``walk_fill_ready`` is high again in the cycle after the check cycle. The
 port therefore accepts one fill every two cycles while the bit is set.
 Lookups and invalidations are not changed, and neither are the completion
@@ -356,18 +358,19 @@ that bank's ``large_held`` is clear in cycle a+1, and other banks with
 bank. VMID, ASID and range requests sweep all 128 sets of all four banks.
 
 The engine reads ``large_held`` when it starts the sweep in cycle a+1
-(section 5.4), which catches a splinter written at the acceptance edge. A
-fill probed in a-2 or later is written at the edge that ends a+1 or later,
-and its bank's ``large_held`` then rises after that read. The engine
-therefore also watches the flags while an address request is open, up to
-the cycle d-1 that loads the ``tlbi_done`` register. A bank
-whose flag is high in one of those cycles starts a sweep of all 128 sets,
-and ``tlbi_done`` waits for it. Every splinter written at or before the edge
-that ends d-2 has this effect, whether it matches or not. An address request
-that already sweeps another bank can therefore take up to about two sweep
-lengths. A flag that rises in cycle d is ignored. Its splinter was written
-at the edge that ends d-1 and probed in d-4, while the request was open, so
-it does not match (section 4.5).
+(section 5.4), which catches a splinter written at the acceptance edge, and
+watches the flags again in cycles a+2 and a+3. A bank that does not yet
+sweep all sets and finds its flag high in one of those two cycles is
+upgraded to a sweep of all 128 sets, and ``tlbi_done`` waits for it. Such a
+flag comes from a splinter probed in a-2 or a-1 and written at the edge that
+ends a+1 or a+2. The request was not yet open in the splinter's probe slot
+and the next, so the bank never compared it with the criterion. A fill
+probed in a or later is compared with the open criterion in its probe slot
+and the next and dropped if it matches (section 4.5), so a flag that rises
+from a+4 on is ignored, whether its splinter matches or not. A splinter
+written at or before the edge that ends a+2 therefore makes its bank sweep
+all sets, and one written later does not. Section 8 bounds the completion of
+such a request.
 
 5.4 Sweep
 ---------
@@ -433,10 +436,9 @@ the cycle after the first cycle in which all of the following hold:
 ``tlbi_done`` therefore comes 7 cycles after the last sweep read at the bank
 pins. With no fill in progress at acceptance and none offered in cycle a,
 invalidate-all completes 7 cycles after acceptance, an address request that
-reads one set 9 cycles after unless a splinter is written while it is open
-(section 5.3), and a full sweep about 252 cycles after (section 8), within
-the specification's 256. A fill counts as written at its write edge, so
-``tlbi_done`` can come in the cycle after that edge. A fill accepted in
+reads one set 9 cycles after, and a full sweep by cycle a+252 (section 8),
+within the specification's 256. A fill counts as written at its write edge,
+so ``tlbi_done`` can come in the cycle after that edge. A fill accepted in
 cycle a is not waited for, because its check cycle a+1 finds the
 invalidation open. It is dropped at the port if it matches, and otherwise
 it cannot hold a stale entry.
@@ -464,12 +466,13 @@ flag is set only in a+1, and the wider window of the offer hit (section
 A matching fill first offered after cycle a comes from a walk that started
 after acceptance, and it never delays completion. It is dropped when it is
 accepted in or before the ``tlbi_done`` cycle (section 4.5), and written
-when it is accepted later and ``CONTROL[1]`` reads 0 in its check cycle, which is correct because its walk read the page
-table after the invalidation was accepted. Fills offered after cycle a that
-do not match delay completion only through the address upgrade of section
-5.3. No stream of
-fills offered after cycle a can therefore hold off ``tlbi_done``, and the
-completion time is set by the sweep, the drain and the fills of cycle a.
+when it is accepted later and ``CONTROL[1]`` reads 0 in its check cycle,
+which is correct because its walk read the page table after the invalidation
+was accepted. A fill offered after cycle a that does not match does not
+delay completion either, because it is written at the edge that ends a+6 or
+later, after the watch of section 5.3. No stream of fills offered after
+cycle a can therefore hold off ``tlbi_done``, and the completion time is set
+by the sweep, the drain and the fills of cycle a.
 
 6 Error handling
 ================
@@ -524,12 +527,10 @@ order, the uncontended latency is 6 cycles for all banks, a fill that is not
 dropped is seen by later lookups as section 4.3 states, the guarantees
 of an invalidation hold, and an error always returns a miss with ``error``.
 The following orders are free: which request waits when two meet at one
-bank, the order of responses of different ports, the pseudo-LRU victim
-when lookups and a probe to one set meet within four cycles,
-whether a sweep runs ahead of its pace, and the exact cycle of
-``tlbi_done`` within its bound while a sweep or a fill is in progress
-(without them it is fixed, section 5.6). The interface specification gives the
-outcome of each collision at the ports.
+bank, the order of responses of different ports, whether a sweep runs ahead
+of its pace, and the exact cycle of ``tlbi_done`` within its bound while a
+sweep or a fill is in progress (without them it is fixed, section 5.6). The
+interface specification gives the outcome of each collision at the ports.
 
 8 Throughput
 ============
@@ -571,6 +572,14 @@ cycle must absorb those waits. The workload run of the testbench
 under these conditions. Without a sweep the rate is limited by the ports
 and their bank conflicts to about 1.75 lookups a cycle.
 
+A bank that an address request upgrades (section 5.3) starts its sweep of
+all sets late. The worst case is the bank of the address with its flag
+rising in a+3. Its one-set read in a+2 leaves it a credit of 20, which does
+not grow in a+3, where the bank is between its two sweeps, so the first read
+of the whole sweep is due in a+5. The 128th read then comes by a+247, a
+fill's write slot moves it to a+248, and ``tlbi_done`` comes by a+255. Every
+address request therefore also completes within 256 cycles of acceptance.
+
 The plan's pace of one set every 1.85 cycles (2.16 slots a cycle) left 1.84
 slots and was too tight. Each bank is asked for by a lookup in about 44% of
 cycles, so its free slots only just covered the pace, and a lagging sweep
@@ -581,7 +590,8 @@ With the sweep started in a+1 it completes 1,566 lookups per 1,000 cycles
 with sweeps of 251 cycles (run r11). The start and drain of 8 cycles is well
 below the 19 cycles that the plan held in reserve under the 256-cycle bound,
 which left room for the slower pace. The margins are thin on both sides, at
-4.4% on the lookup rate and 1.6% on the derived sweep bound.
+4.4% on the lookup rate, 1.6% on the derived sweep bound and one cycle on an
+upgraded address request.
 
 9 Clocks, resets and modes
 ==========================
@@ -653,8 +663,31 @@ testbench checks, is given in the interface specification.
 
 The ring node takes packets of three bytes on ``ring_clk``, forwards those
 meant for other nodes and performs the accesses meant for it in the ``clk``
-domain. The packet format and the register map are given in the interface
-specification.
+domain through the handshake of section 9.1. The packet format and the
+register map are given in the interface specification.
+
+After a core reset the ring registers are not armed, and take no request,
+until the synchronized request (``access_req`` through the two-flop
+synchronizer on ``clk``) has been low for 15 consecutive ``clk`` cycles.
+Until then ``core_ready`` stays low, and the node answers every access with
+error 1 and data 0. The node can still raise its request up to two
+``ring_clk`` cycles after ``core_ready`` falls, on the high held in its own
+synchronizer, and that request reaches the ring registers up to four
+``clk`` cycles later, 11.2 ``clk`` cycles in all. The registers are
+therefore never armed when such a request arrives, so the node's abort and
+the registers' service always agree, and no access is performed after the
+reset whose response carries the error.
+
+The rise of ``rst_n`` reaches the ring registers after three ``clk`` edges,
+and with the request low their 15 quiet cycles end by the 19th ``clk`` edge
+after the rise (21.1 ns). A request that is high through the reset holds
+them unarmed until the node, seeing ``core_ready`` low, drops it and answers
+that access with the error, and they then end within 20 ``clk`` cycles
+(22.2 ns) of the drop. The node's synchronizer samples ``core_ready`` for an
+access at the ``ring_clk`` edge after the one that takes the first byte, so
+an access whose first byte arrives 6 ``ring_clk`` cycles (24 ns) or more
+after both the rise and the last byte of the response to any access in
+progress while ``rst_n`` was low is handled normally.
 
 10 Scan
 =======
@@ -1039,18 +1072,17 @@ model and the testbench only.
 The cycle model holds one bank with two sets of two ways, and its address
 invalidation always names a set of that bank. Its only splinters are of the
 invalidated ASID and match the address request, so the watch of
-``large_held`` while a request is open and the rise ignored in the
-``tlbi_done`` cycle (section 5.3) are checked by the testbench only. The
-other banks only lengthen the open window, in which every new fill and
-lookup is compared. Lookups
-start at the bank pins, without skid buffers or port arbitration, and only
-lookups of the invalidated ASID are followed. The model takes one passed-over
-slot as the sweep pace and lets lookups pass over a waiting probe at most
-twice, where the design uses one set every 1.9 cycles and 4. Its sweep starts
-in a+1 like the design's, but the pace count starts at zero there, so its
-first read is due in a+3. The design's is due in a+2 and goes ahead of a
-waiting probe or lookup. Two sets stand for 128, which keeps the cases of the
-last set of a sweep.
+``large_held`` in cycles a+2 and a+3 (section 5.3) is checked by the
+testbench only. The other banks only lengthen the open window, in which
+every new fill and lookup is compared. Lookups start at the bank pins,
+without skid buffers or port arbitration, and only lookups of the
+invalidated ASID are followed. The model takes one passed-over slot as the
+sweep pace and lets lookups pass over a waiting probe at most twice, where
+the design uses one set every 1.9 cycles and 4. Its sweep starts in a+1 like
+the design's, but the pace count starts at zero there, so its first read is
+due in a+3. The design's is due in a+2 and goes ahead of a waiting probe or
+lookup. Two sets stand for 128, which keeps the cases of the last set of a
+sweep.
 
 The cycle model differs from the RTL in three details, and none of them
 weakens its result. The model captures only the open bit, in C2, while the
@@ -1203,7 +1235,7 @@ specification where it belongs, as the following table shows.
    * - only a matching fill offered in cycle a and not accepted then holds
        ``tlbi_done``, until the port drops it
      - section 5.6
-   * - ``large_held`` is watched after acceptance
+   * - ``large_held`` is read in a+1 and watched in a+2 and a+3
      - section 5.3
    * - a fill in the buffer in cycle a, including one in its check cycle,
        counts as older, a fill accepted in cycle a does not, and a fill
@@ -1223,19 +1255,21 @@ specification where it belongs, as the following table shows.
 
 The RTL was frozen at commit be37908, whose last change holds the readies
 through a core reset of one cycle (interface section 5.1). From then on an
-RTL change needs a reason from a report, a review or a failing test. Two
-such changes followed, both in the top only. Run r08 showed the walker's
-pins reaching ``tlbi_done`` and the fill buffer through the offer compare,
-which missed setup, so the offer is registered and compared a cycle later
-(commits d9e249f and f18503c, design review rows C2 to C2.7). Run r10
-showed the invalidation request pins reaching the sweep registers through
-the kind decode, 9.8 ps short at SS after three attempts in the flow, so the
-sweep starts a cycle later from the criterion registers (section 5.4,
-design review rows C3 to C3.5). A mutant that inverted the bank's response
-valid flop survived because nothing read that output, so the flop and its
-pin were removed from the bank (section 3). The following table records the sizes that the synthesis and
-floorplan give, the top's from commit 4394526 (change C3) and the bank's
-from be37908, which neither change alters.
+RTL change needs a reason from a report, a review or a failing test. Run r08
+showed the walker's pins reaching ``tlbi_done`` and the fill buffer through
+the offer compare, which missed setup, so the offer is registered and
+compared a cycle later (commits d9e249f and f18503c, design review rows C2
+to C2.7). Run r10 showed the invalidation request pins reaching the sweep
+registers through the kind decode, 9.8 ps short at SS after three attempts
+in the flow, so the sweep starts a cycle later from the criterion registers
+(section 5.4, design review rows C3 to C3.5). A mutant that inverted the
+bank's response valid flop survived because nothing read that output, so the
+flop and its pin were removed from the bank (section 3). The top also passes
+its ``WAYS`` to the banks (section 1), holds the fill disable (section 4.7),
+watches ``large_held`` in a+2 and a+3 only (section 5.3) and keeps the ring
+registers unarmed for 15 quiet cycles after a core reset (section 9.3). The following table records the sizes that the
+synthesis and floorplan give, the top's from commit 4394526 (change C3) and
+the bank's from be37908.
 
 =====================================  ======================================================
 Item                                   Value
@@ -1342,37 +1376,7 @@ even pitch of eight such cells lay up to 31.9 um from a spare (run r13).
 16.3 ECO 1
 ----------
 
-ECO 1 adds the fill disable of section 4.7 to the routed top without a new
-base layer. The base, with its RTL and scripts, stays as it is, so that make
-rebuilds its database, and the change lives in ``eco/eco1``. The RTL and
-testbench changes are patches that make applies to a copy of the sources.
-The patched RTL is synthesized by the top's own script, and that netlist is
-the reference of the ECO's equivalence check. The ECO stage opens the base's
-final database with its extracted parasitics, wires spare cells and
-reroutes the nets that gain or lose a pin. No cell is added, removed or
-moved.
-
-Synthesis keeps register names but not the names of the nets between them,
-so the stage taps the base netlist at nets found by function. Each net is
-given as a function of named registers and is searched for in the fan-in
-cone of a named register's D pin, and the stage stops if one is not found.
-The following table lists the registers whose next state changes, with K
-standing for ``checking`` and ``CONTROL[1]`` both set.
-
-=============================  =================================================  ==========================
-Register                       Next state after ECO 1                             Taps
-=============================  =================================================  ==========================
-``CONTROL[1]`` (spare flop)    core reset clear, else the write data on a write   write strobe, data bit 1,
-                               to ``CONTROL``, else held                          core reset copy
-``result_data[1]``             as before, or the bit's next value on an access    access, address decode
-                               to ``CONTROL``
-``u_fill_port.offered``        as before, and cleared when K                      its D net
-``u_tlbi_engine.old_held``     as before, and cleared when K                      its D net
-``u_tlbi_engine.stale_offer``  as before, and cleared when K                      its D net
-``walk_fill_ready``            as before, or set when K outside the ready reset    ready reset
-=============================  =================================================  ==========================
-
-The last four rows are the loads of the fill port's drop signal, to which
-K is added. The offer hit itself is not changed, because the engine reads it
-for completion. The gates come from the nearest free spares of their kind,
-and the run record lists each spare taken with its distance to its pins.
+The fill disable of section 4.7 was first made as ECO 1, a metal-only
+change of the routed top built from spare cells. Its patches and stage stay
+in ``eco/eco1``, outside the build, and run at commit cb2dbea. The base
+layout contains the fill disable.

@@ -36,6 +36,8 @@ proofs:
 	$(call sby_run,bank_sweep_valid,reach,PASS)
 	$(call sby_run,bank_reset_response,func,PASS)
 	$(call sby_run,bank_reset_response,reach,PASS)
+	$(call sby_run,ring_abort_agrees,func,PASS)
+	$(call sby_run,ring_abort_agrees,reach,PASS)
 
 # ---------------------------------------------------------------- bad inputs, which must fail
 proofs-selftest:
@@ -43,3 +45,4 @@ proofs-selftest:
 	$(call sby_run,ring_result_error,free,FAIL)
 	$(call sby_run,bank_fill_drop,free,FAIL)
 	$(call sby_run,bank_sweep_valid,free,FAIL)
+	$(call sby_run,ring_abort_agrees,rearm,FAIL)

@@ -80,6 +80,8 @@ module ring_harness
     .result_data    (result_data)
   );
 
+  // fill_disable is left open, so that the harness also takes the ring
+  // registers from before that port was added.
   stlb_ring_regs u_ring_regs (
     .clk            (clk),
     .rst_n          (core_rst_n[1]),

@@ -55,8 +55,16 @@ package stlb_model;
 
   typedef enum int {
     FILL_WRITTEN,
-    FILL_DROPPED
+    FILL_DROPPED,
+    FILL_UNDECIDED
   } fill_outcome_t;
+
+  typedef struct {
+    translation_t offered;
+    translation_t stored;
+    bit           corrupt;
+    longint       accepted;
+  } held_fill_t;
 
   // ---------------------------------------------------------------- addressing
   function automatic int bank_of(logic [VPN_BITS-1:0] vpn);
@@ -88,6 +96,42 @@ package stlb_model;
     logic [VPN_BITS-1:0] low;
     low = (VPN_BITS'(1) << page_shift(size)) - VPN_BITS'(1);
     return vpn | low;
+  endfunction
+
+  // ---------------------------------------------------------------- pseudo-LRU tree
+  // Node 0 splits the halves, nodes 1 and 2 the pairs of each half and
+  // nodes 3 to 6 the ways of each pair. A node whose upper branch holds no
+  // way is not stored and reads 0.
+  function automatic bit plru_node_stored(int node, int ways);
+    if (node == 0) return ways > 4;
+    if (node <= 2) return ways > 4 * (node - 1) + 2;
+    return ways > 2 * (node - 3) + 1;
+  endfunction
+
+  function automatic logic [6:0] plru_stored(logic [6:0] row, int ways);
+    for (int node = 0; node < 7; node++) begin
+      if (!plru_node_stored(node, ways)) row[node] = 1'b0;
+    end
+    return row;
+  endfunction
+
+  function automatic int plru_victim(logic [6:0] row, int ways);
+    int way;
+    row = plru_stored(row, ways);
+    way = row[0] ? 4 : 0;
+    if (row[1 + way / 4]) way += 2;
+    if (row[3 + way / 2]) way += 1;
+    return way;
+  endfunction
+
+  // An access points every node on the way's path away from it.
+  function automatic logic [6:0] plru_touch(logic [6:0] row, int way, int ways);
+    logic [2:0] bits;
+    bits               = 3'(way);
+    row[0]             = ~bits[2];
+    row[1 + bits[2]]   = ~bits[1];
+    row[3 + bits[2:1]] = ~bits[0];
+    return plru_stored(row, ways);
   endfunction
 
   // ---------------------------------------------------------------- matching rules
@@ -279,6 +323,13 @@ package stlb_model;
     longint             disable_change_from;
     longint             disable_change_to;
 
+    // fill disable, CONTROL[1], and the fills that a write in flight leaves open
+    bit                 fill_disable;
+    bit                 control_pending;
+    logic [7:0]         control_data;
+    held_fill_t         undecided[$];
+    bit                 resolving;
+
     // ring registers
     logic [7:0]         scratch;
     logic [7:0]         control;
@@ -294,8 +345,18 @@ package stlb_model;
     int                 fills_dropped;
 
     function new(int ways);
+      if (ways < 6 || ways > 8) $error("stlb_reference: %0d ways, 6 to 8 are supported", ways);
       this.ways = ways;
       reset();
+    endfunction
+
+    // victim and update of a pseudo-LRU row at this number of ways
+    function int victim(logic [6:0] row);
+      return plru_victim(row, ways);
+    endfunction
+
+    function logic [6:0] touch(logic [6:0] row, int way);
+      return plru_touch(row, way, ways);
     endfunction
 
     // ---------------------------------------------------------- core reset
@@ -307,6 +368,11 @@ package stlb_model;
       disable_after       = 1'b0;
       disable_change_from = NEVER;
       disable_change_to   = NEVER;
+      fill_disable        = 1'b0;
+      control_pending     = 1'b0;
+      control_data        = 8'h00;
+      resolving           = 1'b0;
+      undecided.delete();
       scratch             = 8'h00;
       control             = 8'h00;
       errors              = 8'h00;
@@ -353,6 +419,19 @@ package stlb_model;
       foreach (records[index]) begin
         if (!invalidation_hits(records[index].request, offered)) continue;
         if (accepted_cycle >= records[index].accepted && accepted_cycle <= records[index].done) begin
+          fills_dropped++;
+          return FILL_DROPPED;
+        end
+      end
+
+      // A write that changes CONTROL[1] takes effect in an access cycle that
+      // the ports do not show, so walk_fill_ready decides the fills meanwhile.
+      if (!resolving) begin
+        if (control_pending && control_data[1] != fill_disable) begin
+          undecided.push_back('{offered, stored, corrupt, accepted_cycle});
+          return FILL_UNDECIDED;
+        end
+        if (fill_disable) begin
           fills_dropped++;
           return FILL_DROPPED;
         end
@@ -417,6 +496,19 @@ package stlb_model;
 
     function bit fills_unseen();
       return unseen.size() > 0;
+    endfunction
+
+    // The oldest undecided fill, dropped or written as the port showed.
+    function void fill_resolve(bit dropped);
+      held_fill_t held;
+      if (undecided.size() == 0) return;
+      held = undecided.pop_front();
+      if (dropped) fills_dropped++;
+      else begin
+        resolving = 1'b1;
+        void'(fill(held.offered, held.stored, held.corrupt, held.accepted));
+        resolving = 1'b0;
+      end
     endfunction
 
     // ---------------------------------------------------------- invalidation
@@ -503,16 +595,20 @@ package stlb_model;
       end
     endfunction
 
-    // ---------------------------------------------------------- lookup disable
-    function void control_change_started(longint cycle);
+    // ---------------------------------------------------------- CONTROL writes
+    function void control_change_started(longint cycle, logic [7:0] data);
       disable_before      = disable_after;
       disable_change_from = cycle;
       disable_change_to   = NEVER;
+      control_pending     = 1'b1;
+      control_data        = data;
     endfunction
 
     function void control_change_settled(longint cycle);
       disable_after     = control[0];
       disable_change_to = cycle;
+      fill_disable      = control[1];
+      control_pending   = 1'b0;
     endfunction
 
     // 0 enabled, 1 disabled, 2 either
@@ -647,7 +743,7 @@ package stlb_model;
           read_data = errors;
         end
         RING_REG_CONTROL: begin
-          if (write) control = {7'b0, write_data[0]};
+          if (write) control = {6'b0, write_data[1:0]};
           read_data = control;
         end
         RING_REG_SCRATCH: begin

@@ -26,8 +26,7 @@ FLAT_CASES      := $(wildcard tests/cases/flat_*.sh)
 
 .PHONY: checks bank-floorplan-check top-floorplan-check x-check bank-scan-flush top-scan-flush \
         slvt-check flat-timing checks-selftest floorplan-check-selftest x-check-selftest \
-        scan-flush-selftest slvt-check-selftest flat-timing-selftest nested-drc-check nested-drc-selftest \
-        eco1-checks eco1-scan-flush eco1-slvt-check eco1-flat-timing eco1-nested-drc-check
+        scan-flush-selftest slvt-check-selftest flat-timing-selftest nested-drc-check nested-drc-selftest
 
 # Flat timing and the nested DRC check read the sign-off run folders, so
 # they stand apart from the checks on the databases.
@@ -176,27 +175,3 @@ nested-drc-selftest:
 	  || grep -q '^NESTED DRC FAIL' $(CHECKS_CASES)/nested_drc_outside.log \
 	  || { echo "nested-drc-selftest: nested_drc_outside failed otherwise"; exit 1; }
 	@echo "nested-drc-selftest: nested_drc_outside caught, $$(grep '^FAIL' $(CHECKS_CASES)/nested_drc_outside.log)"
-
-# ---------------------------------------------------------------- the top after ECO 1
-# The chains, the SLVT share, flat timing and the DRC markers over the
-# SRAMs are checked again on the ECO'd top. The floorplan rules read the
-# placed base, which the ECO does not change.
-ECO1_FINAL := build/eco1/6_final.odb
-
-eco1-checks: eco1-scan-flush eco1-slvt-check
-
-eco1-scan-flush: $(BANK_FINAL) $(ECO1_FINAL)
-	$(call check_run,eco1_scan_flush,BANK_DB=$(BANK_FINAL) TOP_DB=$(ECO1_FINAL) \
-	  CHECK_BUILD=$(CHECKS_BUILD)/eco1 bash scripts/scan_flush.sh stlb)
-
-eco1-slvt-check: $(BANK_FINAL) $(ECO1_FINAL)
-	$(call check_run,eco1_slvt_check,SLVT_INPUTS="$(BANK_FINAL)*4 $(ECO1_FINAL)" \
-	  $(CHECK_OPENROAD) scripts/slvt_share.tcl)
-
-eco1-flat-timing:
-	@FLAT_TOP_OUT=build/signoff/stlb_eco1 FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_eco1 bash scripts/flat_timing.sh
-
-eco1-nested-drc-check:
-	$(call check_run,eco1_nested_drc,klayout -zz -rd gds=build/eco1/6_final.gds \
-	  -rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
-	  -rd rules=$(NESTED_DRC_RULES) -r scripts/check_nested_drc.py -rd drc=build/signoff/stlb_eco1/drc)

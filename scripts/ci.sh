@@ -11,7 +11,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early eco1_function)
+steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early bench_ways)
 
 # ---------------------------------------------------------------- step runner
 # Each step keeps its log, its exit status and its wall time. signoff exits
@@ -65,14 +65,10 @@ step top_early signoff run signoff/stlb.toml -j 4 --early build/stlb/1_synth.v
 
 wait
 
-# ---------------------------------------------------------------- ECO 1 function
-# The proof of the patched ring registers, then the patched copy's bench,
-# coverage and mutants, with every core once the base's runs are over.
-eco1_function() {
-  make eco1-sources eco1-proofs && signoff run signoff/stlb_eco1.toml -j 15 \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
-}
-step eco1_function eco1_function
+# ---------------------------------------------------------------- other accepted way counts
+# sign-off's bench keeps the default parameters, so the bench is built
+# again here at six and seven ways.
+step bench_ways bash scripts/bench_ways.sh
 
 # ---------------------------------------------------------------- summary
 # A step with no status never finished, and counts as failed.

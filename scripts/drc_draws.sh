@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # drc_draws.sh
-# Further sign-off DRC draws of the bank and the released top
+# Further sign-off DRC draws of the bank and the top
 # ============================================================================
 
 # Sign-off's DRC checks a drawn share of a level's windows. The release
@@ -16,7 +16,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 seeds=(21 22 23 24)
-levels=(stlb_bank stlb_eco1)
+levels=(stlb_bank stlb)
 out=build/drc_seeds
 jobs=${DRC_JOBS:-3}
 mkdir -p "$out"

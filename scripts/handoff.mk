@@ -22,7 +22,7 @@ HANDOFF_ENV      := HANDOFF_DIR=$(HANDOFF)
 # The sources are the final stage's files. They are hashed, never made
 # here, so that a hand-off never starts a flow stage.
 HANDOFF_BANK_DB  ?= $(BANK_BUILD)/6_final.odb
-HANDOFF_TOP_DB   ?= build/eco1/6_final.odb
+HANDOFF_TOP_DB   ?= $(TOP_BUILD)/6_final.odb
 HANDOFF_BANK_SRC  = $(foreach suffix,odb gds v spef,$(basename $(HANDOFF_BANK_DB)).$(suffix))
 HANDOFF_TOP_SRC   = $(foreach suffix,odb gds v spef,$(basename $(HANDOFF_TOP_DB)).$(suffix))
 

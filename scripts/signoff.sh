@@ -49,27 +49,19 @@ step bank_signoff signoff run signoff/stlb_bank.toml -j 6 --record &
 step top_build make bank-views top-final top-power-sources
 wait
 
-# ---------------------------------------------------------------- ECO 1
-# The ECO starts from the base top's final database, and its sign-off runs
-# once the base top's has finished, beside the own checks.
-step top_signoff signoff run signoff/stlb.toml -j 7 --record &
-step eco1_build make eco1-synth eco1-final eco1-sources
-wait
-step eco1_signoff signoff run signoff/stlb_eco1.toml -j 9 --record &
-
 # ---------------------------------------------------------------- own checks
 # The scan flushes, four-state check, SLVT share, floorplan rules and pin
-# order read the databases, and run beside the ECO's sign-off. Flat timing,
+# order read the databases, and run beside the top's sign-off. Flat timing,
 # the DRC markers over the banks' SRAMs and their bad inputs read the
 # sign-off run folders, so they come last.
-step checks make checks eco1-checks
+step top_signoff signoff run signoff/stlb.toml -j 9 --record &
+step checks make checks
 wait
-# Four further DRC draws of the bank and of the released top, beside the
-# checks that read the sign-off folders.
+# Four further DRC draws of each level, beside the checks that read the
+# sign-off folders.
 step drc_draws bash scripts/drc_draws.sh &
 step flat_timing make flat-timing
-step eco1_flat_timing make eco1-flat-timing
-step nested_drc make nested-drc-check eco1-nested-drc-check
+step nested_drc make nested-drc-check
 step checks_selftest make checks-selftest
 wait
 
@@ -82,7 +74,7 @@ for status in "$out"/*.status; do
     echo "failed: $name"
   fi
 done
-for name in bank_signoff top_signoff eco1_signoff; do
+for name in bank_signoff top_signoff; do
   grep -E '^SIGNOFF' "$out/$name.log" | sed "s|^|$name: |"
 done
 echo "signoff: $failed steps failed"

@@ -5,31 +5,33 @@
 
 `timescale 1ns/1ps
 
-module stlb_tb;
+module stlb_tb #(
+  parameter int WAYS = 8
+);
 
   import stlb_pkg::*;
   import stlb_model::*;
 
   // ---------------------------------------------------------------- limits of the specification
-  localparam int WAYS_EXPECTED  = 8;
-  localparam int PLRU_SETS [6]  = '{0, 37, 64, 95, 102, 127};
-  localparam int LATENCY        = 6;
-  localparam int SWEEP_LIMIT    = 256;
-  localparam int SWEEP_READS    = 128;
-  localparam int SHORT_LIMIT    = 24;
-  localparam int DONE_ALL       = 7;
-  localparam int DONE_ONE_SET   = 9;
-  localparam int SWEEP_SHORTEST = DONE_ONE_SET + SWEEP_READS - 1;
-  localparam int RING_REPLY     = 16;
-  localparam int READY_FALL     = 4;
-  localparam int READY_HOLD     = 3;
-  localparam int READY_RISE     = 10;
-  localparam int RING_QUIET     = 4;
-  localparam int RING_RESTART   = 6;
-  localparam int RING_CORE_WAIT = 8;
-  localparam int L2_LOSS_FROM   = 2;
-  localparam int L2_LOSS_TO     = 10;
-  localparam int WORKLOAD_RATE  = 1500;
+  localparam int PLRU_SETS [6]     = '{0, 37, 64, 95, 102, 127};
+  localparam int LATENCY           = 6;
+  localparam int SWEEP_LIMIT       = 256;
+  localparam int SWEEP_READS       = 128;
+  localparam int SHORT_LIMIT       = 24;
+  localparam int DONE_ALL          = 7;
+  localparam int DONE_ONE_SET      = 9;
+  localparam int SWEEP_SHORTEST    = DONE_ONE_SET + SWEEP_READS - 1;
+  localparam int RING_REPLY        = 16;
+  localparam int READY_FALL        = 4;
+  localparam int READY_HOLD        = 3;
+  localparam int READY_RISE        = 10;
+  localparam int RING_QUIET        = 4;
+  localparam int RING_RESTART      = 6;
+  localparam int RING_CORE_WAIT    = 8;
+  localparam int RING_CORE_RESTART = 6;
+  localparam int L2_LOSS_FROM      = 2;
+  localparam int L2_LOSS_TO        = 10;
+  localparam int WORKLOAD_RATE     = 1500;
 
   // ---------------------------------------------------------------- bench settings
   localparam int STALL_LIMIT    = 400;
@@ -147,7 +149,15 @@ module stlb_tb;
     end
   end
 
+  // The design keeps its default WAYS in the sign-off bench. The builds of
+  // scripts/bench_ways.sh define STLB_BENCH_WAYS and set both values.
+`ifdef STLB_BENCH_WAYS
+  stlb #(
+    .WAYS (WAYS)
+  ) dut (
+`else
   stlb dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .ring_clk          (ring_clk),
@@ -364,6 +374,7 @@ module stlb_tb;
   longint             ring_rise = NEVER;
   bit                 ring_silent = 1'b0;
   bit                 ring_initial = 1'b1;
+  bit                 ring_direct = 1'b0;
 
   page_t              pages[PAGES];
   walk_t              walks[$];
@@ -461,6 +472,12 @@ module stlb_tb;
       if (index >= 0 && history_bank[port][int'(index % HISTORY)] == bank + 1) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // a cycle relative to an acceptance cycle a
+  function automatic string cycle_text(longint offset);
+    if (offset < 0) return $sformatf("a-%0d", -offset);
+    return $sformatf("a+%0d", offset);
   endfunction
 
   // ---------------------------------------------------------------- reset phases
@@ -850,10 +867,6 @@ module stlb_tb;
   function automatic fill_outcome_t settle_fill(fill_request_t request, longint accepted);
     fill_outcome_t outcome;
     outcome = model.fill(request.offered, request.stored, request.corrupt, accepted);
-    if (tlbi_open && tlbi_current.request.kind == TLBI_ADDRESS && request.offered.size != 3'd0 && outcome != FILL_DROPPED) begin
-      tlbi_current.expect_length = 0;
-      tlbi_current.expect_exact  = 0;
-    end
     if (request.page >= 0) begin
       if (outcome == FILL_WRITTEN) begin
         pages[request.page].state = PAGE_PRESENT;
@@ -1245,17 +1258,20 @@ module stlb_tb;
     end
   endfunction
 
+  // ring_direct hands the inputs to a test that drives them off this edge
   always @(negedge ring_clk) begin
     #(0.001);
-    if (ring_send_queue.size() > 0) begin
-      logic [8:0] item;
-      item          = ring_send_queue.pop_front();
-      ring_in_valid = item[8];
-      ring_in_data  = item[7:0];
-    end
-    else begin
-      ring_in_valid = 1'b0;
-      ring_in_data  = 8'($urandom);
+    if (!ring_direct) begin
+      if (ring_send_queue.size() > 0) begin
+        logic [8:0] item;
+        item          = ring_send_queue.pop_front();
+        ring_in_valid = item[8];
+        ring_in_data  = item[7:0];
+      end
+      else begin
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'($urandom);
+      end
     end
   end
 
@@ -1416,7 +1432,7 @@ module stlb_tb;
     bit           control_write;
 
     control_write = write && (address == RING_REG_CONTROL) && !core_reset;
-    if (control_write) model.control_change_started(cycle);
+    if (control_write) model.control_change_started(cycle, data);
     ring_send({1'b0, write, 6'd0}, address, write ? data : 8'($urandom), last_cycle, first_clk);
     ring_wait_packet(RING_REPLY + 8, got, packet);
     if (!got) begin
@@ -1598,13 +1614,27 @@ module stlb_tb;
   // ================================================================ tests
 
   // ---------------------------------------------------------------- full table
-  // Hits on ways v ^ 1, v ^ 2 and v ^ 4, in that order, point every node of a
-  // reset row at way v. The victims of neighbouring sets differ by 3, so that
+  // Hits on a way beside v, on a way of the other pair of its half and on a
+  // way of the other half, in that order, point every stored node of a row
+  // at way v. A level whose other branch holds no way has no stored node
+  // and takes no hit. The victims of neighbouring sets differ by 3, so that
   // a row written with its neighbour's update names another way.
-  localparam logic [2:0] VICTIM_HITS [3] = '{3'd1, 3'd2, 3'd4};
+  function automatic void victim_hits(int victim, ref int hits[$]);
+    int way;
+    hits.delete();
+    for (int level = 1; level <= 4; level *= 2) begin
+      for (int offset = 0; offset < level; offset++) begin
+        way = victim ^ level ^ offset;
+        if (way < WAYS) begin
+          hits.push_back(way);
+          break;
+        end
+      end
+    end
+  endfunction
 
   function automatic logic [2:0] table_victim(int set, int bank);
-    return 3'((3 * set + 5 * bank + 1) % WAYS_EXPECTED);
+    return 3'((3 * set + 5 * bank + 1) % WAYS);
   endfunction
 
   function automatic bit table_evicted(int position);
@@ -1621,8 +1651,9 @@ module stlb_tb;
     translation_t entry;
     lookup_key_t  key;
     int           index;
+    int           hits[$];
 
-    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
       for (int set = 0; set < SETS; set++) begin
         for (int bank = 0; bank < BANKS; bank++) table_entries.push_back(random_entry(bank, set));
       end
@@ -1639,10 +1670,9 @@ module stlb_tb;
     // each set its own victim, a miss leaves it, and one more fill evicts it
     for (int set = 0; set < SETS; set++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        logic [2:0] victim;
-        victim = table_victim(set, bank);
-        foreach (VICTIM_HITS[hit]) begin
-          index = int'(victim ^ VICTIM_HITS[hit]) * SETS * BANKS + set * BANKS + bank;
+        victim_hits(int'(table_victim(set, bank)), hits);
+        foreach (hits[hit]) begin
+          index = hits[hit] * SETS * BANKS + set * BANKS + bank;
           expect_hit((set + bank) % 2, table_entries[index]);
         end
         expect_miss((set + bank) % 2, key_of(random_entry(bank, set)));
@@ -1672,7 +1702,7 @@ module stlb_tb;
     settle(4);
 
     // near misses in every way of every bank
-    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int sample = 0; sample < 3; sample++) begin
           index = (way * SETS + ($urandom % SETS)) * BANKS + bank;
@@ -1921,6 +1951,9 @@ module stlb_tb;
     int           evicted;
     int           protect;
 
+    // more keys than ways in one set after the core reset
+    test_ways();
+
     // exact pseudo-LRU victims from reset rows
     for (int bank = 0; bank < BANKS; bank++) begin
       foreach (PLRU_SETS[index]) plru_trial(bank, PLRU_SETS[index], 2);
@@ -2000,10 +2033,10 @@ module stlb_tb;
       int set;
       set = $urandom % SETS;
       set_entries.delete();
-      for (int index = 0; index < 6; index++) set_entries.push_back(random_entry(bank, set));
+      for (int index = 0; index < WAYS - 2; index++) set_entries.push_back(random_entry(bank, set));
       foreach (set_entries[index]) fill(set_entries[index]);
       for (int index = 0; index < 30; index++) begin
-        lookup(index % 2, key_of(set_entries[index % 6]));
+        lookup(index % 2, key_of(set_entries[index % (WAYS - 2)]));
         wait_cycles(1);
       end
       settle(2);
@@ -2079,20 +2112,20 @@ module stlb_tb;
 
     // a full set evicts one entry, never the one written or hit last
     clear_all();
-    for (int round = 0; round <= WAYS_EXPECTED; round++) begin
+    for (int round = 0; round <= WAYS; round++) begin
       int set;
       int bank;
       bank = round % BANKS;
       set  = 100 + round;
       set_entries.delete();
-      for (int index = 0; index < WAYS_EXPECTED; index++) set_entries.push_back(random_entry(bank, set));
+      for (int index = 0; index < WAYS; index++) set_entries.push_back(random_entry(bank, set));
       foreach (set_entries[index]) begin
         fill(set_entries[index]);
         settle(2);
       end
       check_entries(set_entries, 1'b1);
-      protect = WAYS_EXPECTED - 1;
-      if (round < WAYS_EXPECTED) begin
+      protect = WAYS - 1;
+      if (round < WAYS) begin
         protect = round;
         probe_hit(0, set_entries[protect]);
       end
@@ -2114,7 +2147,7 @@ module stlb_tb;
         end
       end
       if (evicted < 0) fail("fill into a full set evicted nothing");
-      if (evicted == protect) fail($sformatf("fill evicted the entry %s last", round < WAYS_EXPECTED ? "hit" : "written"));
+      if (evicted == protect) fail($sformatf("fill evicted the entry %s last", round < WAYS ? "hit" : "written"));
       foreach (set_entries[index]) model.resolve(key_of(set_entries[index]), index != evicted, cycle);
       if (evicted == 0) probe_miss(1, key_of(set_entries[0]));
       else probe_hit(1, set_entries[0]);
@@ -2128,34 +2161,25 @@ module stlb_tb;
 
   // ---------------------------------------------------------------- pseudo-LRU
   function automatic int plru_victim(logic [6:0] row);
-    int way;
-    way = row[0] ? 4 : 0;
-    if (row[1 + way / 4]) way += 2;
-    if (row[3 + way / 2]) way += 1;
-    return way;
+    return model.victim(row);
   endfunction
 
   function automatic logic [6:0] plru_touch(logic [6:0] row, int way);
-    logic [2:0] bits;
-    bits                   = 3'(way);
-    row[0]                 = ~bits[2];
-    row[1 + bits[2]]       = ~bits[1];
-    row[3 + bits[2:1]]     = ~bits[0];
-    return row;
+    return model.touch(row, way);
   endfunction
 
   // An empty set with a reset row, filled in way order, then hits and one
   // fill per round; every lookup is alone on the ports, so the row follows
   // the order of acceptance.
   task automatic plru_trial(int bank, int set, int rounds);
-    translation_t held [WAYS_EXPECTED];
+    translation_t held [WAYS];
     translation_t entry;
     logic [6:0]   row;
     int           victim;
     int           way;
 
     row = '0;
-    for (way = 0; way < WAYS_EXPECTED; way++) begin
+    for (way = 0; way < WAYS; way++) begin
       held[way] = random_entry(bank, set);
       fill(held[way]);
       settle(10);
@@ -2164,7 +2188,7 @@ module stlb_tb;
 
     for (int round = 0; round < rounds; round++) begin
       repeat ($urandom % 4) begin
-        way = $urandom % WAYS_EXPECTED;
+        way = $urandom % WAYS;
         expect_hit(round % 2, held[way]);
         settle(10);
         row = plru_touch(row, way);
@@ -2176,7 +2200,7 @@ module stlb_tb;
       row = plru_touch(row, victim);
 
       // exactly the predicted way's entry is gone
-      for (way = 0; way < WAYS_EXPECTED; way++) begin
+      for (way = 0; way < WAYS; way++) begin
         if (way == victim) expect_miss(way % 2, key_of(held[way]));
         else expect_hit(way % 2, held[way]);
         settle(10);
@@ -2191,11 +2215,11 @@ module stlb_tb;
   endtask
 
   // Every row of one bank. Fills in way order leave each row at 0, whatever
-  // it held before, and hits in an order of the set's own then move it. Eight
-  // more fills to a set take each way once as the victim, so every node bit
-  // of every row is followed at 0 and at 1.
+  // it held before, and hits in an order of the set's own then move it. As
+  // many fills again to each set evict the victims of the rows, so every
+  // stored node bit of every row is followed at 0 and at 1.
   task automatic plru_rows(int bank);
-    translation_t held    [SETS][WAYS_EXPECTED];
+    translation_t held    [SETS][WAYS];
     translation_t entries [SETS];
     logic [6:0]   rows    [SETS];
     int           victims [SETS];
@@ -2204,7 +2228,7 @@ module stlb_tb;
     clear_all();
 
     // fill in way order
-    for (way = 0; way < WAYS_EXPECTED; way++) begin
+    for (way = 0; way < WAYS; way++) begin
       for (int set = 0; set < SETS; set++) begin
         held[set][way] = random_entry(bank, set);
         fill(held[set][way]);
@@ -2216,7 +2240,7 @@ module stlb_tb;
     // A set's hits all go through one port, which keeps their order at the bank.
     for (int set = 0; set < SETS; set++) begin
       for (int step = 0; step <= set % 4; step++) begin
-        way = (5 * set + 3 * step) % WAYS_EXPECTED;
+        way = (5 * set + 3 * step) % WAYS;
         expect_hit(set % 2, held[set][way]);
         rows[set] = plru_touch(rows[set], way);
       end
@@ -2224,7 +2248,7 @@ module stlb_tb;
     settle(2);
 
     // one fill per set and round, then the predicted victim must miss
-    for (int round = 0; round < WAYS_EXPECTED; round++) begin
+    for (int round = 0; round < WAYS; round++) begin
       for (int set = 0; set < SETS; set++) begin
         victims[set] = plru_victim(rows[set]);
         rows[set]    = plru_touch(rows[set], victims[set]);
@@ -2242,12 +2266,77 @@ module stlb_tb;
 
     // only the entries of the eight rounds remain
     for (int set = 0; set < SETS; set++) begin
-      for (way = 0; way < WAYS_EXPECTED; way++) expect_hit(set % 2, held[set][way]);
+      for (way = 0; way < WAYS; way++) expect_hit(set % 2, held[set][way]);
     end
     settle(2);
     for (int set = 0; set < SETS; set++) begin
-      for (way = 0; way < WAYS_EXPECTED; way++) model.resolve(key_of(held[set][way]), 1'b1, cycle);
+      for (way = 0; way < WAYS; way++) model.resolve(key_of(held[set][way]), 1'b1, cycle);
     end
+  endtask
+
+  // ---------------------------------------------------------------- ways
+  // Ten keys of one space go to one set, one fill at a time. The first WAYS
+  // take the invalid ways in order, and each later fill, after a hit on a
+  // random held key, evicts the victim that the tree gives at WAYS ways.
+  localparam int WAYS_FILLS = 10;
+
+  task automatic test_ways();
+    translation_t entries [WAYS_FILLS];
+    int           held [WAYS];
+    bit           present [WAYS_FILLS];
+    bit           error;
+    logic [7:0]   value;
+    logic [6:0]   row;
+    int           bank;
+    int           set;
+    int           way;
+    int           hits;
+    string        victims;
+
+    ring_read_value(RING_REG_CONFIG, error, value);
+    if (error || value != {4'(BANKS), 4'(WAYS)}) fail($sformatf("CONFIG reads %02h (error %0b) at %0d ways", value, error, WAYS));
+
+    // fills, each victim checked at once
+    bank    = 1;
+    set     = 77;
+    row     = '0;
+    victims = "";
+    for (int index = 0; index < WAYS_FILLS; index++) begin
+      entries[index] = make_entry(make_vpn(bank, set, fresh_tag()), 16'h0123, 16'h0045, 2'd1, 1'b0, 3'd0);
+      present[index] = 1'b1;
+      if (index < WAYS) way = index;
+      else begin
+        way = $urandom % WAYS;
+        probe_hit(index % 2, entries[held[way]]);
+        row = plru_touch(row, way);
+        way = plru_victim(row);
+      end
+      fill(entries[index]);
+      settle(4);
+      row = plru_touch(row, way);
+      if (index >= WAYS) begin
+        probe_miss(1 - index % 2, key_of(entries[held[way]]));
+        model.resolve(key_of(entries[held[way]]), 1'b0, cycle);
+        present[held[way]] = 1'b0;
+        victims = {victims, $sformatf(" %0d", way)};
+      end
+      held[way] = index;
+    end
+
+    // exactly WAYS of the keys remain
+    result_by_tag.delete();
+    for (int index = 0; index < WAYS_FILLS; index++) begin
+      if (present[index]) expect_hit(index % 2, entries[index], index);
+      else expect_miss(index % 2, key_of(entries[index]), index);
+      settle(2);
+    end
+    hits = 0;
+    for (int index = 0; index < WAYS_FILLS; index++) begin
+      if (!result_by_tag.exists(index)) fail("ways check lost a lookup");
+      else if (result_by_tag[index].hit) hits++;
+    end
+    note($sformatf("%0d keys into one set at %0d ways: victims%s, %0d keys hit", WAYS_FILLS, WAYS, victims, hits));
+    if (hits != WAYS) fail($sformatf("%0d of %0d keys of one set hit at %0d ways", hits, WAYS_FILLS, WAYS));
   endtask
 
   // Lookups of every entry of a full set; returns the one that missed.
@@ -2279,14 +2368,14 @@ module stlb_tb;
     translation_t second;
     int           protect;
     int           evicted;
-    for (int index = 0; index < WAYS_EXPECTED; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       set_entries.push_back(random_entry(bank, set));
       fill(set_entries[index]);
       settle(2);
     end
     for (int step = 0; step < steps; step++) begin
       if (step % 3 != 2) begin
-        protect = $urandom % WAYS_EXPECTED;
+        protect = $urandom % WAYS;
         probe_hit(step % 2, set_entries[protect]);
         entry = random_entry(bank, set);
         fill(entry);
@@ -2306,7 +2395,7 @@ module stlb_tb;
         probe_hit(0, entry);
         probe_hit(1, second);
         find_evicted(set_entries, 2, evicted);
-        for (int index = 0; index < WAYS_EXPECTED; index++) begin
+        for (int index = 0; index < WAYS; index++) begin
           if (!result_by_tag[index].hit) begin
             set_entries[index] = entry;
             entry = second;
@@ -2537,7 +2626,7 @@ module stlb_tb;
     invalidation_log_t record;
 
     clear_all();
-    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         fillers.delete();
         for (int index = 0; index < way; index++) begin
@@ -2577,7 +2666,7 @@ module stlb_tb;
 
     // outside the address
     for (int set = 100; set < 103; set++) begin
-      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int way = 0; way < WAYS; way++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           size        = (way + set) % 3;
           global_page = (way + set + bank) % 2;
@@ -2588,7 +2677,7 @@ module stlb_tb;
     end
 
     // 2 MB splinters of the address behind fillers
-    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
       for (int index = 0; index <= way; index++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           global_page = (way + bank) % 2;
@@ -2605,7 +2694,7 @@ module stlb_tb;
     end
 
     // 1 GB splinters of the address in every way of one set
-    for (int way = 0; way < WAYS_EXPECTED; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [TAG_BITS-1:0] tag;
         tag      = address_tag;
@@ -2741,8 +2830,10 @@ module stlb_tb;
       end
     end
 
-    // a splinter of a large page written while a one-set address request is
-    // open widens it to a sweep of that bank
+    // A 2 MB splinter of the request's own page reaches an idle port up to
+    // four cycles before a one-set address request. Probed in a or later it
+    // is dropped, at the port or by its bank. Probed in a-1 or a-2 it is
+    // written, its flag rises in a+3 or a+2, and its bank sweeps all sets.
     for (int offset = 0; offset <= 4; offset++) begin
       translation_t        splinter;
       translation_t        near_entry;
@@ -2761,6 +2852,13 @@ module stlb_tb;
       settle(2);
       note($sformatf("address request %0d cycles after a 2 MB splinter fill: %0d cycles", offset,
                      record.done - record.accepted));
+      if (offset <= 2 && record.done - record.accepted != DONE_ONE_SET) begin
+        fail($sformatf("a matching splinter probed at %s moved tlbi_done to a+%0d", cycle_text(2 - offset),
+                       record.done - record.accepted));
+      end
+      if (offset > 2 && record.done - record.accepted < SWEEP_SHORTEST) begin
+        fail($sformatf("a matching splinter probed at %s did not make its bank sweep", cycle_text(2 - offset)));
+      end
       probe_miss(0, key_of(near_entry));
       probe_miss(1, key_of(splinter));
     end
@@ -2905,8 +3003,8 @@ module stlb_tb;
     if (binding == 0) fail("no matching fill offered in the acceptance cycle held tlbi_done past the figure of its request");
     check_cycle_ready();
 
-    // splinters written at the edges that end d-3, d-2 and d-1
-    for (int lead = 1; lead <= 3; lead++) splinter_near_done(lead);
+    // splinters probed from a-2 to a+5
+    for (int probe = -2; probe <= 5; probe++) splinter_near_acceptance(probe);
 
     // a 2 MB splinter written at the acceptance edge of an address request
     for (int bank = 0; bank < BANKS; bank++) splinter_at_acceptance(bank, 5);
@@ -3173,23 +3271,25 @@ module stlb_tb;
     probe_hit(1, other);
   endtask
 
-  // A splinter that does not match a one-set address request is accepted
-  // at an idle port in a+lead and written at the edge that ends a+lead+5,
-  // where d = a+9. Leads 1 and 2 write it by the edge that ends d-2, so its
-  // bank's large_held rises by d-1 and the bank sweeps all sets. Lead 3
-  // writes it at the edge that ends d-1, and the rise in d is ignored, so
-  // tlbi_done comes at a+9 and no sweep runs on after it. An entry of the
-  // request's own page is written in that bank after tlbi_done, in a set
-  // that such a sweep would reach later, and must stay.
-  task automatic splinter_near_done(int lead);
+  // A splinter that does not match a one-set address request reaches an
+  // idle port so that its probe is at the bank pins in a+probe, and it is
+  // written at the edge that ends a+probe+3. Probes in a-2 and a-1 raise
+  // its bank's large_held in a+2 or a+3, after the engine read the flags in
+  // a+1, and the bank sweeps all sets. A probe in a or later compares the
+  // splinter with the open request, so the rise from a+4 on is ignored and
+  // tlbi_done comes at a+9. An entry of the request's own page is then
+  // written in that bank after tlbi_done, in a set that a sweep started
+  // late would reach later, and must stay.
+  task automatic splinter_near_acceptance(int probe);
     translation_t        target;
     translation_t        splinter;
     translation_t        late;
     invalidation_t       address;
     invalidation_log_t   record;
     logic [VPN_BITS-1:0] base;
+    longint              offered;
     longint              accepted;
-    longint              splinter_accepted;
+    longint              length;
 
     clear_all();
     base     = {fresh_tag(), 9'd0};
@@ -3200,33 +3300,46 @@ module stlb_tb;
     fill(target);
     settle(4);
 
+    // splinter accepted in a+probe-2, before, with or after the request
     while (!fill_ready || !tlbi_ready) @(negedge clk);
+    traced.delete();
+    traced_count = fill_accepted_count;
+    tracing      = 1'b1;
+    offered      = cycle;
+    if (probe <= 2) fill(splinter);
+    wait_until(offered + 2 - probe);
     tlbi_queue.push_back(address);
     while (!tlbi_open) @(negedge clk);
     accepted = tlbi_current.accepted;
-    wait_until(accepted + lead);
-    fill(splinter);
-    while (fill_queue.size() > 0) @(negedge clk);
-    splinter_accepted = fill_last_accepted;
-    while (tlbi_open) @(negedge clk);
-    record = tlbi_log[$];
-    @(negedge clk);
-    if (lead == 3) fill(late);
+    if (probe > 2) begin
+      wait_until(accepted + probe - 2);
+      fill(splinter);
+    end
+    while (tlbi_open || traced.size() == 0 || traced[0].ready_again == NEVER) @(negedge clk);
+    tracing = 1'b0;
+    record  = tlbi_log[$];
+    length  = record.done - record.accepted;
+    if (probe >= 0) fill(late);
     settle(2);
-    if (splinter_accepted != accepted + lead) begin
-      fail($sformatf("splinter near tlbi_done: accepted at a+%0d, expected a+%0d", splinter_accepted - accepted, lead));
+
+    // walk_fill_ready again in t+3 shows the probe in t+2
+    if (traced[0].accepted != accepted + probe - 2 || traced[0].ready_again != traced[0].accepted + 3) begin
+      fail($sformatf("splinter near acceptance: accepted at %s with walk_fill_ready again %0d cycles later, expected %s and 3",
+                     cycle_text(traced[0].accepted - accepted), traced[0].ready_again - traced[0].accepted,
+                     cycle_text(probe - 2)));
     end
-    note($sformatf("2 MB splinter accepted at a+%0d of a one-set request: tlbi_done at a+%0d", lead,
-                   record.done - record.accepted));
-    if (lead <= 2 && record.done - record.accepted < SWEEP_SHORTEST) begin
-      fail($sformatf("a splinter written at the edge that ends d-%0d did not make its bank sweep", 4 - lead));
+    note($sformatf("2 MB splinter probed at %s of a one-set request: tlbi_done at a+%0d", cycle_text(probe), length));
+    if (probe < 0 && length < SWEEP_SHORTEST) begin
+      fail($sformatf("a splinter probed at %s and written at the edge that ends a+%0d did not make its bank sweep",
+                     cycle_text(probe), probe + 3));
     end
-    if (lead == 3 && record.done - record.accepted != DONE_ONE_SET) begin
-      fail($sformatf("a splinter written at the edge that ends d-1 moved tlbi_done to a+%0d", record.done - record.accepted));
+    if (probe >= 0 && length != DONE_ONE_SET) begin
+      fail($sformatf("a splinter probed at %s and written at the edge that ends a+%0d moved tlbi_done to a+%0d",
+                     cycle_text(probe), probe + 3, length));
     end
     probe_miss(0, key_of(target));
     probe_hit(1, splinter);
-    if (lead == 3) begin
+    if (probe >= 0) begin
       wait_cycles(SWEEP_LIMIT + 16);
       probe_hit(0, late);
     end
@@ -3522,7 +3635,7 @@ module stlb_tb;
 
     flips = '{64'd1 << TAG_PARITY_LOW, 64'd1 << TAG_PARITY_HIGH, 64'd1 << DATA_PARITY_BIT};
     for (int check = 0; check < 3; check++) begin
-      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int way = 0; way < WAYS; way++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           for (int index = 0; index < way; index++) fillers.push_back(random_entry(bank, 80 + 8 * check + way));
         end
@@ -3531,7 +3644,7 @@ module stlb_tb;
     fill_all(fillers);
 
     for (int check = 0; check < 3; check++) begin
-      for (int way = 0; way < WAYS_EXPECTED; way++) begin
+      for (int way = 0; way < WAYS; way++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           set   = 80 + 8 * check + way;
           entry = random_entry(bank, set);
@@ -3567,6 +3680,250 @@ module stlb_tb;
     other = random_entry(bank_of(entry.vpn), set_of(entry.vpn));
   endtask
 
+  // ---------------------------------------------------------------- ring writes across short core resets
+  localparam int RING_RESET_TRIALS = 128;
+  localparam int RING_AFTER_TRIALS = 32;
+  localparam int WRITE_REFUSED     = 0;
+  localparam int WRITE_TAKEN       = 1;
+  localparam int WRITE_CLEARED     = 2;
+  localparam int WRITE_WRONG       = 3;
+
+  real ring_period = 4.0;
+  real timed_rise  = 0.0;
+
+  // The same time or a little later, at least 30 ps from every rising edge
+  // of a clock, so that the bench and the design sample an input alike.
+  // The edges of clk come at clk_low + k clk_period and those of ring_clk
+  // at 3.7 ns + k ring_period.
+  function automatic real clear_of_edges(real at, real first_edge, real period);
+    real phase;
+    phase = at - first_edge - period * $floor((at - first_edge) / period);
+    if (phase < 0.03) return at + 0.05;
+    if (phase > period - 0.03) return at + 0.08;
+    return at;
+  endfunction
+
+  function automatic real clear_of_clk(real at);
+    return clear_of_edges(at, clk_low, clk_period);
+  endfunction
+
+  function automatic real clear_of_ring_clk(real at);
+    return clear_of_edges(at, 3.7, ring_period);
+  endfunction
+
+  // On a request rst_n falls pulse_fall ns later, stays low across
+  // pulse_edges rising edges of clk and rises pulse_rise ns after the last
+  // of them. This is a process of its own, started by a flag, because a
+  // forked task that reads a task's variables, or a named event, makes the
+  // bench several times slower to build.
+  real pulse_fall    = 0.0;
+  int  pulse_edges   = 1;
+  real pulse_rise    = 0.0;
+  bit  pulse_request = 1'b0;
+
+  always begin
+    wait (pulse_request);
+    pulse_request = 1'b0;
+    #(pulse_fall);
+    rst_n = 1'b0;
+    repeat (pulse_edges) @(posedge clk);
+    #(pulse_rise);
+    timed_rise = $realtime;
+    rst_n      = 1'b1;
+  end
+
+  task automatic reset_pulse_timed(real fall_delay, int low_edges, real rise_delay);
+    pulse_fall    = fall_delay;
+    pulse_edges   = low_edges;
+    pulse_rise    = rise_delay;
+    pulse_request = 1'b1;
+  endtask
+
+  // A request driven from now on, one byte every ring_clk period, in place
+  // of the falling-edge driver.
+  task automatic ring_drive_direct(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] byte2);
+    ring_direct   = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = byte0;
+    #(ring_period);
+    ring_in_data  = byte1;
+    #(ring_period);
+    ring_in_data  = byte2;
+    #(ring_period);
+    ring_in_valid = 1'b0;
+    ring_direct   = 1'b0;
+  endtask
+
+  // The reply and a read-back of a write whose handshake met a core reset.
+  // Either the reply carries the error and the register its reset value 0,
+  // or the reply is normal and the register holds the written value. A
+  // write that the core can perform before the reset reaches the registers
+  // may also return its normal reply and leave the reset value. The node
+  // raises its request at the ring_clk edge after the one that takes the
+  // last byte. The core writes at the third clk edge after that at the
+  // earliest, and the reset reaches the registers at the fourth clk edge
+  // after rst_n falls, so this needs a fall less than 2.3 ns before the
+  // request.
+  task automatic check_write_pair(logic [7:0] address, logic [7:0] value, real request_time, real fall_time,
+                                  string label, output int outcome);
+    bit           got;
+    bit           error;
+    logic [7:0]   read;
+    ring_packet_t packet;
+    bit           refused;
+    bit           normal;
+    bit           early;
+
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    while (!rst_n) @(negedge clk);
+    while ($realtime < timed_rise + RING_CORE_RESTART * ring_period) @(negedge ring_clk);
+    ring_read_value(address, error, read);
+    refused = got && packet.byte0 == 8'hC0 && packet.byte1 == address && packet.byte2 == 8'h00;
+    normal  = got && packet.byte0 == 8'h80 && packet.byte1 == address && packet.byte2 == value;
+    early   = fall_time > request_time - 2.3;
+    if (error) outcome = WRITE_WRONG;
+    else if (refused && read == 8'h00) outcome = WRITE_REFUSED;
+    else if (normal && read == value) outcome = WRITE_TAKEN;
+    else if (normal && read == 8'h00 && early) outcome = WRITE_CLEARED;
+    else outcome = WRITE_WRONG;
+    if (!got) fail($sformatf("%s: no reply", label));
+    else if (outcome == WRITE_WRONG) begin
+      fail($sformatf("%s: reply %02h %02h %02h, then 0x%02h reads %02h (error %0b)", label, packet.byte0, packet.byte1,
+                     packet.byte2, address, read, error));
+    end
+    if (address == RING_REG_SCRATCH) model.scratch = read;
+    else begin
+      model.control      = read;
+      model.fill_disable = read[1];
+    end
+  endtask
+
+  // The next fill follows CONTROL[1] as the read-back returned it.
+  task automatic fill_after_control(logic [7:0] control, string label);
+    translation_t entry;
+    traced.delete();
+    traced_count = fill_accepted_count;
+    tracing      = 1'b1;
+    entry        = random_entry($urandom % BANKS, $urandom % SETS);
+    fill(entry);
+    settle(4);
+    tracing = 1'b0;
+    foreach (traced[index]) begin
+      traced[index].dropped = control[1];
+      traced[index].present = !control[1];
+    end
+    check_traced(label, 1);
+    if (control[1]) write_control(8'h00);
+  endtask
+
+  // Writes of SCRATCH whose first byte arrives at 1,000.7 ns while rst_n is
+  // low from 1,008.5 to 1,009.4 ns, across one rising edge of clk, and the
+  // same case moved by whole clk periods, 183 at a time. The 36 moves put
+  // the ring_clk edge that takes the first byte from 0.05 to 3.93 ns after
+  // it, at most 0.13 ns apart. Then writes of SCRATCH and CONTROL, each with a core reset
+  // of 1 to 8 clk cycles falling 5 to 11 cycles after its first byte, at
+  // random phases of both clocks. Last, writes whose first byte arrives
+  // exactly RING_CORE_RESTART ring_clk periods after rst_n rises, which
+  // are handled normally.
+  task automatic core_reset_ring_writes();
+    localparam int    TRACED_MOVES  = 36;
+    localparam string OUTCOMES [4] = '{"refused", "taken", "taken and then cleared", "wrong"};
+    int           outcome;
+    int           counts [2][4];
+    int           traced_counts [4];
+    bit           got;
+    bit           error;
+    logic [7:0]   read;
+    logic [7:0]   address;
+    logic [7:0]   data;
+    logic [7:0]   value;
+    int           edges;
+    real          edge_time;
+    real          first;
+    real          fall;
+    ring_packet_t packet;
+    string        label;
+
+    // the traced case and its moves
+    traced_counts = '{0, 0, 0, 0};
+    for (int move = 0; move < TRACED_MOVES; move++) begin
+      first = 1000.7 + 183 * move * clk_period;
+      if ($realtime > first - 1.0) fail($sformatf("bench: the traced ring write at %.3f ns comes too late", first));
+      #(first - $realtime);
+      edge_time = 3.7 + ring_period * $ceil((first - 3.7) / ring_period);
+      reset_pulse_timed(7.8, 1, 0.057);
+      ring_drive_direct(8'h40, RING_REG_SCRATCH, 8'hBD);
+      label = $sformatf("SCRATCH write at %.3f ns taken by ring_clk %.3f ns later, rst_n low from %.3f to %.3f ns", first,
+                        edge_time - first, first + 7.8, timed_rise);
+      check_write_pair(RING_REG_SCRATCH, 8'hBD, edge_time + 3.0 * ring_period, first + 7.8, label, outcome);
+      if (reset_rise - reset_fall != 1) fail($sformatf("%s: rst_n low across %0d clk edges", label, reset_rise - reset_fall));
+      if (move == 0) note($sformatf("%s: %s", label, OUTCOMES[outcome]));
+      traced_counts[outcome]++;
+    end
+    note($sformatf("traced SCRATCH write at %0d ring_clk phases: %0d refused, %0d taken, %0d taken and cleared, %0d wrong",
+                   TRACED_MOVES, traced_counts[0], traced_counts[1], traced_counts[2], traced_counts[3]));
+
+    // random phases and lengths
+    foreach (counts[register]) counts[register] = '{0, 0, 0, 0};
+    for (int trial = 0; trial < RING_RESET_TRIALS; trial++) begin
+      bit control;
+      control = trial % 2;
+      address = control ? RING_REG_CONTROL : RING_REG_SCRATCH;
+      data    = control ? 8'h02 : 8'(1 + $urandom % 255);
+      value   = control ? 8'h02 : data;
+      edges   = 1 + $urandom % 8;
+      wait_ring_cycles($urandom % 4);
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      #(0.2 + ($urandom % 3600) / 1000.0);
+      first = $realtime;
+      fall  = clear_of_clk(first + clk_period * (5.0 + ($urandom % 6001) / 1000.0)) - first;
+      reset_pulse_timed(fall, edges, 0.05 + ($urandom % 950) / 1000.0);
+      ring_drive_direct({2'b01, 6'd0}, address, data);
+      label = $sformatf("%s write %0d with a core reset of %0d edges %.3f ns after its first byte",
+                        control ? "CONTROL" : "SCRATCH", trial, edges, fall);
+      check_write_pair(address, value, edge_time + 4.0 * ring_period, first + fall, label, outcome);
+      counts[control][outcome]++;
+      if (control && outcome != WRITE_WRONG) fill_after_control(model.control, label);
+    end
+    note($sformatf("ring writes across core resets: SCRATCH %0d refused, %0d taken, %0d taken and cleared, %0d wrong",
+                   counts[0][0], counts[0][1], counts[0][2], counts[0][3]));
+    note($sformatf("ring writes across core resets: CONTROL %0d refused, %0d taken, %0d taken and cleared, %0d wrong",
+                   counts[1][0], counts[1][1], counts[1][2], counts[1][3]));
+    note($sformatf("ring writes across core resets: %0d of %0d wrong", counts[0][3] + counts[1][3], RING_RESET_TRIALS));
+
+    // first byte RING_CORE_RESTART ring_clk periods after rst_n rises
+    for (int trial = 0; trial < RING_AFTER_TRIALS; trial++) begin
+      bit control;
+      control = (trial % 4 == 3);
+      address = control ? RING_REG_CONTROL : RING_REG_SCRATCH;
+      data    = control ? 8'h02 : model.scratch ^ 8'(1 + $urandom % 255);
+      value   = control ? 8'h02 : data;
+      edges   = 1 + $urandom % 24;
+      @(negedge clk);
+      #(($urandom % 1000) / 1000.0);
+      reset_pulse_timed(clear_of_clk($realtime + 0.1) - $realtime, edges, 0.05 + ($urandom % 950) / 1000.0);
+      @(posedge rst_n);
+      #(clear_of_ring_clk(timed_rise + RING_CORE_RESTART * ring_period) - $realtime);
+      ring_drive_direct({2'b01, 6'd0}, address, data);
+      ring_wait_packet(RING_REPLY + 8, got, packet);
+      label = $sformatf("%s write %0d ring_clk periods after a core reset of %0d edges", control ? "CONTROL" : "SCRATCH",
+                        RING_CORE_RESTART, edges);
+      if (!got || packet.byte0 != 8'h80 || packet.byte1 != address || packet.byte2 != value) begin
+        fail($sformatf("%s: reply %02h %02h %02h, expected 80 %02h %02h", label, packet.byte0, packet.byte1, packet.byte2,
+                       address, value));
+      end
+      ring_read_value(address, error, read);
+      if (error || read != value) fail($sformatf("%s: 0x%02h reads %02h (error %0b)", label, address, read, error));
+      if (address == RING_REG_SCRATCH) model.scratch = read;
+      else begin
+        model.control      = read;
+        model.fill_disable = read[1];
+        fill_after_control(read, label);
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------- core_reset
   task automatic test_core_reset();
     int           first;
@@ -3574,6 +3931,8 @@ module stlb_tb;
     translation_t entry;
     translation_t global_entry;
     translation_t large_entry;
+
+    core_reset_ring_writes();
 
     for (int round = 0; round < 3; round++) begin
       entries.delete();
@@ -3877,7 +4236,7 @@ module stlb_tb;
     ring_access(1'b0, RING_REG_CONTROL, 8'h00);
     ring_access(1'b0, RING_REG_SCRATCH, 8'h00);
     ring_read_value(RING_REG_CONFIG, error, value);
-    if (error || value != {4'(BANKS), 4'(WAYS_EXPECTED)}) fail($sformatf("CONFIG reads %02h", value));
+    if (error || value != {4'(BANKS), 4'(WAYS)}) fail($sformatf("CONFIG reads %02h", value));
 
     // read and write registers
     foreach (values[index]) begin
@@ -4578,6 +4937,69 @@ module stlb_tb;
     if (worst > SWEEP_LIMIT) fail($sformatf("a sweep with a late matching fill took %0d cycles", worst));
   endtask
 
+  // An address request under lookups of both ports to random banks in
+  // every cycle, after a 2 MB splinter was written into bank 1. Splinters
+  // that do not match the request are accepted at a+100, a+300 and a+500
+  // in banks 2, 3 and 0, whose flags rise long after the engine's watch.
+  // Only bank 1 sweeps all sets, and tlbi_done comes within SWEEP_LIMIT.
+  task automatic address_under_late_splinters();
+    localparam int     LATE_OFFSETS [3] = '{100, 300, 500};
+    localparam int     LATE_BANKS [3]   = '{2, 3, 0};
+    localparam int     LATE_SIZES [3]   = '{1, 2, 7};
+    translation_t      held;
+    translation_t      late [3];
+    invalidation_t     request;
+    invalidation_log_t record;
+    longint            accepted;
+    longint            length;
+    int                guard;
+
+    stream_mode[0] = STREAM_PAGES;
+    stream_mode[1] = STREAM_PAGES;
+    invalidate(make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0), record);
+
+    // splinter held in bank 1
+    held = make_entry(make_vpn(1, $urandom % SETS, fresh_tag()), 16'h0021, 16'h0001, 2'd0, 1'b0, SIZE_1G);
+    fill(held);
+    while (fill_queue.size() > 0 || model.fills_unseen()) @(negedge clk);
+    wait_cycles(20);
+
+    // request in bank 0, late splinters of VMID 2
+    request = make_invalidation(TLBI_ADDRESS, make_vpn(0, $urandom % SETS, fresh_tag()), '0, 16'h0009, 16'h0009, 2'd0);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    accepted = tlbi_current.accepted;
+    foreach (late[index]) begin
+      late[index] = make_entry(make_vpn(LATE_BANKS[index], $urandom % SETS, fresh_tag()), ASID_BITS'($urandom), 16'h0002,
+                               2'd0, 1'b0, 3'(LATE_SIZES[index]));
+      if (invalidation_hits(request, late[index])) fail("bench: a late splinter matches the address request");
+      wait_until(accepted + LATE_OFFSETS[index]);
+      fill(late[index]);
+      while (fill_queue.size() > 0) @(negedge clk);
+      if (fill_last_accepted != accepted + LATE_OFFSETS[index]) begin
+        fail($sformatf("late splinter accepted at a+%0d, offered at a+%0d", fill_last_accepted - accepted,
+                       LATE_OFFSETS[index]));
+      end
+    end
+    guard = 0;
+    while (tlbi_open && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    length = tlbi_log[$].done - tlbi_log[$].accepted;
+    note($sformatf("address request beside a held 1 GB splinter, splinters of other banks at a+100, a+300, a+500: tlbi_done at a+%0d",
+                   length));
+    if (tlbi_open || tlbi_log[$].accepted != accepted) fail("address request under late splinters never completed");
+    else if (length > SWEEP_LIMIT) fail($sformatf("address request under late splinters took %0d cycles", length));
+    else if (length < SWEEP_SHORTEST) fail($sformatf("address request beside a held splinter ended after %0d cycles", length));
+
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(8);
+    probe_hit(0, held);
+    foreach (late[index]) probe_hit(index % 2, late[index]);
+  endtask
+
   task automatic test_workload();
     longint start;
     longint rate;
@@ -4607,6 +5029,7 @@ module stlb_tb;
     tlbi_stream_on   = 1'b0;
     walker_on        = 1'b0;
     late_fill_sweeps();
+    address_under_late_splinters();
     stream_mode[0]   = STREAM_OFF;
     stream_mode[1]   = STREAM_OFF;
     settle(8);
@@ -4626,26 +5049,816 @@ module stlb_tb;
     if (window_misses * 100 > window_completed * 5) fail($sformatf("miss ratio %0d of %0d above 5%%", window_misses, window_completed));
   endtask
 
+  // ================================================================ fill disable
+  // ---------------------------------------------------------------- undecided fills
+  // The model leaves a fill open when its check cycle falls while a write
+  // that changes CONTROL[1] is in flight, and walk_fill_ready in t+2 then
+  // tells whether it was dropped. At the falling edge cycle already numbers
+  // the cycle under way.
+  always @(negedge clk) begin
+    foreach (fill_checks[index]) begin
+      if (fill_checks[index].accepted == cycle - 2 && fill_checks[index].outcome == FILL_UNDECIDED) begin
+        model.fill_resolve(fill_ready);
+      end
+    end
+    trace_fills();
+  end
+
+  // clk cycle of each recent ring_clk edge, by the ring monitor's count
+  longint ring_edge_clk [16];
+  longint ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_clk[ring_edges % 16] = cycle;
+    ring_edges++;
+  end
+
+  // ---------------------------------------------------------------- fill trace
+  localparam int WRITE_TRIALS = 24;
+  localparam int TRACED_KEYS  = 24;
+
+  typedef struct {
+    translation_t entry;
+    longint       accepted;
+    longint       ready_again;
+    bit           exempt;
+    bit           dropped;
+    bit           present;
+  } traced_fill_t;
+
+  typedef struct {
+    longint sampled;
+    longint launched;
+    bit     old_value;
+    bit     new_value;
+  } control_write_t;
+
+  traced_fill_t   traced[$];
+  control_write_t control_writes[$];
+  bit             traffic_disable = 1'b0;
+  bit             tracing         = 1'b0;
+  longint         traced_count    = 0;
+  bit             offering        = 1'b0;
+  translation_t   offer_templates[$];
+  int             offer_bank      = -1;
+  int             offer_count     = 0;
+  int             offer_first_set = 0;
+
+  // Each accepted fill with its acceptance cycle and the next cycle with
+  // walk_fill_ready high; its key joins the lookup streams.
+  function automatic void trace_fills();
+    traced_fill_t record;
+    bit           found;
+    if (!tracing) return;
+    if (fill_accepted_count != traced_count) begin
+      traced_count       = fill_accepted_count;
+      found              = 1'b0;
+      record.accepted    = fill_last_accepted;
+      record.ready_again = NEVER;
+      record.exempt      = 1'b0;
+      record.dropped     = 1'b0;
+      record.present     = 1'b1;
+      foreach (fill_checks[index]) begin
+        if (fill_checks[index].accepted == fill_last_accepted) begin
+          record.entry = fill_checks[index].request.offered;
+          found        = 1'b1;
+        end
+      end
+      if (!found) fail("bench: an accepted fill left no record");
+      else begin
+        traced.push_back(record);
+        for (int port = 0; port < 2; port++) begin
+          stream_keys[port].push_back(key_of(record.entry));
+          if (stream_keys[port].size() > TRACED_KEYS) void'(stream_keys[port].pop_front());
+        end
+      end
+    end
+    if (traced.size() > 0 && traced[$].ready_again == NEVER && cycle > traced[$].accepted && fill_ready) begin
+      traced[$].ready_again = cycle;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- traffic
+  // The walker offers a fill in every cycle, from the templates in turn,
+  // spread over the sets of every bank.
+  task automatic offer_fills();
+    translation_t entry;
+    int           bank;
+    while (offering) begin
+      if (fill_queue.size() == 0) begin
+        bank       = (offer_bank >= 0) ? offer_bank : offer_count % BANKS;
+        entry      = offer_templates[offer_count % offer_templates.size()];
+        entry.vpn  = make_vpn(bank, (offer_first_set + offer_count / BANKS) % SETS, fresh_tag());
+        entry.ppn  = $urandom;
+        entry.attr = ATTR_BITS'($urandom);
+        fill(entry);
+        offer_count++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_traffic(translation_t entries[$], int bank);
+    stream_keys[0].delete();
+    stream_keys[1].delete();
+    foreach (entries[index]) begin
+      stream_keys[0].push_back(key_of(entries[index]));
+      stream_keys[1].push_back(key_of(entries[index]));
+    end
+    stream_mode[0]  = STREAM_KEYS;
+    stream_mode[1]  = STREAM_KEYS;
+    traced.delete();
+    control_writes.delete();
+    traffic_disable = model.fill_disable;
+    traced_count    = fill_accepted_count;
+    tracing         = 1'b1;
+    offer_bank      = bank;
+    offer_count     = 0;
+    offer_first_set = $urandom % SETS;
+    resume_fills();
+  endtask
+
+  task automatic resume_fills();
+    offering = 1'b1;
+    fork
+      offer_fills();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    offering       = 1'b0;
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    settle(4);
+    tracing        = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- checks
+  // A CONTROL write, whose reply carries bits 1:0 of the data. The cycles of
+  // the ring_clk edges that sample the request's last byte and launch the
+  // reply's first byte bound the fills whose outcome the write leaves open.
+  task automatic write_control(logic [7:0] value);
+    control_write_t record;
+    bit             got;
+    bit             error;
+    logic [7:0]     data;
+    ring_packet_t   packet;
+    longint         last_cycle;
+    longint         first_clk;
+
+    record.old_value = model.fill_disable;
+    record.new_value = value[1];
+    model.control_change_started(cycle, value);
+    ring_send(8'h40, RING_REG_CONTROL, value, last_cycle, first_clk);
+    record.sampled = ring_last_in_clk;
+    ring_wait_packet(RING_REPLY + 8, got, packet);
+    if (!got) begin
+      fail($sformatf("no ring reply to the CONTROL write of %02h", value));
+      return;
+    end
+    record.launched = ring_edge_clk[(packet.first_cycle - 1) % 16];
+    control_writes.push_back(record);
+    model.ring_access(1'b1, RING_REG_CONTROL, value, 1'b0, error, data);
+    model.control_change_settled(packet.last_clk);
+    if (packet.byte0 != 8'h80 || packet.byte1 != RING_REG_CONTROL || packet.byte2 != {6'd0, value[1:0]}) begin
+      fail($sformatf("CONTROL write of %02h: reply %02h %02h %02h", value, packet.byte0, packet.byte1, packet.byte2));
+    end
+    if (packet.first_cycle - last_cycle > RING_REPLY) begin
+      fail($sformatf("ring reply started %0d cycles after the request", packet.first_cycle - last_cycle));
+    end
+    wait_ring_cycles(1);
+    if (ring_received.size() > 0) fail("extra packet on ring_out after a reply");
+  endtask
+
+  // Takes the outcome of every traced fill from walk_fill_ready in t+2. A
+  // fill accepted before a write's request was sampled keeps the old value
+  // of the bit, one accepted after its reply was launched gets the new one,
+  // and between the two the outcome switches once. Fills that an
+  // invalidation decides are exempt. At each switch that sets the bit the
+  // last fill written is counted when it had waited for its probe slot and
+  // when its write was still to come.
+  task automatic check_switches(string label, output int switches [2], output int waited, output int writing);
+    int last_kept;
+    int write;
+    bit dropped;
+    bit expected;
+    bit open;
+    bit switched [$];
+
+    switches  = '{0, 0};
+    waited    = 0;
+    writing   = 0;
+    last_kept = -1;
+    foreach (control_writes[index]) switched.push_back(control_writes[index].old_value == control_writes[index].new_value);
+    foreach (traced[index]) begin
+      if (traced[index].exempt) continue;
+      dropped               = (traced[index].ready_again == traced[index].accepted + 2);
+      traced[index].dropped = dropped;
+      traced[index].present = !dropped;
+      write = -1;
+      foreach (control_writes[number]) begin
+        if (control_writes[number].sampled <= traced[index].accepted) write = number;
+      end
+      expected = (write < 0) ? traffic_disable : control_writes[write].new_value;
+      open     = (write >= 0) && !switched[write];
+      if (open && traced[index].accepted < control_writes[write].launched) expected = dropped;
+      if (dropped != expected) begin
+        fail($sformatf("%s: fill accepted in %0d %s, with CONTROL[1] %0b", label, traced[index].accepted,
+                       dropped ? "dropped" : "written", expected));
+      end
+      else if (open && dropped == control_writes[write].new_value) begin
+        switched[write] = 1'b1;
+        switches[control_writes[write].new_value]++;
+        if (last_kept >= 0 && control_writes[write].new_value) begin
+          if (traced[last_kept].ready_again > traced[last_kept].accepted + 3) waited++;
+          if (traced[last_kept].ready_again + 2 >= traced[index].accepted) writing++;
+        end
+      end
+      last_kept = index;
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [7:0] expected, string label);
+    bit         error;
+    logic [7:0] value;
+    ring_read_value(address, error, value);
+    if (error || value != expected) begin
+      fail($sformatf("%s: register 0x%02h reads %02h (error %0b), expected %02h", label, address, value, error, expected));
+    end
+  endtask
+
+  // walk_fill_ready is high in t+2 after a dropped fill and no earlier than
+  // t+3 after a written one, and lookups find exactly the present entries.
+  task automatic check_traced(string label, int least = 8);
+    int dropped;
+    int present;
+    dropped = 0;
+    present = 0;
+    foreach (traced[index]) begin
+      if (!reset_window(traced[index].accepted + 2)) begin
+        if (traced[index].dropped && traced[index].ready_again != traced[index].accepted + 2) begin
+          fail($sformatf("%s: fill accepted in %0d should be dropped, walk_fill_ready high again in t+%0d", label,
+                         traced[index].accepted, traced[index].ready_again - traced[index].accepted));
+        end
+        if (!traced[index].dropped && traced[index].ready_again < traced[index].accepted + 3) begin
+          fail($sformatf("%s: fill accepted in %0d should be written, walk_fill_ready high again in t+%0d", label,
+                         traced[index].accepted, traced[index].ready_again - traced[index].accepted));
+        end
+      end
+      if (traced[index].dropped) dropped++;
+      if (traced[index].present) begin
+        present++;
+        expect_hit(index % 2, traced[index].entry);
+      end
+      else expect_miss(index % 2, key_of(traced[index].entry));
+      if (index % 32 == 31) settle(2);
+    end
+    settle(2);
+    note($sformatf("%s: %0d fills, %0d dropped at the port, %0d present afterwards", label, traced.size(), dropped, present));
+    if (traced.size() < least) fail($sformatf("%s: only %0d fills traced", label, traced.size()));
+  endtask
+
+  // ---------------------------------------------------------------- registers
+  task automatic fill_disable_registers();
+    logic [7:0] written [8];
+    logic [7:0] expected [8];
+
+    written  = '{8'h02, 8'hFF, 8'hFE, 8'hFD, 8'hFC, 8'h06, 8'h03, 8'h00};
+    expected = '{8'h02, 8'h03, 8'h02, 8'h01, 8'h00, 8'h02, 8'h03, 8'h00};
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    foreach (written[index]) begin
+      write_control(written[index]);
+      ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+      expect_register(RING_REG_CONTROL, expected[index], $sformatf("after a write of %02h", written[index]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- lookups beside dropped fills
+  // A dropped fill takes no bank slot, so lone lookups keep the uncontended
+  // latency while the walker streams fills.
+  task automatic fill_disable_latency();
+    translation_t entries[$];
+    int           port;
+
+    clear_all();
+    for (int index = 0; index < 8; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    write_control(8'h02);
+    offer_templates.delete();
+    offer_templates.push_back(random_entry(0, 0));
+    start_traffic(entries, -1);
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    wait_cycles(10);
+    result_by_tag.delete();
+    accepted_by_tag.delete();
+    foreach (entries[index]) begin
+      port = index % 2;
+      expect_hit(port, entries[index], index);
+      while (!result_by_tag.exists(index)) @(negedge clk);
+      if (last_response[port] - accepted_by_tag[index] != LATENCY) begin
+        fail($sformatf("lone lookup beside dropped fills took %0d cycles", last_response[port] - accepted_by_tag[index]));
+      end
+      wait_cycles(1 + index % 3);
+    end
+    stop_traffic();
+    foreach (traced[index]) begin
+      traced[index].dropped = 1'b1;
+      traced[index].present = 1'b0;
+    end
+    check_traced("lone lookups beside dropped fills");
+    write_control(8'h00);
+  endtask
+
+  // ---------------------------------------------------------------- dropped fills change nothing
+  // Full sets whose rows point at a known victim take dropped fills of new
+  // keys and of a held key. One written fill afterwards must still evict
+  // that victim, and the held key keeps its translation. Dropped splinters
+  // of 2 MB and 1 GB pages leave every large_held flag low.
+  task automatic fill_disable_state();
+    translation_t      held [BANKS][WAYS];
+    translation_t      dropped[$];
+    translation_t      entries[$];
+    translation_t      entry;
+    translation_t      added [BANKS];
+    invalidation_log_t record;
+    int                victims [BANKS];
+    int                sets [BANKS];
+    int                renamed;
+    int                hits[$];
+
+    clear_all();
+
+    // full sets, every row pointing at its victim
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sets[bank]    = 20 + 29 * bank;
+      victims[bank] = (3 * bank + 2) % WAYS;
+      for (int way = 0; way < WAYS; way++) held[bank][way] = random_entry(bank, sets[bank]);
+      for (int way = 0; way < WAYS; way++) fill(held[bank][way]);
+      settle(2);
+      victim_hits(victims[bank], hits);
+      foreach (hits[hit]) expect_hit(bank % 2, held[bank][hits[hit]]);
+      settle(2);
+    end
+
+    // dropped fills
+    write_control(8'h02);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < 3; index++) dropped.push_back(random_entry(bank, sets[bank]));
+      renamed    = (victims[bank] + 1 + bank) % WAYS;
+      entry      = held[bank][renamed];
+      entry.ppn  = ~entry.ppn;
+      entry.attr = ~entry.attr;
+      fill(entry);
+      dropped.push_back(make_entry(make_vpn(bank, 90 + bank, fresh_tag()), 16'h0031, 16'h0032, 2'd1, 1'b0, SIZE_2M));
+      dropped.push_back(make_entry(make_vpn(bank, 95 + bank, fresh_tag()), 16'h0031, 16'h0032, 2'd1, 1'b1, SIZE_1G));
+      dropped.push_back(make_entry(make_vpn(bank, 99 + bank, fresh_tag()), 16'h0031, 16'h0032, 2'd1, 1'b0, 3'd5));
+    end
+    fill_all(dropped);
+    expect_register(RING_REG_STATUS, 8'h00, "large splinters dropped");
+    ring_access(1'b0, RING_REG_STATUS, 8'h00);
+    foreach (dropped[index]) expect_miss(index % 2, key_of(dropped[index]));
+    settle(2);
+
+    // one written fill per set evicts the victim that the rows name
+    write_control(8'h00);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      added[bank] = random_entry(bank, sets[bank]);
+      fill(added[bank]);
+    end
+    settle(2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (way == victims[bank]) expect_miss(bank % 2, key_of(held[bank][way]));
+        else expect_hit(bank % 2, held[bank][way]);
+      end
+      expect_hit(bank % 2, added[bank]);
+    end
+    settle(2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) model.resolve(key_of(held[bank][way]), way != victims[bank], cycle);
+    end
+
+    // no sweep for an address request, then a written splinter shows
+    wait_cycles(20);
+    invalidate(make_invalidation(TLBI_ADDRESS, held[2][0].vpn, '0, held[2][0].asid, held[2][0].vmid, held[2][0].regime),
+               record);
+    if (record.done - record.accepted != DONE_ONE_SET) begin
+      fail($sformatf("address request after dropped splinters took %0d cycles", record.done - record.accepted));
+    end
+    settle(2);
+    entries.push_back(make_entry(make_vpn(1, 7, fresh_tag()), 16'h0031, 16'h0032, 2'd1, 1'b0, SIZE_2M));
+    fill_all(entries);
+    expect_register(RING_REG_STATUS, 8'h04, "a 2 MB splinter written in bank 1");
+    clear_all();
+  endtask
+
+  // ---------------------------------------------------------------- writes in mid-traffic
+  // Every trial sets the bit and clears it again while lookups stream on
+  // both ports and the walker offers a fill in every cycle, so fills are
+  // accepted, checked, waiting, probing and writing as each write lands.
+  task automatic fill_disable_writes();
+    translation_t entries[$];
+    int           switches [2];
+    int           waited;
+    int           writing;
+    longint       gap;
+
+    clear_all();
+    for (int index = 0; index < 16; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    offer_templates.delete();
+    offer_templates.push_back(random_entry(0, 0));
+
+    // set and clear in mid-traffic
+    start_traffic(entries, -1);
+    wait_cycles(20);
+    for (int trial = 0; trial < WRITE_TRIALS; trial++) begin
+      wait_cycles(1 + trial % 7);
+      write_control(8'h02);
+      wait_cycles(3 + trial % 5);
+      write_control(8'h00);
+    end
+    wait_cycles(10);
+    stop_traffic();
+
+    // one switch at each write, inside its interval
+    check_switches("CONTROL[1] writes in mid-traffic", switches, waited, writing);
+    note($sformatf("CONTROL[1] writes in mid-traffic: %0d sets and %0d clears switched, %0d last written fills had waited, %0d still writing",
+                   switches[1], switches[0], waited, writing));
+    if (switches[1] != WRITE_TRIALS || switches[0] != WRITE_TRIALS) fail("a write of CONTROL[1] without a switch of the fill outcome");
+    if (waited == 0) fail("no fill that waited for its probe slot met a write that set CONTROL[1]");
+    if (writing == 0) fail("no fill still to be written met a write that set CONTROL[1]");
+
+    // one fill every two cycles while dropped, every three at most while written
+    for (int index = 1; index < traced.size(); index++) begin
+      gap = traced[index].accepted - traced[index - 1].accepted;
+      if (traced[index].dropped && traced[index - 1].dropped && gap != 2) begin
+        fail($sformatf("dropped fills accepted %0d cycles apart with a fill always offered", gap));
+      end
+      if (!traced[index - 1].dropped && gap < 3) fail($sformatf("a written fill was followed by another after %0d cycles", gap));
+    end
+
+    check_traced("CONTROL[1] writes in mid-traffic");
+  endtask
+
+  // ---------------------------------------------------------------- invalidations
+  task automatic fill_disable_invalidations();
+    translation_t        entries[$];
+    translation_t        target;
+    invalidation_t       request;
+    invalidation_log_t   record;
+    logic [VPN_BITS-1:0] first;
+    longint              accepted;
+    longint              done;
+    int                  switches [2];
+    int                  waited;
+    int                  writing;
+    int                  matched_dropped;
+    int                  other_dropped;
+    int                  other_written;
+    int                  offered;
+
+    // one-set address request while dropped 2 MB splinters arrive at its bank
+    clear_all();
+    target = make_entry(make_vpn(1, 50, fresh_tag()), 16'h0101, 16'h0202, 2'd2, 1'b0, 3'd0);
+    entries.push_back(target);
+    for (int index = 0; index < 7; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    entries.push_back(make_entry(make_vpn(1, 50, fresh_tag()), 16'h0101, 16'h0202, 2'd2, 1'b0, 3'd0));
+    fill_all(entries);
+    wait_cycles(20);
+    write_control(8'h02);
+    offer_templates.delete();
+    offer_templates.push_back(make_entry('0, 16'h0101, 16'h0202, 2'd2, 1'b0, SIZE_2M));
+    offer_templates.push_back(make_entry('0, 16'h0101, 16'h0202, 2'd2, 1'b1, 3'd0));
+    request = make_invalidation(TLBI_ADDRESS, target.vpn, '0, target.asid, target.vmid, target.regime);
+    start_traffic(entries, 1);
+    wait_cycles(11);
+    invalidate(request, record);
+    if (record.done - record.accepted != DONE_ONE_SET) begin
+      fail($sformatf("one-set address request with fills disabled took %0d cycles", record.done - record.accepted));
+    end
+    wait_cycles(10);
+    stop_traffic();
+    foreach (traced[index]) begin
+      traced[index].dropped = 1'b1;
+      traced[index].present = 1'b0;
+    end
+    check_traced("address request with fills disabled");
+    expect_register(RING_REG_STATUS, 8'h00, "address request with fills disabled");
+    check_after_invalidation(entries, request, "address request with fills disabled");
+
+    // invalidate-all while every fill is dropped
+    write_control(8'h00);
+    fill_all(entries);
+    write_control(8'h02);
+    offer_templates.delete();
+    offer_templates.push_back(random_entry(0, 0));
+    start_traffic(entries, -1);
+    wait_cycles(12);
+    offered = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      invalidate(make_invalidation(TLBI_ALL, '0, '0, '0, '0, '0), record);
+      if (record.done - record.accepted != DONE_ALL) begin
+        fail($sformatf("invalidate-all with fills disabled took %0d cycles", record.done - record.accepted));
+      end
+      if (record.stale_offer) offered++;
+      wait_cycles(1 + trial % 2);
+    end
+    note($sformatf("invalidate-all with fills disabled: %0d of 6 with a fill offered and not accepted in a", offered));
+    if (offered == 0 || offered == 6) fail("invalidate-all did not meet both phases of the dropped fills");
+    wait_cycles(10);
+    stop_traffic();
+    foreach (traced[index]) begin
+      traced[index].dropped = 1'b1;
+      traced[index].present = 1'b0;
+    end
+    check_traced("invalidate-all with fills disabled");
+    check_entries(entries, 1'b0);
+
+    // ASID sweep with the bit set and cleared while it is open
+    write_control(8'h00);
+    first = make_vpn(1, 20, fresh_tag());
+    populate(entries, 2'd1, 16'h0123, 16'h0456, first, first + 36'd13);
+    fill_all(entries);
+    request = make_invalidation(TLBI_ASID, '0, '0, 16'h0456, 16'h0123, 2'd1);
+    offer_templates.delete();
+    offer_templates.push_back(make_entry('0, 16'h0456, 16'h0123, 2'd1, 1'b0, 3'd0));
+    offer_templates.push_back(make_entry('0, 16'h0457, 16'h0123, 2'd1, 1'b0, 3'd0));
+    offer_templates.push_back(make_entry('0, 16'h0456, 16'h0123, 2'd1, 1'b1, 3'd0));
+    start_traffic(entries, -1);
+    wait_cycles(12);
+    tlbi_queue.push_back(request);
+    while (!tlbi_open) @(negedge clk);
+    accepted = tlbi_current.accepted;
+    wait_cycles(6);
+    write_control(8'h02);
+    wait_cycles(8);
+    write_control(8'h00);
+    if (!tlbi_open) fail("bench: the ASID sweep ended before CONTROL[1] was cleared");
+    while (tlbi_open) @(negedge clk);
+    done = tlbi_log[$].done;
+    wait_cycles(12);
+    stop_traffic();
+
+    // matching fills from a through tlbi_done are dropped, the others follow the bit
+    foreach (traced[index]) begin
+      traced[index].exempt = invalidation_hits(request, traced[index].entry) && traced[index].accepted >= accepted &&
+                             traced[index].accepted <= done;
+    end
+    check_switches("ASID sweep with CONTROL[1] writes", switches, waited, writing);
+    if (switches[0] != 1 || switches[1] != 1) fail("ASID sweep: a write of CONTROL[1] without a switch of the fill outcome");
+    matched_dropped = 0;
+    other_dropped   = 0;
+    other_written   = 0;
+    foreach (traced[index]) begin
+      if (traced[index].exempt) begin
+        traced[index].dropped = 1'b1;
+        traced[index].present = 1'b0;
+        if (control_writes[0].sampled > traced[index].accepted) matched_dropped++;
+      end
+      else if (invalidation_hits(request, traced[index].entry) && traced[index].accepted <= done) traced[index].present = 1'b0;
+      else if (traced[index].accepted > accepted && traced[index].accepted <= done) begin
+        if (traced[index].dropped) other_dropped++;
+        else other_written++;
+      end
+    end
+    note($sformatf("ASID sweep of %0d cycles: fills in it %0d matching dropped with the bit clear, %0d others dropped, %0d others written",
+                   done - accepted, matched_dropped, other_dropped, other_written));
+    if (matched_dropped == 0 || other_dropped == 0 || other_written == 0) fail("ASID sweep saw too few kinds of fills");
+    check_traced("ASID sweep with CONTROL[1] writes");
+    check_after_invalidation(entries, request, "ASID sweep with CONTROL[1] writes");
+  endtask
+
+  // ---------------------------------------------------------------- ring reset
+  // The ring reset leaves the bit set. A fill and a lookup are offered in
+  // the first clk cycle after ring_rst_n rises, on quiet ports.
+  task automatic fill_disable_ring_reset();
+    translation_t entries[$];
+    translation_t first_fill;
+    longint       first_cycle;
+
+    clear_all();
+    for (int index = 0; index < 12; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    write_control(8'h02);
+    offer_templates.delete();
+    offer_templates.push_back(random_entry(0, 0));
+    start_traffic(entries, -1);
+    wait_cycles(20);
+
+    // ring reset under traffic, quiet ports at its end
+    ring_send_queue.delete();
+    @(negedge ring_clk);
+    #(0.7);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(6);
+    offering       = 1'b0;
+    stream_mode[0] = STREAM_OFF;
+    stream_mode[1] = STREAM_OFF;
+    while (fill_queue.size() > 0 || !fill_ready || lookup_queue[0].size() > 0 || lookup_queue[1].size() > 0) begin
+      @(negedge clk);
+    end
+    wait_ring_cycles(2);
+    #(0.9);
+    ring_rst_n = 1'b1;
+
+    // first cycle after the rise
+    @(negedge clk);
+    first_cycle = cycle;
+    first_fill  = random_entry(3, $urandom % SETS);
+    result_by_tag.delete();
+    accepted_by_tag.delete();
+    fill(first_fill);
+    lookup(0, key_of(entries[1]), EXPECT_HIT, hit_result(entries[1]), 0);
+    lookup(1, key_of(entries[2]), EXPECT_HIT, hit_result(entries[2]), 1);
+    wait_cycles(1);
+    if (fill_last_accepted != first_cycle) fail("fill offered in the first cycle after a ring reset not accepted then");
+    stream_mode[0] = STREAM_KEYS;
+    stream_mode[1] = STREAM_KEYS;
+    resume_fills();
+    wait_ring_cycles(RING_RESTART);
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    expect_register(RING_REG_CONTROL, 8'h02, "after a ring reset");
+    wait_cycles(20);
+    stop_traffic();
+    foreach (accepted_by_tag[tag]) begin
+      if (accepted_by_tag[tag] != first_cycle) begin
+        fail($sformatf("lookup offered in the first cycle after a ring reset accepted %0d cycles later",
+                       accepted_by_tag[tag] - first_cycle));
+      end
+    end
+    if (accepted_by_tag.size() != 2) fail("lookups after the ring reset lost");
+
+    // every fill around the ring reset was dropped
+    foreach (traced[index]) begin
+      traced[index].dropped = 1'b1;
+      traced[index].present = 1'b0;
+    end
+    check_traced("ring reset with fills disabled");
+    check_entries(entries, 1'b1);
+    write_control(8'h00);
+  endtask
+
+  // ---------------------------------------------------------------- core reset
+  // The core reset clears the bit, so the fill accepted in the first cycle
+  // with walk_fill_ready high again is written.
+  task automatic fill_disable_core_reset();
+    translation_t entries[$];
+    longint       first_ready;
+    int           first;
+    int           after;
+
+    clear_all();
+    for (int index = 0; index < 12; index++) entries.push_back(random_entry(index % BANKS, $urandom % SETS));
+    fill_all(entries);
+    write_control(8'h02);
+    offer_templates.delete();
+    offer_templates.push_back(random_entry(0, 0));
+    start_traffic(entries, -1);
+    wait_cycles(30);
+
+    // reset under traffic, every requester but the engine's keeps valid high
+    first = first_ready_transfers;
+    core_reset_pulse(40);
+    while (!fill_ready) @(negedge clk);
+    first_ready = cycle;
+    wait_cycles(40);
+    stop_traffic();
+    if (first_ready_transfers - first != 3) begin
+      fail($sformatf("%0d of three ports took a transfer in their first ready cycle after the core reset",
+                     first_ready_transfers - first));
+    end
+    ring_access(1'b0, RING_REG_CONTROL, 8'h00);
+    expect_register(RING_REG_CONTROL, 8'h00, "after a core reset");
+
+    // dropped before the reset, written from the first ready cycle on
+    after = -1;
+    foreach (traced[index]) begin
+      if (traced[index].accepted < reset_fall) begin
+        traced[index].dropped = 1'b1;
+        traced[index].present = 1'b0;
+      end
+      else if (after < 0) after = index;
+    end
+    if (after < 0) fail("no fill accepted after the core reset");
+    else if (traced[after].accepted != first_ready) begin
+      fail($sformatf("first fill after the core reset accepted %0d cycles after walk_fill_ready rose",
+                     traced[after].accepted - first_ready));
+    end
+    check_traced("core reset with fills disabled");
+    check_entries(entries, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- write at the end of a core reset
+  // A CONTROL write whose handshake overlaps the end of a core reset either
+  // returns the error and changes nothing, or returns its normal reply and
+  // takes effect. The reply does not give the access cycle, so the model
+  // takes the value that a read returns afterwards. The writes start from
+  // ten clk cycles before the rise of rst_n to thirty after it, because the
+  // registers take no request until about 18 cycles after the rise.
+  task automatic fill_disable_reset_end();
+    translation_t entry;
+    bit           got;
+    bit           error;
+    logic [7:0]   value;
+    ring_packet_t packet;
+    longint       last_cycle;
+    longint       first_clk;
+    int           refused;
+    int           taken;
+
+    refused = 0;
+    taken   = 0;
+    for (int lead = 30; lead <= 70; lead += 2) begin
+      fork
+        core_reset_pulse(40);
+      join_none
+      wait_cycles(lead);
+      ring_send(8'h40, RING_REG_CONTROL, 8'h02, last_cycle, first_clk);
+      ring_wait_packet(RING_REPLY + 8, got, packet);
+      while (!rst_n) @(negedge clk);
+      wait_cycles(READY_RISE + 4);
+      ring_read_value(RING_REG_CONTROL, error, value);
+      if (!got) fail($sformatf("no reply to a CONTROL write %0d cycles into a core reset", lead));
+      else if (packet.byte0 == 8'hC0 && packet.byte1 == RING_REG_CONTROL && packet.byte2 == 8'h00) begin
+        refused++;
+        if (error || value != 8'h00) fail($sformatf("CONTROL reads %02h after a write refused at the end of a core reset", value));
+      end
+      else if (packet.byte0 == 8'h80 && packet.byte1 == RING_REG_CONTROL && packet.byte2 == 8'h02) begin
+        taken++;
+        if (error || value != 8'h02) fail($sformatf("CONTROL reads %02h after a write taken at the end of a core reset", value));
+      end
+      else begin
+        fail($sformatf("reply %02h %02h %02h to a CONTROL write at the end of a core reset", packet.byte0, packet.byte1,
+                       packet.byte2));
+      end
+      model.control      = value;
+      model.fill_disable = value[1];
+
+      // the next fill follows the bit that the read returned
+      traced.delete();
+      traced_count = fill_accepted_count;
+      tracing      = 1'b1;
+      entry        = random_entry(lead % BANKS, $urandom % SETS);
+      fill(entry);
+      settle(4);
+      tracing = 1'b0;
+      foreach (traced[index]) begin
+        traced[index].dropped = value[1];
+        traced[index].present = !value[1];
+      end
+      check_traced($sformatf("fill after a CONTROL write %0d cycles into a core reset", lead), 1);
+      if (value[1]) write_control(8'h00);
+    end
+    note($sformatf("CONTROL writes at the end of a core reset: %0d refused, %0d taken", refused, taken));
+    if (refused == 0 || taken == 0) fail("CONTROL writes at the end of a core reset did not reach both outcomes");
+  endtask
+
+  // ---------------------------------------------------------------- fill_disable
+  task automatic test_fill_disable();
+    fill_disable_registers();
+    fill_disable_latency();
+    fill_disable_state();
+    fill_disable_writes();
+    fill_disable_invalidations();
+    fill_disable_ring_reset();
+    fill_disable_core_reset();
+    fill_disable_reset_end();
+  endtask
+
   // ================================================================ run
   initial begin
     longint limit_ns;
-    model = new(WAYS_EXPECTED);
+    model = new(WAYS);
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     start_up();
     l2_percent = 40;
+    // The builds at other numbers of ways take only the runs that they use,
+    // because every task is inlined into this block and its C++ file then
+    // compiles for minutes.
     case (test_name)
       "basic":       test_basic();
-      "conflict":    test_conflict();
       "fill_order":  test_fill_order();
       "tlbi_kinds":  test_tlbi_kinds();
-      "tlbi_race":   test_tlbi_race();
       "parity":      test_parity();
+      "ways":        test_ways();
+`ifndef STLB_BENCH_WAYS
+      "conflict":    test_conflict();
+      "tlbi_race":   test_tlbi_race();
       "core_reset":  test_core_reset();
       "ring":        test_ring();
       "ring_reset":  test_ring_reset();
       "l2_pipe":     test_l2_pipe();
       "sweep_fills": test_sweep_fills();
       "workload":    test_workload();
+      // The bench holds twelve runs at most, so this run also takes the
+      // ring test's place.
+      "fill_disable": begin
+        test_ring();
+        test_fill_disable();
+      end
+`endif
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     l2_percent = 0;

@@ -57,18 +57,11 @@ report_shift_hold $build_dir/5_route.odb $build_dir/5_eco_before.spef $report_di
 #
 # Each round repairs slew, setup and hold on the parasitics extracted after
 # the round before. A round's repair sees its own new nets without
-# parasitics, so its figures hold only after its route and extraction. In
-# run r14 the one round repaired hold to +12.0 ps, but after its route
-# hold read -2.8 ps at FF on l2_fill_in_data inputs (sign-off: -3.2 ps),
-# and the route left 2 M3 spacing markers. In run r15 a second round of
-# hold alone met hold (+11.0 ps), but a buffer of the first round's slew
-# repair left setup at -11.3 ps at SS on scan_out[3] (sign-off: -8.6 ps).
-# In run r16 the second round met setup and hold, but a buffer of its own
-# slew repair drove a 341.9 ps edge at SS against the 320 ps limit. A
-# further round follows while setup at SS is negative, hold at FF lies
-# below the floor, a slew or capacitance limit is missed or a marker is
-# left, at most eco_extra_rounds times. Its route also works on the
-# markers left.
+# parasitics, so its figures hold only after its route and extraction, where
+# its own hold, slew or setup repair can leave a new miss. A further
+# round follows while setup at SS is negative, hold at FF lies below the
+# floor, a slew or capacitance limit is missed or a marker is left, at most
+# eco_extra_rounds times. Its route also works on the markers left.
 proc eco_round {round {marker_file ""}} {
   global report_dir eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin setup_margin \
     hold_buffer_percent scan_enable route_iterations flavours

@@ -56,6 +56,17 @@ if {[file exists $bank_lib]} {
 }
 
 # ---------------------------------------------------------------- elaboration
+# The top passes its WAYS to the banks, but the black box has no parameters,
+# so the override is dropped here. The banks are hardened at the ways of
+# their own setup, which must therefore equal the top's.
+set handle [open flow/stlb_bank/setup.tcl]
+set bank_setup [read $handle]
+close $handle
+if {![regexp {\nset ways\s+(\d+)} $bank_setup -> bank_ways] || $bank_ways != $ways} {
+  error "the top is built at $ways ways, the bank's setup does not give the same"
+}
+lappend slang_args -Wno-undefined-param-override
+
 yosys read_slang --threads $threads --keep-hierarchy --top $design -G WAYS=$ways \
   {*}$slang_args {*}$slang_files
 yosys hierarchy -check -top $design

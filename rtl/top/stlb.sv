@@ -261,6 +261,7 @@ module stlb
   logic                   fill_held;
   logic                   fill_drop;
   logic                   offer_hit;
+  logic                   fill_disable;
 
   stlb_fill_port u_fill_port (
     .clk             (clk),
@@ -284,6 +285,7 @@ module stlb
     .tlbi_asid       (tlbi_asid),
     .tlbi_vmid       (tlbi_vmid),
     .tlbi_regime     (tlbi_regime),
+    .fill_disable    (fill_disable),
     .fill_valid      (fill_valid),
     .fill_bank       (fill_bank),
     .fill_set        (fill_set),
@@ -382,9 +384,10 @@ module stlb
   );
 
   // ---------------------------------------------------------------- banks
-  // Bank b takes scan chains 2b and 2b+1. The bank response valid is not
-  // used, because each port tracks its own lookups beside the bank pipeline.
-  stlb_bank u_bank_nw (
+  // Bank b takes scan chains 2b and 2b+1.
+  stlb_bank #(
+    .WAYS (WAYS)
+  ) u_bank_nw (
     .clk            (clk),
     .rst_n          (bank_rst_n),
     .bank_index     (2'd0),
@@ -419,7 +422,9 @@ module stlb
     .large_held     (large_held[0])
   );
 
-  stlb_bank u_bank_ne (
+  stlb_bank #(
+    .WAYS (WAYS)
+  ) u_bank_ne (
     .clk            (clk),
     .rst_n          (bank_rst_n),
     .bank_index     (2'd1),
@@ -454,7 +459,9 @@ module stlb
     .large_held     (large_held[1])
   );
 
-  stlb_bank u_bank_sw (
+  stlb_bank #(
+    .WAYS (WAYS)
+  ) u_bank_sw (
     .clk            (clk),
     .rst_n          (bank_rst_n),
     .bank_index     (2'd2),
@@ -489,7 +496,9 @@ module stlb
     .large_held     (large_held[2])
   );
 
-  stlb_bank u_bank_se (
+  stlb_bank #(
+    .WAYS (WAYS)
+  ) u_bank_se (
     .clk            (clk),
     .rst_n          (bank_rst_n),
     .bank_index     (2'd3),
@@ -573,7 +582,8 @@ module stlb
     .tlbi_open      (tlbi_open),
     .large_held     (large_held),
     .lookup_errors  ({dtlb_rsp_error, itlb_rsp_error}),
-    .lookup_disable (lookup_disable)
+    .lookup_disable (lookup_disable),
+    .fill_disable   (fill_disable)
   );
 
   // ---------------------------------------------------------------- L2 fill bus

@@ -33,6 +33,9 @@ module stlb_fill_port
   input  logic [VMID_BITS-1:0]   tlbi_vmid,
   input  logic [REGIME_BITS-1:0] tlbi_regime,
 
+  // ---------------------------------------------------------------- fill disable
+  input  logic                   fill_disable,
+
   // ---------------------------------------------------------------- held fill to the arbiter
   output logic                   fill_valid,
   output logic [BANKS-1:0]       fill_bank,
@@ -140,6 +143,8 @@ module stlb_fill_port
   // ---------------------------------------------------------------- buffer control
   // In the cycle after its acceptance the fill is checked and not yet
   // offered to the arbiter. The offer hit then compares exactly that fill.
+  // The fill disable drops it there too, and stays out of the offer hit,
+  // which the engine reads for completion.
   // The offered state has its own flop, because fill_valid starts the
   // arbiter's paths to the bank inputs.
   logic ready_q;
@@ -151,7 +156,7 @@ module stlb_fill_port
   logic held_next;
 
   assign accept       = walk_valid && ready_q;
-  assign drop         = checking && offer_hit;
+  assign drop         = checking && (offer_hit || fill_disable);
   assign offered_next = (checking && !drop) || (offered && !fill_grant);
   assign held_next    = offered_next || accept;
 

@@ -25,7 +25,8 @@ module stlb_ring_regs
   input  logic             tlbi_open,
   input  logic [BANKS-1:0] large_held,
   input  logic [1:0]       lookup_errors,
-  output logic             lookup_disable
+  output logic             lookup_disable,
+  output logic             fill_disable
 );
 
   // ---------------------------------------------------------------- request synchronizer
@@ -40,19 +41,33 @@ module stlb_ring_regs
   );
 
   // ---------------------------------------------------------------- handshake
-  // After a reset the core takes no request until it has seen req low, so a
-  // req left high from before the reset is never served.
-  logic armed;
-  logic access;
+  // After a reset the core takes no request until req has been low for
+  // QUIET_CYCLES cycles. The node can still raise req up to two ring_clk
+  // cycles after core_ready falls, on the high held in its synchronizer,
+  // and that req reaches req_sync up to four cycles later, 11.2 cycles in
+  // all. Such a req therefore arrives before the core is armed and keeps it
+  // unarmed, and the node, which then sees core_ready low, ends the access
+  // with the error. The core never serves an access that the node aborts.
+  localparam int QUIET_CYCLES = 15;
+
+  logic       armed;
+  logic       access;
+  logic [3:0] quiet;
 
   assign access = armed && req_sync && !access_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed      <= 1'b0;
+      quiet      <= '0;
       access_ack <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (req_sync) begin
+        quiet <= '0;
+      end else if (!armed) begin
+        quiet <= quiet + 4'd1;
+      end
+      if (!req_sync && (quiet == 4'(QUIET_CYCLES - 1))) begin
         armed <= 1'b1;
       end
       if (access) begin
@@ -70,6 +85,7 @@ module stlb_ring_regs
 
   logic [7:0] errors;
   logic       disable_q;
+  logic       fill_disable_q;
   logic [7:0] scratch;
   logic [7:0] status;
   logic       read_only;
@@ -101,8 +117,8 @@ module stlb_ring_regs
         read_value = errors;
       end
       RING_REG_CONTROL: begin
-        read_value  = {7'd0, disable_q};
-        write_value = {7'd0, access_data[0]};
+        read_value  = {6'd0, fill_disable_q, disable_q};
+        write_value = {6'd0, access_data[1:0]};
       end
       RING_REG_SCRATCH: begin
         read_value  = scratch;
@@ -142,9 +158,10 @@ module stlb_ring_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      errors    <= 8'd0;
-      disable_q <= 1'b0;
-      scratch   <= 8'd0;
+      errors         <= 8'd0;
+      disable_q      <= 1'b0;
+      fill_disable_q <= 1'b0;
+      scratch        <= 8'd0;
     end else begin
       if (write_errors) begin
         errors <= 8'd0;
@@ -154,7 +171,8 @@ module stlb_ring_regs
         errors <= errors_sum[7:0];
       end
       if (write_control) begin
-        disable_q <= access_data[0];
+        disable_q      <= access_data[0];
+        fill_disable_q <= access_data[1];
       end
       if (write_scratch) begin
         scratch <= access_data;
@@ -163,5 +181,6 @@ module stlb_ring_regs
   end
 
   assign lookup_disable = disable_q;
+  assign fill_disable   = fill_disable_q;
 
 endmodule

@@ -136,11 +136,15 @@ module stlb_tlbi_engine
   // The sweep starts in the cycle after acceptance, from the criterion
   // registers, because the request pins arrive too late in the cycle to
   // reach the sweep registers of all four banks.
+  logic [1:0] watch;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_open <= 1'b0;
+      watch      <= '0;
     end else begin
       first_open <= accept;
+      watch      <= {watch[0], first_open};
     end
   end
 
@@ -162,12 +166,12 @@ module stlb_tlbi_engine
     assign credit_idle   = credit + CREDIT_BITS'(CYCLE_CREDIT);
     assign credit_read   = credit + CREDIT_BITS'(CYCLE_CREDIT - SET_CREDIT);
 
-    // A bank reading one set only starts a whole sweep when it finds a larger
-    // page splinter held, because any of its sets can then hold the address.
-    // A flag that rises in the tlbi_done cycle is ignored. Its splinter was
-    // probed while the request was open and so does not match it, and a sweep
-    // started then would run on after completion.
-    assign upgrade[bank] = open_q && !done_q && address_q && large_held[bank] && !whole;
+    // A bank reading one set starts a whole sweep when its flag rises in a+2
+    // or a+3, from a splinter probed in a-2 or a-1 and written after the
+    // flags were read in a+1. A fill probed in a or later is compared with
+    // the open criterion and dropped if it matches, so a later rise is
+    // ignored.
+    assign upgrade[bank] = (|watch) && address_q && large_held[bank] && !whole;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
