@@ -3924,6 +3924,69 @@ module stlb_tb #(
     end
   endtask
 
+  // ---------------------------------------------------------------- quiet window after a core reset
+  // In the design the ring registers take no request until 15 quiet cycles
+  // have passed behind the reset chain, 18 clk edges after rst_n rises, and
+  // the node sees core_ready two ring_clk edges later. A write whose first
+  // byte is taken 13.25 ns after the rise of a core reset meets a core that
+  // is not ready at its handshake and is refused, and one taken 17.25 ns
+  // after the rise is served. These are figures of the design and not of
+  // the interface, which allows either outcome before RING_CORE_RESTART
+  // ring_clk periods. They hold the quiet window to within four cycles.
+  localparam int  QUIET_TRIALS = 16;
+  localparam real QUIET_EARLY  = 13.25;
+  localparam real QUIET_SERVED = 17.25;
+
+  task automatic core_reset_quiet_window();
+    bit           got;
+    bit           error;
+    bit           served;
+    logic [7:0]   read;
+    logic [7:0]   data;
+    ring_packet_t packet;
+    real          taken_at;
+    real          rise;
+    real          fall;
+    int           edges;
+    int           counts [2];
+
+    counts = '{0, 0};
+    for (int trial = 0; trial < QUIET_TRIALS; trial++) begin
+      served = trial % 2;
+      edges  = 1 + $urandom % 8;
+      data   = model.scratch ^ 8'(1 + $urandom % 255);
+
+      // rst_n rises a set time before a ring_clk edge that takes the first byte
+      wait_ring_cycles($urandom % 3);
+      @(posedge ring_clk);
+      taken_at = $realtime + 8.0 * ring_period;
+      rise     = clear_of_clk(taken_at - (served ? QUIET_SERVED : QUIET_EARLY) - ($urandom % 3) * 0.1);
+      fall     = clear_of_clk(rise - clk_period * (edges + 0.1));
+      #(fall - $realtime);
+      rst_n = 1'b0;
+      #(rise - fall);
+      rst_n = 1'b1;
+      #(taken_at - 2.5 - $realtime);
+      ring_drive_direct(8'h40, RING_REG_SCRATCH, data);
+      ring_wait_packet(RING_REPLY + 8, got, packet);
+      while ($realtime < rise + RING_CORE_RESTART * ring_period) @(negedge ring_clk);
+      ring_read_value(RING_REG_SCRATCH, error, read);
+      if (served && (!got || packet.byte0 != 8'h80 || packet.byte2 != data || error || read != data)) begin
+        fail($sformatf("write taken %.3f ns after a core reset of %0d edges rose: reply %02h %02h %02h, then SCRATCH reads %02h, expected it served",
+                       taken_at - rise, edges, packet.byte0, packet.byte1, packet.byte2, read));
+      end
+      if (!served && (!got || packet.byte0 != 8'hC0 || packet.byte2 != 8'h00 || error || read != 8'h00)) begin
+        fail($sformatf("write taken %.3f ns after a core reset of %0d edges rose: reply %02h %02h %02h, then SCRATCH reads %02h, expected it refused",
+                       taken_at - rise, edges, packet.byte0, packet.byte1, packet.byte2, read));
+      end
+      model.scratch = read;
+      if (got && packet.byte0 == 8'h80) counts[1]++;
+      else counts[0]++;
+    end
+    note($sformatf("writes taken %.2f and %.2f ns after a core reset rose: %0d refused, %0d served", QUIET_EARLY,
+                   QUIET_SERVED, counts[0], counts[1]));
+  endtask
+
   // ---------------------------------------------------------------- core_reset
   task automatic test_core_reset();
     int           first;
@@ -3933,6 +3996,7 @@ module stlb_tb #(
     translation_t large_entry;
 
     core_reset_ring_writes();
+    core_reset_quiet_window();
 
     for (int round = 0; round < 3; round++) begin
       entries.delete();
