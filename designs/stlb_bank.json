@@ -45,7 +45,7 @@
       "rtl/top/stlb_ring_node.sv",
       "rtl/top/stlb_ring_regs.sv",
       "rtl/top/stlb_l2_fill_pipe.sv",
-      "rtl/top/stlb.sv",
+      "designs/stlb_bank_bench_top.sv",
       "model/stlb_model.sv",
       "tb/stlb_tb.sv"
     ],
@@ -61,7 +61,7 @@
       "+test=tlbi_race",
       "+test=parity",
       "+test=core_reset",
-      "+test=ring",
+      "+test=fill_disable",
       "+test=ring_reset",
       "+test=l2_pipe",
       "+test=sweep_fills",

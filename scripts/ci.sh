@@ -11,7 +11,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-steps=(bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early bench_ways)
+steps=(bank_bench_top bank_function top_function proofs bank_place bank_early bank_floorplan_rules top_synth top_early bench_ways)
 
 # ---------------------------------------------------------------- step runner
 # Each step keeps its log, its exit status and its wall time. signoff exits
@@ -33,6 +33,11 @@ step() {
 # flow, which places the bank on four threads of its own.
 top_cores=7
 bank_cores=4
+
+# ---------------------------------------------------------------- bank bench's top level
+# The bank's bench reads a generated copy of the top without the bank WAYS
+# override, which must match the top.
+step bank_bench_top python3 scripts/bank_bench_top.py --check
 
 # ---------------------------------------------------------------- function, both levels, in the background
 # Bench, coverage and mutants each build the bench with other switches or
