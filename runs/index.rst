@@ -206,3 +206,13 @@ given from global and detailed routing onwards.
      - 0 (router); M4.W.3 4,410
      - bank 2,451, top 1,304
      - bank 16,706, top 9,344
+   * - r17
+     - both
+     - GDS, ``make signoff`` from an empty build folder at 27a0e95 (bank sign-off again at 300f5dd); both levels FAIL on one gate-level run of ``+test=fill_order`` (seed 2), top drc open on the tool row, flat timing PASS
+     - bank +39.7, top +36.7 (SS)
+     - 0
+     - bank +1.3, top +8.3 (FF)
+     - 0
+     - 0 (router); M4.W.3 4,784
+     - bank 2,451, top 1,326
+     - bank 16,706, top 9,126
