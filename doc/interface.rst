@@ -856,7 +856,7 @@ A core reset alone (``rst_n`` low) is seen at the ports as follows:
    the rise of ``rst_n`` and the last byte of the response to any access in
    progress while ``rst_n`` was low is handled normally. In the design,
    with no access in progress, the ring registers take requests again about
-   16 ns after the rise, so an access whose first byte ``ring_clk`` takes
+   20 ns after the rise (specification, section 9.3), so an access whose first byte ``ring_clk`` takes
    up to 13.25 ns after the rise returns the error, and one taken 17.25 ns
    or more after it is handled normally.
 

@@ -212,10 +212,14 @@ invalidate-all leaves the rows as they are. A row is updated, in slot order,
 by every fill write and by every lookup that hits in the bank. A lookup that
 is filtered or in error does not update it. A lookup while ``CONTROL[0]``
 disables lookups reads the bank as usual and updates the row when it would
-have hit. The probe chooses from the valid and pseudo-LRU rows as updated
-at the edge that ends t+2, which hold the updates of every earlier slot of
-the bank. With fewer than eight ways the nodes whose upper branch holds no
-way read as 0, so an absent way is never the victim.
+have hit. Choices 2 and 3 use the valid and pseudo-LRU rows as updated at
+the edge that ends t+2, which hold the updates of every earlier slot of the
+bank. The key match of choice 1 uses the valid row as updated at the edge
+that ends t+1, so it can choose a way that the bank clears at the edge that
+ends t+2 (a lookup in error or a sweep read in slot t-1), and the fill is
+then written into that way after the clear. With fewer than eight ways the
+nodes whose upper branch holds no way read as 0, so an absent way is never
+the victim.
 
 4.3 Forwarding
 --------------
