@@ -2028,7 +2028,10 @@ module stlb_tb #(
       end
     end
 
-    // back-to-back fills into one set, different keys, with lookups behind them
+    // back-to-back fills into one set, different keys, with lookups behind
+    // them. The set starts empty: with more than two entries held before,
+    // the pseudo-LRU victim of a later fill may be an earlier one of these.
+    clear_all();
     for (int bank = 0; bank < BANKS; bank++) begin
       int set;
       set = $urandom % SETS;
