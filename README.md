@@ -97,7 +97,10 @@ after a core reset (`formal/ring_abort_agrees.sby`) fails on ring
 registers that re-arm at once after the reset. A proof of the
 bank's fill drop bit on the whole top (`formal/bank_fill_drop.sby`) shows
 the surviving mutants that change the bit equivalent to the design, and
-fails with `scan_en` free.
+fails with `scan_en` free. A proof on the bank (`formal/bank_sweep_gate.sby`)
+shows the bank's surviving mutant that holds the sweep criterion's clock
+gate open equivalent, and fails when its shadow criterion is loaded from
+the pins.
 
 Sign-off's bank bench is the top's testbench around one bank, and it
 cannot take the top's override of the bank's `WAYS`: its design check
