@@ -216,3 +216,13 @@ given from global and detailed routing onwards.
      - 0 (router); M4.W.3 4,784
      - bank 2,451, top 1,326
      - bank 16,706, top 9,126
+   * - r18
+     - both
+     - GDS, ``make signoff`` from an empty build folder at 8f14735, release 1.4 (r17's design with the fill_order case mended); bank PASS, top OPEN on the M4.W.3 tool row alone, flat timing PASS
+     - bank +39.7, top +36.7 (SS)
+     - 0
+     - bank +1.3, top +8.3 (FF)
+     - 0
+     - 0 (router); M4.W.3 4,784
+     - bank 2,451, top 1,326
+     - bank 16,706, top 9,126

@@ -71,7 +71,7 @@ repeats on slew and capacitance misses.
 
 Flat timing passed at SS and FF in both modes. At SS in ``func`` the
 worst setup slack was +17.1 ps, the banks' sink spread -21.5 to +44.2 ps
-(limit 70 ps), bank inputs up to 579.0 ps (limit 620 ps) and outputs up to
+(limit 70 ps), bank inputs up to 604.2 ps (limit 620 ps) and outputs up to
 234.7 ps (limit 250 ps).
 
 The DRC draws covered 75 of the bank's 169 windows with no judged marker,
@@ -88,8 +88,8 @@ Verilator's random initial values and seed 2 (``+verilator+rand+reset+2
 cycle 24,289 a lookup of VPN 8a793c37b that the model expects to hit
 misses. The RTL bench fails the same run, and passes with the default
 seed. The same run passed at cb2dbea, before the new ways test was put at
-the start of ``fill_order``. Whether the design or the bench is at fault
-is not established. The top's levels check fails because it reads the
+the start of ``fill_order``. The fault is the bench's: its back-to-back
+fill case did not clear the set that it fills (``runs/r18_release.rst``). The top's levels check fails because it reads the
 bank's failing report.
 
 Not run

@@ -9,60 +9,61 @@ Two lookup ports, a walker fill port, an invalidation engine that sweeps
 while lookups continue, a register ring and the L2 fill bus pass-through sit
 in the top level's spine.
 
-![Routed top on the four banks' abstracts, run r17](runs/img/r17_top_final.png)
+![Routed top on the four banks' abstracts, run r18](runs/img/r18_top_final.png)
 
-Release 1.3 is run r17 (record in `runs/r17_release.rst`): `make signoff`
-in a git worktree beside the project at commit 27a0e95, from an empty build
-folder, with `lock` inside the sign-off runs, and the bank's sign-off again
-at commit 300f5dd. Against release 1.2 it adds spare clusters to both
-levels (specification, section 16), removes the bank's unused response
-valid output, puts the `CONTROL[1]` fill disable (specification, section
-4.7) into the top's RTL, and mends three faults of the top: `WAYS` reaches
-the banks, an address invalidation watches `large_held` in a+2 and a+3
-only, and the ring registers stay unarmed for 15 quiet cycles after a core
-reset. The fill disable was first made as ECO 1, a metal-only change of the
-routed top; its files stay in `eco/eco1` outside the build and run at
-commit cb2dbea. Run r17 gave:
+Release 1.4 is run r18 (record in `runs/r18_release.rst`): `make signoff`
+in a git worktree beside the project at commit 8f14735, from an empty build
+folder, with `lock` inside the sign-off runs. Its RTL, constraints and flow
+are those of release 1.3 (run r17), and every database and sign-off figure
+of r18 equals r17's. Against release 1.3 it mends the testbench, whose
+back-to-back fill case in `+test=fill_order` expected six fills into one
+set to stay without clearing the set first; that case failed gate-level
+simulation at both levels in r17. Release 1.3 had added spare clusters to
+both levels (specification, section 16), removed the bank's unused
+response valid output, put the `CONTROL[1]` fill disable (specification,
+section 4.7) into the top's RTL, and mended three faults of the top:
+`WAYS` reaches the banks, an address invalidation watches `large_held` in
+a+2 and a+3 only, and the ring registers stay unarmed for 15 quiet cycles
+after a core reset. The fill disable was first made as ECO 1, a
+metal-only change of the routed top; its files stay in `eco/eco1` outside
+the build and run at commit cb2dbea. Run r18 gave:
 
-* `stlb_bank`: SIGNOFF FAIL on gatesim alone. Setup +39.7 ps at SS, hold
-  +1.3 ps at FF, and every other check passes.
-* `stlb`: SIGNOFF FAIL on gatesim and on the levels check, which reads the
-  bank's failing report. Setup +36.7 ps at SS, hold +8.3 ps at FF, no slew
-  or capacitance miss, no router marker, LVS and drop pass. DRC rule
-  M4.W.3 is open as a `tool:` row (4,784 markers, all over SRAMs,
-  `make nested-drc-check` standing in).
-* The gatesim miss is one run of both levels, `+test=fill_order` with
-  Verilator's random initial values at seed 2, in which a lookup that the
-  model expects to hit misses. The RTL bench fails the same run. Whether
-  the design or the bench is at fault is not yet established.
+* `stlb_bank`: SIGNOFF PASS. Setup +39.7 ps at SS, hold +1.3 ps at FF.
+* `stlb`: SIGNOFF OPEN. Setup +36.7 ps at SS, hold +8.3 ps at FF, no slew
+  or capacitance miss, no router marker, LVS, drop and gatesim pass, and
+  the levels check reads the bank's PASS. The one open item is DRC rule
+  M4.W.3, a `tool:` row (4,784 markers, all over SRAMs, the same count as
+  in r17, `make nested-drc-check` standing in).
 * Flat timing passes at SS and FF in both modes, and every own check
   passes.
 
-The design is **not signed off**. The table below gives run r17's
-figures.
+The bank is signed off. The top is **not signed off**: its one open item
+is the M4.W.3 tool row, a fault of sign-off's DRC at a top whose SRAMs sit
+inside a hardened bank (`signoff/pending`). The table below gives run
+r18's figures.
 
 ## Targets and results
 
 The following table gives the specification's targets against what run
-r17 measured, unless another run is named.
+r18 measured, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +39.7 ps (SS), hold +1.3 ps (FF) | r17 |
-| Clock, top | same | setup +36.7 ps (SS), hold +8.3 ps (FF); flat: setup +17.1 ps (SS), flat timing PASS | r17 |
-| Lookup latency, uncontended | at most 7 cycles | 6 cycles | r17, `+test=workload` |
-| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,566 | r17, `+test=workload` |
-| Full sweep under that load | at most 256 cycles | 251 | r17, `+test=workload` |
+| Clock, bank | 1.111 ns at SS, 5% OCV, 35 ps uncertainty, extracted | setup +39.7 ps (SS), hold +1.3 ps (FF) | r18 |
+| Clock, top | same | setup +36.7 ps (SS), hold +8.3 ps (FF); flat: setup +17.1 ps (SS), flat timing PASS | r18 |
+| Lookup latency, uncontended | at most 7 cycles | 6 cycles | r18, `+test=workload` |
+| Lookups completed, both ports, random stream | at least 1,500 per 1,000 cycles | 1,566 | r18, `+test=workload` |
+| Full sweep under that load | at most 256 cycles | 251 | r18, `+test=workload` |
 | Bank starting utilization | 53% | 52.9% | r07 |
-| Outline, bank and top | at most 15,160 and 75,560 um2 | 15,154 and 75,548 um2 | r17 |
+| Outline, bank and top | at most 15,160 and 75,560 um2 | 15,154 and 75,548 um2 | r18 |
 | Channel between the banks of a side | at most 12 um | 10.18 um | r12 |
-| Bank input budget | 620 ps after the mean arrival at SS | up to 579.0 ps | r17, flat timing |
-| Bank output budget | 250 ps to the pin | up to 234.7 ps | r17, flat timing |
-| Bank sink spread in place | within 70 ps of the mean | -21.5 to +44.2 ps | r17, flat timing |
-| Static IR drop, bank | at most 1.0% | 0.48% | r17 |
-| Static IR drop, top | at most 2.0% | 1.64% | r17 |
-| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 19 | r17 |
-| Size | about 92,000 cells, 64 macros | 4 x 16,706 + 9,126 = 75,950 cells placed, 64 macros | r17 |
+| Bank input budget | 620 ps after the mean arrival at SS | up to 604.2 ps | r18, flat timing |
+| Bank output budget | 250 ps to the pin | up to 234.7 ps | r18, flat timing |
+| Bank sink spread in place | within 70 ps of the mean | -21.5 to +44.2 ps | r18, flat timing |
+| Static IR drop, bank | at most 1.0% | 0.48% | r18 |
+| Static IR drop, top | at most 2.0% | 1.64% | r18 |
+| Mutants, both levels | 26 of 30, 14 of 20 in control | top 29 and 17, bank 29 and 19 | r18 |
+| Size | about 92,000 cells, 64 macros | 4 x 16,706 + 9,126 = 75,950 cells placed, 64 macros | r18 |
 
 The SRAM paths rest on a typical-only timing view with a 10% derate, so
 their slack is an estimate. One coverage exclusion, a branch of the ring
@@ -125,15 +126,15 @@ and the top elaborate alike.
 | `make flat-timing`, `make nested-drc-check` | flat timing of both levels, and the DRC markers over the banks' SRAMs, from the sign-off run folders |
 | `make top-ir-steps` | the static drop that each layer and via step of the top's grid takes (specification, section 12) |
 | `make model` | the Murphi models of lookup, fill and invalidation order (outside CI) |
-| `make handoff HANDOFF_BANK_RUN=r17 HANDOFF_TOP_RUN=r17` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest, the spare cell list and a read-back of every view; release 1.3's views come from run r17 |
+| `make handoff HANDOFF_BANK_RUN=r18 HANDOFF_TOP_RUN=r18` | the hand-off views of both levels from their final databases (`build/handoff`), with a manifest, the spare cell list and a read-back of every view; release 1.4's views come from run r18 |
 | `make pin-tables`, `make pin-order-check` | the pin tables in `doc/pins` from the final databases, and the placed banks' spine order against them |
 
-The test command is `make ci`. The hand-off views of release 1.3 are
+The test command is `make ci`. The hand-off views of release 1.4 are
 rebuilt from a clean checkout by `make signoff` followed by
-`make handoff HANDOFF_BANK_RUN=r17 HANDOFF_TOP_RUN=r17`. In run r17, on a machine
-that also ran a trial build, the bank took 77 minutes to GDS, the top 132
-minutes with the bank's views, the two sign-off runs 10 and 32 minutes and
-the whole `make signoff` about 5 hours.
+`make handoff HANDOFF_BANK_RUN=r18 HANDOFF_TOP_RUN=r18`. In run r18, on a
+machine that also ran the CI and other checks, the bank took 85 minutes to
+GDS, the top 151 minutes with the bank's views, the two sign-off runs 26
+and 35 minutes and the whole `make signoff` about TOTALH hours.
 
 ## Contents
 
