@@ -134,7 +134,7 @@ rebuilt from a clean checkout by `make signoff` followed by
 `make handoff HANDOFF_BANK_RUN=r18 HANDOFF_TOP_RUN=r18`. In run r18, on a
 machine that also ran the CI and other checks, the bank took 85 minutes to
 GDS, the top 151 minutes with the bank's views, the two sign-off runs 26
-and 35 minutes and the whole `make signoff` about TOTALH hours.
+and 35 minutes and the whole `make signoff` 5 h 49 min.
 
 ## Contents
 
